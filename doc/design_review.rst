@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second pass over the plan and the requirements added
+rows S1 to S6. Every case below failed on the plan as first written, and the
+plan was changed. The last column names the bench run (``+test=NAME``) or the
+flow step that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The play position had no start value and only early packets resynchronized.
+       A far end restarting at 0 against a position of 30,000 gives d = -30,000
+       for ever; enabling during a far-end stream at 40,000 drops 25,536 packets.
+     - serious
+     - Base loaded from the first packet with L clear after enable or resync;
+       a run of ``RESYNC_COUNT`` late or early packets resynchronizes.
+     - ``sequence``: restart in both halves of the number space, enable in
+       mid-stream
+   * - R2
+     - The level-1 gate closed on disable with ``line_tx_valid`` possibly high,
+       an egress slot open and the bitmap full, and all of it resumed on enable,
+       perhaps in the other mode.
+     - serious
+     - Disable and enable are sequences that clear the channel with its clock
+       running before the gate closes and again after it opens.
+     - ``disable``: disable mid-packet, re-enable in the other mode
+   * - R3
+     - Base and bitmap sat in the sequencer, gated on stream valid, while the
+       readers advance and clear them. At eight-DS3 load the stream is idle 88%
+       of cycles, so most slot ends were lost.
+     - serious
+     - Base and bitmap live with each reader; the sequencer reaches them over
+       the slot bus. Every gated bank's enable covers all its writers.
+     - ``workload``: no duplicate or early counts over 100 slots; gate-level
+       simulation of the final netlist
+   * - R4
+     - Fill pins at x = 2,700 um are inside the western three quarters of the
+       base edge (2,910) but not of the narrow one (2,434), and pins must not
+       move.
+     - serious
+     - Every north and south pin at x <= 0.75 x 46/55 of the base core width.
+     - floorplan check script; pin comparison of the outlines
+   * - R5
+     - A packet accepted at d = 1 and stalled 3,100 cycles mid-packet sets its
+       valid bit after play has passed the slot; seq + 93 is then dropped as a
+       duplicate and stale data plays.
+     - moderate
+     - The window is checked again at eop; an overtaken packet is late.
+     - ``window``: long mid-packet gap
+   * - R6
+     - The reader reads word 0 of the next slot about 143 cycles before the slot
+       boundary while d = 1 is still accepted, so a packet landing then is lost
+       or plays 1.41 ms-old data.
+     - moderate
+     - The window starts at the first slot not yet read into; packets for
+       committed slots are late.
+     - ``window``: eop inside the read-ahead window
+   * - R7
+     - Playout waited for the start depth with nothing to send, so about 2,700
+       requests went unanswered.
+     - moderate
+     - A channel that is not playing sends framed DS3 AIS or E3 all ones.
+     - latency assertion on every request in every run
+   * - R8
+     - An L packet 323 bits long is open at the lock. Closing it short makes a
+       malformed packet or sends stale slot words.
+     - moderate
+     - The open packet is completed to full length with 1 bits and the next
+       starts at the marked bit; the one-time step is specified.
+     - ``reframe``: packet lengths and the first in-frame bit against the
+       reference model
+   * - R9
+     - The bridge's core half was cleared asynchronously by ``rst_apb_n``; an
+       assertion 9.9 ns after a ``clk_core`` edge clears the write strobe inside
+       the registers' capture window.
+     - moderate
+     - The core-side copy of ``rst_apb_n`` is synchronized on assertion and
+       release and acts as a synchronous clear.
+     - ``resets``: ``rst_apb_n`` during a write at several phases; crossings
+       check
+   * - R10
+     - A DS3 packet with 24 payload words writes its last pair into word 0 of the
+       next slot, which may hold a valid packet.
+     - moderate
+     - Writes stop at the slot's word count and the packet is malformed.
+     - ``sequence``: overlong packet after an out-of-order neighbour
+   * - R11
+     - The 3% limit is the chip's supply-noise budget and drops add across
+       levels; a block at 2.5% leaves 0.5% for the chip grid.
+     - moderate
+     - The block takes 2% per rail, measured from the chip's TopMetal2
+       crossings; the integration notes state the split.
+     - sign-off ir check with the crossings as sources
+   * - R12
+     - Level-1 gates had no test enable, so in shift a channel's flops missed
+       shift clocks and every chain through it broke.
+     - moderate
+     - Every gate is an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+     - scan shift simulation through every chain
+   * - S1
+     - DS3, 93 slots: with the buffer nearly full, packet N+93 arrives at d = 92
+       and maps to the slot still being played. It is dropped as a duplicate,
+       or written and then cleared at the end of play.
+     - serious
+     - The window ends at SLOTS - 2; a slot and its valid bit are released
+       together after its last read; START_DEPTH is at most SLOTS - 1.
+     - ``window``: d = SLOTS - 2 with the buffer nearly full; slot-protocol
+       model
+   * - S2
+     - A payload repeating FF 00 00 FF passes the F-bit rule at every payload
+       phase. With only the first F-passing candidate checked on M-bits, a false
+       phase can win each time and the channel may never lock.
+     - serious
+     - Every candidate checks both F-bits and M-bits; in-frame needs both.
+     - ``reframe`` and the reference model's lock test with that payload
+   * - S3
+     - While the far end sends L packets on time, a level that counts only kept
+       packets falls to 0 in 0.7 ms and clock recovery slows the line.
+     - moderate
+     - The level counts every slot up to the newest in-window packet, L and
+       missing slots included; the start depth uses the same count.
+     - ``fill``: level with L packets arriving on time
+   * - S4
+     - The plan both answered requests on a disabled channel with AIS and
+       stopped that channel's clock, so one of the two could not hold.
+     - moderate
+     - The serializer runs on the ungated clock and answers every request on a
+       disabled or empty channel with 1.
+     - ``disable`` and the latency assertion
+   * - S5
+     - A reset of one domain cleared held address, write or read data while the
+       other domain was still capturing it; a core write of 0 to address 0
+       could follow.
+     - moderate
+     - Held bridge data has no reset and is loaded only at the start of its
+       handshake phase.
+     - ``resets``; crossings check
+   * - S6
+     - A packet open at a disable had part of its payload lost, then completed
+       after the enable and was accepted as the first good packet.
+     - moderate
+     - A packet whose control word arrived while its channel was not active is
+       discarded, and so is the rest of one whose channel stops.
+     - ``disable``: packet spanning a disable and an enable

@@ -1,0 +1,253 @@
+Cirque-CEP plan
+===============
+
+Cirque-CEP is the circuit-emulation engine of a multiservice edge chip. It
+frames eight DS3 or E3 lines, cuts each into packets of one DS3 M-subframe or
+two E3 quarter-frames, and queues them on one 32-bit egress stream. In the
+other direction it checks the sequence of packets from one 32-bit ingress
+stream, keeps them in a jitter buffer per channel and plays them out bit by bit
+on the line neighbor's request. It is one flat block in IHP SG13G2 with nine
+SRAM macros, closed at 100 MHz in a base outline and again in a narrower one.
+What is seen at the ports and registers is in the interface note. This note
+gives the structure, the clocking, the floorplan and the budgets.
+
+Units
+-----
+
+We keep one module per file, in ``rtl/``. Per-channel units are instantiated
+eight times in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Clock
+     - Function
+   * - ``cirque_cep``
+     - 1
+     -
+     - top: level-1 clock gates, units, port wiring
+   * - ``cep_line_slice``
+     - 8
+     - channel
+     - line receive registers, framer and packetizer of one channel
+   * - ``cep_framer_candidate``
+     - 8 x ``FRAMER_CANDIDATES``
+     - channel
+     - one DS3 bit phase of the search
+   * - ``cep_framer``, ``cep_framer_e3``, ``cep_packetizer``
+     - 8 each
+     - channel
+     - DS3 search and lock, E3 search and lock, byte slicing
+   * - ``cep_egress``
+     - 1
+     - core
+     - egress writer, slot queue, reader and ``pkt_tx`` output stage
+   * - ``cep_ingress``
+     - 1
+     - core
+     - ``pkt_rx`` input stage, parser and sequencer
+   * - ``cep_jb_channel``
+     - 8
+     - channel
+     - jitter-buffer port, SRAM, slot state and playout reader
+   * - ``cep_serializer``
+     - 8
+     - core
+     - transmit FIFO, shift register and request answer, never gated
+   * - ``cep_control``
+     - 1
+     - core, apb
+     - APB bridge, registers, counters, enable and disable sequences
+   * - ``cep_clock_gate``
+     - 8 + leaves
+     -
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``cep_sync``, ``cep_reset_sync``
+     - several
+     -
+     - two-flop synchronizer, reset synchronizer with scan bypass
+   * - ``cep_sram_jb``, ``cep_sram_egress``
+     - 8, 1
+     -
+     - wrappers of RM_IHPSG13_1P_1024x64_c2_bm_bist and
+       RM_IHPSG13_2P_512x32_c2_bm_bist
+
+Internal interfaces
+-------------------
+
+All internal signals are active high and synchronous to ``clk_core`` (or to a
+channel's gated branch of it) unless named ``_n``. ``rst_n`` is the core reset
+after its synchronizer, asynchronous assertion. ``clear`` is a synchronous clear
+that the enable and disable sequences hold for 4 cycles with the channel's clock
+running. ``active`` is high while the channel is running. ``mode`` (0 DS3, 1 E3)
+is stable while ``active`` is high.
+
+Packetizer to egress writer, one byte link per channel (``pz_``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pz_valid``
+     - 1
+     - a byte is offered; at most one every 8 cycles, except the last byte of a
+       padded packet which may follow the previous byte at once
+   * - ``pz_data``
+     - 8
+     - the byte, first bit in bit 7
+   * - ``pz_first``, ``pz_last``
+     - 1, 1
+     - first and last byte of a packet
+   * - ``pz_pad``
+     - 1
+     - with ``pz_last``: the packet ends early at a mark; the low bits of the
+       last byte after the real bits are already 1, and the egress buffer
+       completes the packet with 0xFF bytes
+   * - ``pz_seq``, ``pz_lflag``, ``pz_rflag``, ``pz_offset``
+     - 16, 1, 1, 3
+     - control word fields, valid with ``pz_last``
+
+The byte link has no back pressure. The egress writer keeps two words per
+channel and serves the channels round-robin at one SRAM write per cycle, which
+is far above the line rate. When ``active`` of a channel falls, the writer
+discards that channel's open packet and frees its slot.
+
+Sequencer to jitter-buffer channels, the slot bus (``sb_``), broadcast along
+the jitter-buffer block with a one-hot select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sb_select``
+     - 8
+     - one-hot channel of this cycle's operation, 0 when idle
+   * - ``sb_query``
+     - 1
+     - control word of a new packet: ``sb_seq``, ``sb_lflag``, ``sb_rflag``
+   * - ``sb_write``
+     - 1
+     - one 64-bit slot word: ``sb_word`` (0 to 11), ``sb_data``
+   * - ``sb_commit``, ``sb_keep``
+     - 1, 1
+     - end of the packet; ``sb_keep`` clear when it was malformed. May come in
+       the same cycle as the last ``sb_write``
+   * - ``sb_seq``, ``sb_lflag``, ``sb_rflag``
+     - 16, 1, 1
+     - control word fields
+   * - ``sb_word``, ``sb_data``
+     - 4, 64
+     - slot word index and data, first stream word in ``[63:32]``
+
+For each channel, operations come in packet order: one query, writes, one
+commit. The sequencer closes every packet it has opened with a commit, and
+stops sending operations for a channel whose ``active`` falls. The channel
+takes them in order through a queue. It decides at the query whether the packet
+is accepted, writes only accepted packets, and re-checks the window at the
+commit. A query and a commit never touch the SRAM, so only writes wait behind a
+read. Slot word w holds payload bytes 8w to 8w+7, byte 8w in bits 63:56. In
+the last slot word of a DS3 packet (bytes 80 to 87) the sequencer puts the
+OFFSET in bits 2:0 of byte 85 (other bits 0) and 0xFF in bytes 86 and 87.
+
+Playout reader to serializer, one byte link per channel (``pb_``): ``pb_valid``
+and ``pb_data`` (8 bits, first bit in bit 7) from the reader, ``pb_credit`` (one
+pulse per byte taken) from the serializer. The reader starts with 4 credits
+after ``clear``. The serializer drops its FIFO and any byte offered while
+``active`` is low.
+
+Events and status to the registers: one-cycle pulses per channel for each
+counter and each EVENTS bit, and levels for STATUS. The egress buffer gives
+``tx_packet``, ``tx_drop``, free slots and queued packets; the line slice
+``in_frame``, ``remote_defect``, ``lof``, ``lock``, ``pbit_error``; the ingress
+``rx_malformed``; the jitter-buffer channel ``rx_good``, ``rx_late``,
+``rx_early``, ``rx_duplicate``, ``rx_lflag``, ``play_missing``, ``resync``,
+``playing``, ``far_loss``, ``fill_level``; the serializer ``underrun``.
+
+Line to packet
+--------------
+
+The line registers sample ``line_rx_*`` at the west pins. The DS3 framer holds
+``FRAMER_CANDIDATES`` candidates. Each candidate is one 9-flop register bank
+with its own leaf clock gate, enabled only in the cycle its phase's bit
+arrives, and a one-hot phase ring selects it, so a bit in every cycle is
+served. One next-state block per framer (``cep_framer_update``) reads the
+selected bank and writes it back in the same cycle. The plan first gave every
+candidate its own rule logic; that costs about 70 cells a candidate, or about
+46,000 cells for the block at 85 candidates, while only one candidate can see
+any one bit. ``fcount`` and ``sub`` share one field, and ``mcount`` needs no
+flop because it reaches 2 only at the lock.
+
+Because only the selected candidate can lock, the lock is known in a register
+one cycle after its bit and needs no priority select. The bits reach the
+packetizer through one stage of delay, so the lock marks the M3 bit itself,
+the first bit of subframe 6. The plan allowed three stages for a pipelined
+select over all candidates, which this structure does not need. For E3 the
+mark lies 759 bits after the lock, so it needs no delay. While in frame the
+candidates are held in their start state and their clocks stay off.
+
+The packetizer shifts bits into a byte and offers each byte on its link. At a
+mark it closes the open packet with its real bits and ``pz_pad``, so the egress
+buffer, not the packetizer, supplies the padding. This keeps the packetizer at
+one byte per 8 bits and needs no FIFO for the new packet's first bytes.
+
+Egress buffer
+-------------
+
+The 512x32 two-port SRAM holds 20 slots of 25 words at word addresses 25 x s.
+A packet's payload words go to words 1 onward and the control word is written
+last into word 0; the slot then joins the completion queue with its channel,
+its real word count and its length. The reader pops the queue, reads ahead
+through a FIFO that covers the read latency and the output register slices,
+and substitutes 0xFFFFFFFF for words beyond a padded packet's real count. A
+slot is freed after its last word is read.
+
+Packet to line
+--------------
+
+The ingress registers sample ``pkt_rx_*`` at the east pins. The parser checks
+the format and pairs stream words into slot words. The sequencer sends the
+slot bus operations and counts malformed packets. Each jitter-buffer channel
+holds its base sequence number, base slot, slot-valid bitmap (93 bits), newest
+count and run count beside its SRAM and reader. It evaluates d at the query,
+so the sequencer needs no copy of these and no stall.
+
+The reader commits a slot when it starts to read it: the base advances by one
+and the slot stays in use until its last word is read, when its valid bit is
+cleared. Exactly one slot is committed and unreleased while playing, which is
+why the window stops at SLOTS - 2. Reads take priority over writes at the SRAM
+port. A read is needed at most once per 64 bits played, so the write queue of
+two entries never fills; an assertion checks it.
+
+Clocks, resets and gating
+-------------------------
+
+- ``clk_core`` feeds everything except the APB side of the bridge. The only
+  crossings are the bridge's request and acknowledge (two-flop synchronizers,
+  four-phase handshake), the held address, write data and read data, which are
+  qualified by them and have no reset, and the resets.
+- ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
+  through a reset synchronizer in their own domain. ``scan_mode`` bypasses the
+  synchronizers and holds the resets off. The core half of the bridge is
+  cleared synchronously by a copy of ``rst_apb_n`` synchronized into
+  ``clk_core`` on assertion and release.
+- Level 1: one ``sg13g2_slgcp_1`` per channel, fed by an enable flop in
+  ``cep_control`` on the ungated trunk. The branch clocks the channel's line
+  slice and jitter-buffer channel, the SRAM included. Level 2: leaf gates
+  inferred by synthesis per register bank with an enable. Every gate has its
+  test enable on ``scan_en``.
+- The serializers, the egress buffer, the ingress and the control unit run on
+  the ungated trunk and gate their banks on their own activity.
+
+Scan
+----
+
+Eight chains of equal length, stitched after placement. Both clocks run at
+50 MHz in shift. The ``clk_apb`` flops end chain 7 behind one lockup latch. No
+chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
+the RTL and the scan ports stand in the RTL so that RTL, netlist and LEF agree.
