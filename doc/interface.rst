@@ -167,7 +167,8 @@ Packet format
 
 A packet carries one channel's bits in order, the first bit in bit 7 of the
 first payload byte. Its first word is the control word, then follow the
-payload words. ``pkt_*_nbytes`` is 4 on every word except the last.
+payload words. ``pkt_*_nbytes`` is 4 on every word except the last. Bytes
+beyond ``nbytes`` in the last word carry no data and may have any value.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +248,8 @@ The framer tests ``FRAMER_CANDIDATES`` bit phases at once. A phase is the bit
 count modulo 85. With fewer than 85 candidates, candidate k tests phase
 (base + k) modulo 85, base starts at 0, and base advances by the candidate
 count (modulo 85) whenever 19,040 bits (four M-frames) pass with no lock since
-the block was started. Every candidate then restarts from its start values. Every candidate sees the bits of its phase (its
+the block was started. Every candidate then restarts from its start values.
+The count starts again at enable, at each rotation and at each loss of frame. Every candidate sees the bits of its phase (its
 overhead-bit hypotheses) and keeps:
 
 * ``pos``, 0 to 7, the place of the next bit in the overhead sequence above;
@@ -301,7 +303,10 @@ next bit.
 Packet to line
 --------------
 
-Every packet that arrives for an active channel is checked in this order:
+Every packet that arrives for an active channel goes through the checks below.
+The sequencer never stalls the stream, so the L and sequence checks are made
+when the control word arrives and the format is known only at eop. A packet
+can therefore be counted both late (or early, duplicate, L) and malformed.
 
 #. Format. The control word has sop set, every word but the last has nbytes 4,
    the channel stays the same, and eop comes at word 23 with nbytes 1 (DS3) or
@@ -320,11 +325,17 @@ Every packet that arrives for an active channel is checked in this order:
    kept free because it is the slot being read.
 #. At eop, an accepted and well-formed packet is checked again against the base
    at that time. If it is still in the window it is committed (``RX_GOOD``) and
-   becomes playable, otherwise it is late (``RX_LATE``).
+   becomes playable, otherwise it is late (``RX_LATE``). A packet whose slot
+   playout begins to read before its eop is late from that moment, and none of
+   its later words is written, so it can never land in a slot that has come
+   round again.
 
 The base is loaded from the first packet with L clear whose control word
 arrives while the channel has no base, after enable or after a
-resynchronization, so that packet has d = 0. A packet counted late or early adds
+resynchronization, so that packet has d = 0. This holds even when that packet
+turns out to be malformed, and its number then still counts toward the start
+depth. A resynchronization keeps the slot that the base maps to, so the new
+window never covers the slot being read. A packet counted late or early adds
 one to a run count, and an accepted, duplicate or L packet clears it. When the
 run count reaches ``RESYNC_COUNT``, the channel resynchronizes: it drops every
 kept packet, stops playing, clears its base and sets ``EVENTS.RESYNC``. The
@@ -338,9 +349,11 @@ channel is enabled again.
 Playout and fill level
 ----------------------
 
-A channel plays when the number of slots from the base up to and including the
-newest sequence number accepted or received with L (in window) reaches
-``START_DEPTH``. It then plays one slot after another. A committed slot plays
+A channel starts to play when the number of slots from the base up to and
+including the newest sequence number accepted or received with L (in window)
+reaches ``START_DEPTH``. The start, and the stop at a resynchronization, take
+effect at the end of the slot's worth of AIS being sent, so they come at most
+one slot late. The channel then plays one slot after another. A committed slot plays
 its payload. A slot with no committed packet plays as missing and counts in
 ``PLAY_MISSING``. Before playing, after a resynchronization and while a slot is
 missing, the channel sends:
@@ -487,9 +500,12 @@ Collisions
        window; on different slots both take effect
    * - commit and resynchronization in one cycle
      - the resynchronization wins and the packet is not kept
+   * - playout starting a slot in the cycle a control word or an eop is checked
+     - the check sees the new base, so the packet is late if it maps to the
+       slot now being read
    * - jitter-buffer read and write in one cycle
-     - the read goes first; the write waits in the channel's queue, which never
-       overflows
+     - the write goes first and the read follows in the next cycle; writes come
+       at most every other cycle, so a read never waits longer
    * - several channels starting an egress packet in one cycle
      - slots are taken in round-robin order; a channel that finds no free slot
        drops that packet (``TX_DROPS``), and its sequence number is used

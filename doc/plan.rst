@@ -111,10 +111,13 @@ Packetizer to egress writer, one byte link per channel (``pz_``):
      - 16, 1, 1, 3
      - control word fields, valid with ``pz_last``
 
-The byte link has no back pressure. The egress writer keeps two words per
-channel and serves the channels round-robin at one SRAM write per cycle, which
-is far above the line rate. When ``active`` of a channel falls, the writer
-discards that channel's open packet and frees its slot.
+The byte link has no back pressure. The egress writer keeps two byte pairs per
+channel and writes each pair as a half word under the SRAM's bit mask. The
+channels take the write port in fixed turns of one cycle, so a waiting pair is
+written within 8 cycles. Whole bytes would not fit: eight channels at one byte
+every 8 cycles already fill the port, and the control words come on top. When
+``active`` of a channel falls, the writer discards that channel's open packet
+and frees its slot.
 
 Sequencer to jitter-buffer channels, the slot bus (``sb_``), broadcast along
 the jitter-buffer block with a one-hot select:
@@ -147,13 +150,15 @@ the jitter-buffer block with a one-hot select:
 
 For each channel, operations come in packet order: one query, writes, one
 commit. The sequencer closes every packet it has opened with a commit, and
-stops sending operations for a channel whose ``active`` falls. The channel
-takes them in order through a queue. It decides at the query whether the packet
-is accepted, writes only accepted packets, and re-checks the window at the
-commit. A query and a commit never touch the SRAM, so only writes wait behind a
-read. Slot word w holds payload bytes 8w to 8w+7, byte 8w in bits 63:56. In
-the last slot word of a DS3 packet (bytes 80 to 87) the sequencer puts the
-OFFSET in bits 2:0 of byte 85 (other bits 0) and 0xFF in bytes 86 and 87.
+stops sending operations for a channel whose ``active`` falls. The channel acts
+on them as they arrive. It decides at the query whether the packet is
+accepted, writes only accepted packets, and re-checks the window at the
+commit. ``sb_data`` holds from one write to the next, because writes come at
+most every other cycle, so the SRAM data pins are driven from that register
+and the channel keeps no write queue. Slot word w holds payload bytes 8w to
+8w+7, byte 8w in bits 63:56. In the last slot word of a DS3 packet (bytes 80
+to 87) the sequencer puts the OFFSET in bits 2:0 of byte 85 (other bits 0) and
+0xFF in bytes 86 and 87.
 
 Playout reader to serializer, one byte link per channel (``pb_``): ``pb_valid``
 and ``pb_data`` (8 bits, first bit in bit 7) from the reader, ``pb_credit`` (one
@@ -200,12 +205,18 @@ Egress buffer
 -------------
 
 The 512x32 two-port SRAM holds 20 slots of 25 words at word addresses 25 x s.
-A packet's payload words go to words 1 onward and the control word is written
-last into word 0; the slot then joins the completion queue with its channel,
-its real word count and its length. The reader pops the queue, reads ahead
-through a FIFO that covers the read latency and the output register slices,
-and substitutes 0xFFFFFFFF for words beyond a padded packet's real count. A
-slot is freed after its last word is read.
+A packet takes a slot at its first write turn, from a 20-bit free map; with no
+slot free the whole packet is dropped. Payload goes to words 1 onward, and the
+control word is written last into word 0, with the channel, the mode and the
+real byte length in its bits 10:0. The completion queue then holds only slot
+numbers (20 x 5 bits). The reader reads word 0 first, takes those fields and
+sends bits 10:0 as 0. It reads ahead through a three-entry FIFO that covers
+the read latency and the output stage, and sends 0xFF for every byte beyond a
+padded packet's real length. A slot is freed after its last word is read.
+
+The first version assembled two whole words and two sets of control fields
+per channel and queued wide entries; it came to about 8,200 cells. The byte
+pairs and the fields kept in the SRAM brought the unit to about 3,400.
 
 Packet to line
 --------------
@@ -217,12 +228,21 @@ holds its base sequence number, base slot, slot-valid bitmap (93 bits), newest
 count and run count beside its SRAM and reader. It evaluates d at the query,
 so the sequencer needs no copy of these and no stall.
 
-The reader commits a slot when it starts to read it: the base advances by one
-and the slot stays in use until its last word is read, when its valid bit is
-cleared. Exactly one slot is committed and unreleased while playing, which is
-why the window stops at SLOTS - 2. Reads take priority over writes at the SRAM
-port. A read is needed at most once per 64 bits played, so the write queue of
-two entries never fills; an assertion checks it.
+The reader commits a slot when it starts to read it: the base advances by one,
+and the slot stays in use until its last word is read. Exactly one slot is
+committed and unreleased while playing, which is why the window stops at
+SLOTS - 2. At the SRAM port a write goes first and a read waits one cycle. The
+reader reads each word well ahead of need, so the wait costs nothing. d is
+taken at the query and the decision made one cycle later, in time for a first
+write that follows its query at once. The base advance waits for a query in
+flight, a commit and a write at the SRAM inputs, so a slot committed with its
+last write becomes playable only after that write has reached the SRAM.
+
+The plan first gave reads priority and every channel a two-entry write queue.
+With writes first, the queue and the channel's 64-bit data register go, which
+took the channel from about 2,800 to about 1,700 cells. Slot s uses words 8s
+to 8s+7 and, for the rest, DS3 words 744+2s and 745+2s and 930+s, E3 words
+680+4s to 683+4s, so no address needs a multiplier.
 
 Clocks, resets and gating
 -------------------------
