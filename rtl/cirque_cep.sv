@@ -1,6 +1,6 @@
 // Eight-channel DS3/E3 circuit emulation over packet.
 module cirque_cep #(
-  parameter int FRAMER_CANDIDATES = 85
+  parameter int FRAMER_CANDIDATES = 43
 ) (
   input  logic        clk_core,
   input  logic        clk_apb,

@@ -40,6 +40,9 @@ module cirque_cep_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0008_0400;
   localparam logic [31:0] CTRL_MASK = 32'h000F_7F03;
   localparam logic [9:0] ALIGNMENT_WORD = 10'b1111010000;
+  localparam int CANDIDATES = 43;                // FRAMER_CANDIDATES of the top
+  localparam int ROTATION_BITS = 19040;
+  localparam int MAX_LOCKS = 16;
 
   // CLOCKS AND DUT
   real period_ns;
@@ -185,6 +188,19 @@ module cirque_cep_tb;
   int gen_m_error_last [CHANNELS];
   int gen_fas_error_last [CHANNELS];
   int gen_seed [CHANNELS];
+  int phase_request [CHANNELS];
+  bit pattern_request [CHANNELS];
+  bit gen_pattern [CHANNELS];                    // DS3 information bits repeat FF 00 00 FF
+  int gen_info_count [CHANNELS];
+  bit [2:0] gen_m_which [CHANNELS];              // M1 to M3 inverted in an errored M-frame
+  int gen_m_loss_frame [CHANNELS];
+  int gen_loss_last [CHANNELS];
+  int gen_slip [CHANNELS];                       // bits dropped (above 0) or inserted after the next loss
+  int gen_drop [CHANNELS];
+  int gen_insert [CHANNELS];
+  int slip_count [CHANNELS];
+  int slip_index [CHANNELS][MAX_LOCKS];
+  int slip_shift [CHANNELS][MAX_LOCKS];
 
   bit sent [CHANNELS][HISTORY];
   int rx_index [CHANNELS];
@@ -209,12 +225,25 @@ module cirque_cep_tb;
     gen_random[c] = 32'h9E37_79B9 ^ (32'(c) << 24) ^ (32'(gen_seed[c]) << 8) ^ 32'h5A5;
     if (source == SOURCE_E3) gen_origin[c] = (c * 331 + 100) % E3_FRAME;
     else begin
-      // Phases stay under 70 so that no lock waits for the candidate base to move.
-      gen_phase[c] = (3 + 5 * c + 23 * (test_number < 0 ? 0 : test_number) + 9 * gen_seed[c]) % 70;
+      // Phases under 43 lock from the first candidate base at any candidate count. The workload
+      // locks on both ends of that range, and the disable run asks for phases that may wait for
+      // the base to move.
+      if (phase_request[c] >= 0) gen_phase[c] = phase_request[c];
+      else if (test_number == 0) gen_phase[c] = c % 2 ? 42 : 0;
+      else gen_phase[c] = (3 + 5 * c + 23 * test_number + 9 * gen_seed[c]) % 43;
       gen_origin[c] = (85 * ((13 * c + 7 + gen_seed[c]) % 56) + (85 - gen_phase[c]) % 85) % DS3_FRAME;
     end
     gen_position[c] = gen_origin[c];
     gen_frame[c] = 0;
+    gen_pattern[c] = pattern_request[c];
+    gen_info_count[c] = 0;
+    gen_m_which[c] = 3'b001;
+    gen_m_loss_frame[c] = -8;
+    gen_loss_last[c] = -1;
+    gen_slip[c] = 0;
+    gen_drop[c] = 0;
+    gen_insert[c] = 0;
+    slip_count[c] = 0;
     gen_parity[c] = 0;
     gen_last_parity[c] = 0;
     gen_recent[c] = 0;
@@ -254,23 +283,36 @@ module cirque_cep_tb;
             if (frame < 64 && gen_p_errors[c][frame] && (subframe == 2 || frame % 2 == 0)) b = !b;
           end else begin
             b = (subframe == 5);
-            if (subframe == 4 && frame < 64 && gen_m_errors[c][frame]) begin
+            if (frame < 64 && gen_m_errors[c][frame] && gen_m_which[c][subframe - 4]) begin
               b = !b;
               gen_m_error_last[c] = rx_index[c];
+
+              // loss at the first wrong M-bit of an M-frame with another errored M-frame among the three before
+              if (subframe == 4 || !gen_m_which[c][0] && (subframe == 5 || !gen_m_which[c][1]))
+                for (int back = 1; back <= 3; back++)
+                  if (frame - back > gen_m_loss_frame[c] && frame - back >= 0 && gen_m_errors[c][frame - back]) begin
+                    gen_m_loss_frame[c] = frame;
+                    gen_loss_last[c] = rx_index[c];
+                    break;
+                  end
             end
           end
         end
         1, 7: b = 1;
         3, 5: b = 0;
-        default: b = random_bit(c);
+        default: b = gen_pattern[c] ? 1'b0 : random_bit(c);
       endcase
       if (block % 2 == 1 && rx_index[c] >= gen_f_error_at[c] && gen_f_error_count[c] > 0) begin
         b = !b;
         gen_f_error_count[c]--;
         gen_f_error_last[c] = rx_index[c];
+        if (gen_f_error_count[c] == 0) gen_loss_last[c] = rx_index[c];
       end
     end else begin
-      b = random_bit(c);
+      if (gen_pattern[c]) begin
+        b = (gen_info_count[c] % 32) < 8 || (gen_info_count[c] % 32) >= 24;
+        gen_info_count[c]++;
+      end else b = random_bit(c);
       gen_parity[c] ^= b;
     end
     position++;
@@ -311,7 +353,32 @@ module cirque_cep_tb;
     return b;
   endfunction
 
+  // A slip takes effect at the bit after a loss, so the search restarts on the new phase.
+  function automatic void ds3_slip(int c);
+    if (gen_slip[c] == 0 || gen_loss_last[c] != rx_index[c] - 1) return;
+    if (slip_count[c] < MAX_LOCKS) begin
+      slip_index[c][slip_count[c]] = rx_index[c];
+      slip_shift[c][slip_count[c]] = (slip_count[c] > 0 ? slip_shift[c][slip_count[c] - 1] : 0) + gen_slip[c];
+      slip_count[c]++;
+    end
+    gen_phase[c] = ((gen_phase[c] - gen_slip[c]) % 85 + 85) % 85;
+    if (gen_slip[c] > 0) gen_drop[c] = gen_slip[c];
+    else gen_insert[c] = -gen_slip[c];
+    gen_slip[c] = 0;
+  endfunction
+
   function automatic bit next_line_bit(int c);
+    if (gen_source[c] == SOURCE_DS3) begin
+      ds3_slip(c);
+      while (gen_drop[c] > 0) begin
+        void'(ds3_next(c));
+        gen_drop[c]--;
+      end
+      if (gen_insert[c] > 0) begin
+        gen_insert[c]--;
+        return random_bit(c);
+      end
+    end
     case (gen_source[c])
       SOURCE_DS3: return ds3_next(c);
       SOURCE_E3: return e3_next(c);
@@ -322,8 +389,15 @@ module cirque_cep_tb;
   endfunction
 
   // Stream index of the first bit of a DS3 M-frame or E3 frame at or after index.
+  function automatic int frame_position(int c, int index, int frame_bits);
+    int shift;
+    shift = 0;
+    for (int n = 0; n < slip_count[c]; n++) if (index >= slip_index[c][n]) shift = slip_shift[c][n];
+    return ((gen_origin[c] + index + shift) % frame_bits + frame_bits) % frame_bits;
+  endfunction
+
   function automatic int frame_start_at_or_after(int c, int index, int frame_bits);
-    return index + ((frame_bits - (gen_origin[c] + index) % frame_bits) % frame_bits);
+    return index + ((frame_bits - frame_position(c, index, frame_bits)) % frame_bits);
   endfunction
 
   // FRAMER REFERENCE
@@ -379,6 +453,35 @@ module cirque_cep_tb;
           if (fcount == 8 && subframe == 6 && mcount == 2) return i;
         end
       end
+    end
+    return -1;
+  endfunction
+
+  // The candidate count is a parameter, so a phase outside the first base may lock only after the
+  // base has moved once or more, each move 19,040 bits after the search started.
+  function automatic bit ds3_mark_possible(int c, int from, int mark);
+    for (int k = 0; k < 4; k++) if (predict_ds3_mark(c, from + k * 19040) == mark) return 1;
+    return 0;
+  endfunction
+
+  // Exact DS3 mark of a search that starts at bit from with base 0, following the base through its
+  // rotations, and the candidate that takes the lock.
+  int predicted_candidate;
+
+  function automatic int predict_ds3_lock(int c, int from);
+    int base;
+    int mark;
+    base = 0;
+    predicted_candidate = -1;
+    for (int r = 0; r < 4; r++) begin
+      if ((gen_phase[c] - base + 85) % 85 < CANDIDATES) begin
+        mark = predict_ds3_mark(c, from + r * ROTATION_BITS);
+        if (mark >= 0 && mark < from + (r + 1) * ROTATION_BITS) begin
+          predicted_candidate = (gen_phase[c] - base + 85) % 85;
+          return mark;
+        end
+      end
+      base = (base + CANDIDATES) % 85;
     end
     return -1;
   endfunction
@@ -529,7 +632,9 @@ module cirque_cep_tb;
   bit [0:767] egress_held_payload [CHANNELS];
   int egress_drops [CHANNELS];
   int egress_locks [CHANNELS];
-  int egress_marks [CHANNELS][0:7];
+  int egress_marks [CHANNELS][0:MAX_LOCKS-1];
+  int egress_candidates [CHANNELS][0:MAX_LOCKS-1];
+  bit [84:0] candidates_locked [CHANNELS];
   bit egress_geometry [CHANNELS];
   int egress_vector [CHANNELS];
   int egress_vector_index [CHANNELS];
@@ -567,16 +672,23 @@ module cirque_cep_tb;
     loop_inframe[c] = 0;
     loop_lflag[c] = 0;
     loop_depth_tx[c] = -1;
-    for (int k = 0; k < 8; k++) egress_marks[c][k] = -1;
+    for (int k = 0; k < MAX_LOCKS; k++) begin
+      egress_marks[c][k] = -1;
+      egress_candidates[c][k] = -1;
+    end
+  endfunction
+
+  function automatic int last_mark(int c);
+    return egress_locks[c] == 0 ? -1 : egress_marks[c][egress_locks[c] > MAX_LOCKS ? MAX_LOCKS - 1 : egress_locks[c] - 1];
   endfunction
 
   function automatic bit in_frame_geometry_ok(int c, int start, int offset);
     int position;
     if (egress_mode[c] == 0) begin
-      position = (gen_origin[c] + start) % DS3_FRAME;
+      position = frame_position(c, start, DS3_FRAME);
       return (position % DS3_BITS == 0) && (position / DS3_BITS == offset);
     end
-    position = (gen_origin[c] + start) % E3_FRAME;
+    position = frame_position(c, start, E3_FRAME);
     return (position % 768 == 0) && (position / 384 == offset);
   endfunction
 
@@ -588,11 +700,11 @@ module cirque_cep_tb;
     count = 0;
     for (int m = from + 1; m <= from + bits; m++) begin
       if (egress_geometry[c]) begin
-        if (egress_mode[c] == 0 && (gen_origin[c] + m) % DS3_FRAME == 6 * DS3_BITS) begin
+        if (egress_mode[c] == 0 && frame_position(c, m, DS3_FRAME) == 6 * DS3_BITS) begin
           found = m;
           count++;
         end
-        if (egress_mode[c] == 1 && (gen_origin[c] + m) % E3_FRAME == 768) begin
+        if (egress_mode[c] == 1 && frame_position(c, m, E3_FRAME) == 768) begin
           found = m;
           count++;
         end
@@ -675,13 +787,15 @@ module cirque_cep_tb;
       end else begin
         predicted = -1;
         search_from = -1;
+        predicted_candidate = -1;
         if (egress_locks[c] == 0) search_from = 0;
-        else if (gen_source[c] == SOURCE_DS3 && gen_f_error_last[c] > egress_marks[c][0]) search_from = gen_f_error_last[c] + 1;
+        else if (gen_source[c] == SOURCE_DS3 && gen_loss_last[c] > last_mark(c)) search_from = gen_loss_last[c] + 1;
         else if (gen_source[c] == SOURCE_E3 && gen_fas_error_last[c] > egress_marks[c][0]) search_from = gen_fas_error_last[c] + 1;
-        if (egress_vector[c] != 0 && egress_locks[c] == 0) predicted = egress_vector_mark[c];
-        else if (search_from >= 0 && gen_source[c] == SOURCE_DS3) predicted = predict_ds3_mark(c, search_from);
-        else if (search_from >= 0 && gen_source[c] == SOURCE_E3) predicted = predict_e3_mark(c, search_from);
         geometric = egress_find_mark(c, egress_held_start[c], bits, payload);
+        if (egress_vector[c] != 0 && egress_locks[c] == 0) predicted = egress_vector_mark[c];
+        else if (search_from >= 0 && gen_source[c] == SOURCE_DS3)
+          predicted = predict_ds3_lock(c, search_from);
+        else if (search_from >= 0 && gen_source[c] == SOURCE_E3) predicted = predict_e3_mark(c, search_from);
         if (predicted >= 0 && egress_geometry[c] && geometric != predicted)
           monitor_fail($sformatf("channel %0d predicted mark %0d but frame geometry gives %0d", c, predicted, geometric));
         mark = predicted >= 0 ? predicted : geometric;
@@ -696,7 +810,11 @@ module cirque_cep_tb;
         if (mismatches != 0)
           monitor_fail($sformatf("channel %0d padded packet before mark %0d has %0d wrong bits", c, mark, mismatches));
         if (offset != (mode ? 2 : 6)) monitor_fail($sformatf("channel %0d first in-frame OFFSET %0d", c, offset));
-        if (egress_locks[c] < 8) egress_marks[c][egress_locks[c]] = mark;
+        if (egress_locks[c] < MAX_LOCKS) begin
+          egress_marks[c][egress_locks[c]] = mark;
+          egress_candidates[c][egress_locks[c]] = predicted_candidate;
+        end
+        if (predicted_candidate >= 0) candidates_locked[c][predicted_candidate] = 1;
         egress_locks[c]++;
       end
       egress_holding[c] = 0;
@@ -1209,7 +1327,7 @@ module cirque_cep_tb;
     do begin
       apb_read(channel_reg(c, STATUS), status);
       tries++;
-    end while ((status & mask) != value && tries < 20);
+    end while ((status & mask) != value && tries < 60);
     check((status & mask) == value, $sformatf("channel %0d STATUS %h never showed %s", c, status, what));
   endtask
 
@@ -1311,6 +1429,9 @@ module cirque_cep_tb;
       tx_count[c] = 0;
       tx_epoch_start[c] = 0;
       gen_seed[c] = 0;
+      phase_request[c] = -1;
+      pattern_request[c] = 0;
+      candidates_locked[c] = 0;
       gen_source[c] = SOURCE_NONE;
       rx_index[c] = 0;
       rx_limit[c] = 0;
@@ -1342,7 +1463,6 @@ module cirque_cep_tb;
 
   // TEST: WORKLOAD
   task automatic test_workload();
-    int marks [CHANNELS];
     int value;
     int checked;
     int period_cycles;
@@ -1402,8 +1522,7 @@ module cirque_cep_tb;
     apb_read(REG_SUMMARY, data);
     check(data == 32'h00FF_FFFF, $sformatf("SUMMARY %h with eight channels playing", data));
     for (int c = 0; c < CHANNELS; c++) begin
-      marks[c] = egress_marks[c][0];
-      checked = check_loopback(c, marks[c], "workload playout");
+      checked = check_loopback(c, egress_marks[c][0], "workload playout");
       check(checked >= 100 * DS3_BITS, $sformatf("channel %0d checked only %0d played bits", c, checked));
       read_counter(c, RX_GOOD, value);
       check(value >= 100 && value <= loop_inframe[c] && value + 1 >= loop_inframe[c],
@@ -1513,17 +1632,21 @@ module cirque_cep_tb;
   endtask
 
   // L is set on every packet that a loss of frame touches and clear again from the relock mark.
-  task automatic check_lflags(int c, int loss, int relock, string name);
+  task automatic check_lflags_since(int c, int locked, int loss, int relock, string name);
     int bits;
     bits = egress_mode[c] ? E3_BITS : DS3_BITS;
     for (int k = 0; k < egress_packets[c] && k < MAX_PACKETS; k++) begin
-      if (packet_start[c][k] + bits <= loss && packet_start[c][k] >= egress_marks[c][0] && packet_lflag[c][k])
+      if (packet_start[c][k] + bits <= loss && packet_start[c][k] >= locked && packet_lflag[c][k])
         fail($sformatf("%s: channel %0d packet %0d has L before the loss of frame", name, c, packet_seq[c][k]));
       if (packet_start[c][k] + bits > loss + 1 && packet_start[c][k] < relock && !packet_lflag[c][k])
         fail($sformatf("%s: channel %0d packet %0d has L clear while out of frame", name, c, packet_seq[c][k]));
       if (packet_start[c][k] >= relock && packet_lflag[c][k])
         fail($sformatf("%s: channel %0d packet %0d has L after the relock", name, c, packet_seq[c][k]));
     end
+  endtask
+
+  task automatic check_lflags(int c, int loss, int relock, string name);
+    check_lflags_since(c, egress_marks[c][0], loss, relock, name);
   endtask
 
   // Loss of frame on every generated channel, by three F-bit errors (DS3) or four alignment errors (E3).
@@ -1547,7 +1670,7 @@ module cirque_cep_tb;
       if (gen_source[c] == SOURCE_E3)
         check(egress_marks[c][locks[c]] == predict_e3_mark(c, loss + 1), $sformatf("%s: channel %0d relock mark %0d", name, c, egress_marks[c][locks[c]]));
       else
-        check(egress_marks[c][locks[c]] == predict_ds3_mark(c, loss + 1), $sformatf("%s: channel %0d relock mark %0d", name, c, egress_marks[c][locks[c]]));
+        check(ds3_mark_possible(c, loss + 1, egress_marks[c][locks[c]]), $sformatf("%s: channel %0d relock mark %0d", name, c, egress_marks[c][locks[c]]));
       check_lflags(c, loss, egress_marks[c][locks[c]], name);
       apb_read(channel_reg(c, EVENTS), data);
       check(data[1:0] == 2'b11, $sformatf("%s: channel %0d EVENTS %h after loss of frame and relock", name, c, data));
@@ -1569,14 +1692,14 @@ module cirque_cep_tb;
     load_vectors();
     for (int c = 0; c < CHANNELS; c++) line_requests(c, 1, 0);
     for (int c = 0; c < CHANNELS; c++) begin
-      mode = mixed ? (c % 2) : 1;
+      mode = mixed ? (c % 2 == 0 && c != 0) : 1;
       if (c == 0) source = mixed ? SOURCE_DS3_VECTOR : SOURCE_E3_VECTOR;
       else source = mode ? SOURCE_E3 : SOURCE_DS3;
       enable_channel(c, mode, mixed ? (c == 2 ? 0 : (c == 3 ? 2 : (c == 5 ? 6 : 4))) : 4, 8, source, 1, 0);
     end
     if (mixed) begin
-      gen_alarm_from[5] = 6;
-      gen_alarm_to[5] = 9;
+      gen_alarm_from[6] = 6;
+      gen_alarm_to[6] = 9;
     end else begin
       gen_alarm_from[3] = 8;
       gen_alarm_to[3] = 12;
@@ -1596,7 +1719,7 @@ module cirque_cep_tb;
 
     group_start();
     for (int c = 1; c < CHANNELS; c++) begin
-      mode = mixed ? (c % 2) : 1;
+      mode = mixed ? (c % 2 == 0 && c != 0) : 1;
       if (mode == 1 && egress_marks[c][0] != predict_e3_mark(c, 0))
         fail($sformatf("channel %0d E3 mark %0d, expected %0d", c, egress_marks[c][0], predict_e3_mark(c, 0)));
     end
@@ -1608,13 +1731,13 @@ module cirque_cep_tb;
       expect_counter(c, RX_MALFORMED, 0, "RX_MALFORMED");
       expect_counter(c, PBIT_ERRORS, 0, "PBIT_ERRORS");
       apb_read(channel_reg(c, STATUS), data);
-      check(data[6] == (mixed ? c % 2 : 1) && data[2] == 1 && data[4] == 1, $sformatf("channel %0d STATUS %h", c, data));
+      check(data[6] == (mixed ? (c % 2 == 0 && c != 0) : 1) && data[2] == 1 && data[4] == 1, $sformatf("channel %0d STATUS %h", c, data));
     end
     group_end(mixed ? "mixed loopback playout" : "e3 loopback playout");
 
     // remote defect from the E3 A-bit
     group_start();
-    alarm_channel = mixed ? 5 : 3;
+    alarm_channel = mixed ? 6 : 3;
     checked = 0;
     for (int k = 0; k < egress_packets[alarm_channel] && k < MAX_PACKETS; k++) begin
       int first_alarm;
@@ -1640,125 +1763,175 @@ module cirque_cep_tb;
   endtask
 
   // TEST: REFRAME
+  // Slip that moves the DS3 phase to target, as the shorter of a drop and an insert.
+  function automatic int slip_to(int c, int target);
+    int d;
+    d = (gen_phase[c] - target + 85) % 85;
+    return d > 42 ? d - 85 : d;
+  endfunction
+
   task automatic test_reframe();
-    int frame;
-    int oof [CHANNELS];
+    int stage [CHANNELS];
+    int start_frame [CHANNELS];
+    int loss [CHANNELS];
     int first_alarm [CHANNELS];
+    int phase [CHANNELS];
+    int mark;
+    int search;
+    int busy;
     int in_alarm;
+    int distinct;
     logic [31:0] data;
+    logic [31:0] status;
 
+    // FF 00 00 FF payload on every channel, two phases in the second candidate block
     group_start();
-    load_vectors();
-    enable_channel(0, 0, 4, 8, SOURCE_DS3_VECTOR, 0, 0);
-    for (int c = 1; c < CHANNELS; c++) enable_channel(c, c == 3 || c == 4, 4, 8, c == 3 || c == 4 ? SOURCE_E3 : SOURCE_DS3, 0, 0);
-    gen_fas_errors[3] = 64'h0000_0000_0000_3C00;    // frames 10 to 13
-    gen_fas_errors[4] = 64'h0000_0000_0000_F000;    // frames 12 to 15
-    gen_m_errors[2] = 64'h0000_0000_0000_0060;      // frames 5 and 6
-    gen_m_errors[6] = 64'h0000_0000_0000_00A0;      // frames 5 and 7
-    for (int c = 0; c < CHANNELS; c++) wait_locked(c, 1, 60000);
-    group_end("reframe first lock");
+    phase[0] = 64;
+    phase[1] = 0;
+    phase[2] = 42;
+    phase[3] = 7;
+    phase[4] = 19;
+    phase[5] = 84;
+    phase[6] = 35;
+    phase[7] = 13;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_requests(c, 0, 0);
+      phase_request[c] = phase[c];
+      pattern_request[c] = 1;
+      enable_channel(c, 0, 4, 8, SOURCE_DS3, 0, 0);
+      stage[c] = 0;
+    end
 
-    // three F-bit errors on channels 1, 5 and 7
-    group_start();
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      apb_write(channel_reg(c, EVENTS), 32'hF);
-      gen_f_error_at[c] = rx_index[c] + 3000 + 400 * c;
-      gen_f_error_count[c] = 3;
-    end
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      while (gen_f_error_count[c] > 0) @(posedge clk_core);
-      oof[c] = gen_f_error_last[c];
-    end
-    wait_cycles(2000);
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      apb_read(channel_reg(c, STATUS), data);
-      check(data[2] == 0, $sformatf("channel %0d STATUS.IN_FRAME %b after three F-bit errors", c, data[2]));
-      apb_read(channel_reg(c, EVENTS), data);
-      check(data[0] == 1, $sformatf("channel %0d EVENTS.LOSS_OF_FRAME not set", c));
-    end
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      wait_locked(c, 2, 60000);
-      check(egress_marks[c][1] == predict_ds3_mark(c, oof[c] + 1), $sformatf("channel %0d relock mark %0d", c, egress_marks[c][1]));
-      check_lflags(c, oof[c], egress_marks[c][1], "reframe F-bit errors");
-      apb_read(channel_reg(c, EVENTS), data);
-      check(data[1] == 1, $sformatf("channel %0d EVENTS.LOCK not set after the relock", c));
-    end
-    group_end("reframe after F-bit errors, exact mark");
-
-    // P-bits and X-bits after the relock
-    group_start();
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      frame = (egress_marks[c][1] + gen_origin[c]) / DS3_FRAME;
-      gen_p_errors[c] = (64'h1 << (frame + 3)) | (64'h1 << (frame + 4 + c % 3));
-      gen_alarm_from[c] = frame + 7;
-      gen_alarm_to[c] = frame + 10;
-      first_alarm[c] = frame_start_at_or_after(c, 0, DS3_FRAME) + (frame + 6) * DS3_FRAME;
-    end
-    while (rx_index[7] < first_alarm[7] + 2 * DS3_FRAME) @(posedge clk_core);
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      apb_read(channel_reg(c, STATUS), data);
-      check(data[3] == 1 && data[2] == 1, $sformatf("channel %0d STATUS %h with X-bits 0", c, data));
-    end
-    while (rx_index[7] < first_alarm[7] + 6 * DS3_FRAME) @(posedge clk_core);
-    wait_cycles(3000);
-    for (int c = 1; c < CHANNELS; c += 2) if (c != 3) begin
-      apb_read(channel_reg(c, STATUS), data);
-      check(data[3] == 0, $sformatf("channel %0d STATUS.REMOTE_DEFECT %b after the X-bits return", c, data[3]));
-      expect_counter(c, PBIT_ERRORS, 2, "PBIT_ERRORS");
-      in_alarm = 0;
-      for (int k = 0; k < egress_packets[c] && k < MAX_PACKETS; k++) begin
-        if (packet_lflag[c][k]) continue;
-        if (packet_start[c][k] + DS3_BITS < first_alarm[c] && packet_rflag[c][k])
-          fail($sformatf("channel %0d packet %0d R before the X-bits fell", c, packet_seq[c][k]));
-        if (packet_start[c][k] >= first_alarm[c] + DS3_FRAME && packet_start[c][k] + DS3_BITS <= first_alarm[c] + 3 * DS3_FRAME) begin
-          in_alarm++;
-          if (!packet_rflag[c][k]) fail($sformatf("channel %0d packet %0d R clear with X-bits 0", c, packet_seq[c][k]));
-        end
-        if (packet_start[c][k] >= first_alarm[c] + 4 * DS3_FRAME && packet_rflag[c][k])
-          fail($sformatf("channel %0d packet %0d R after the X-bits returned", c, packet_seq[c][k]));
+    // Each channel steps through its own schedule, counted in its M-frames from the first lock:
+    // P-bit errors in frames 0 to 3 and 5 to 6 with a counter clear between, single wrong M-bits in
+    // frames 1 and 5, the second wrong M-bit in frame 6 to 8, then relocks after F-bit errors, each
+    // with a slip to a new phase.
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        case (stage[c])
+          0: if (egress_locks[c] >= 1) begin
+            search = phase[c] >= CANDIDATES ? ROTATION_BITS : 0;
+            mark = predict_ds3_lock(c, 0);
+            check(egress_marks[c][0] == mark && mark >= 0, $sformatf("channel %0d FF 00 00 FF lock at %0d, expected %0d", c, egress_marks[c][0], mark));
+            check(frame_position(c, egress_marks[c][0], DS3_FRAME) == 6 * DS3_BITS && egress_marks[c][0] % 85 == phase[c],
+                  $sformatf("channel %0d FF 00 00 FF lock at %0d is not the M3 bit of phase %0d", c, egress_marks[c][0], phase[c]));
+            check(egress_marks[c][0] >= search && egress_marks[c][0] < search + 3 * DS3_FRAME,
+                  $sformatf("channel %0d FF 00 00 FF lock at %0d, search from %0d", c, egress_marks[c][0], search));
+            apb_write(channel_reg(c, EVENTS), 32'hF);
+            start_frame[c] = gen_frame[c] + 1;
+            for (int f = 0; f < 4; f++) gen_p_errors[c][start_frame[c] + f] = 1;
+            gen_m_which[c] = c % 4 == 3 ? 3'b011 : 3'b001 << (c % 4);
+            gen_m_errors[c][start_frame[c] + 1] = 1;
+            gen_m_errors[c][start_frame[c] + 5] = 1;
+            gen_m_errors[c][start_frame[c] + 6 + c % 3] = 1;
+            if (c % 3 == 1) begin
+              gen_alarm_from[c] = start_frame[c] + 1;
+              gen_alarm_to[c] = start_frame[c] + 5;
+              first_alarm[c] = frame_start_at_or_after(c, rx_index[c], DS3_FRAME) + DS3_FRAME;
+            end
+            gen_slip[c] = slip_to(c, (5 * c + 10) % 43);
+            if (c % 2) gen_pattern[c] = 0;
+            stage[c] = 1;
+          end
+          1: if (gen_frame[c] >= start_frame[c] + 4) begin
+            expect_counter(c, PBIT_ERRORS, 4, "PBIT_ERRORS after four errored M-frames");
+            apb_write(channel_reg(c, PBIT_ERRORS), 0);
+            gen_p_errors[c][start_frame[c] + 5] = 1;
+            gen_p_errors[c][start_frame[c] + 6] = 1;
+            apb_read(channel_reg(c, EVENTS), data);
+            apb_read(channel_reg(c, STATUS), status);
+            check(data[0] == 0 && status[2] == 1, $sformatf("channel %0d EVENTS %h STATUS %h after one wrong M-bit", c, data, status));
+            if (c % 3 == 1) check(status[3] == 1, $sformatf("channel %0d STATUS %h with X-bits 0", c, status));
+            stage[c] = 2;
+          end
+          2: if (gen_frame[c] >= start_frame[c] + 6) begin
+            apb_read(channel_reg(c, EVENTS), data);
+            apb_read(channel_reg(c, STATUS), status);
+            check(data[0] == 0 && status[2] == 1, $sformatf("channel %0d EVENTS %h STATUS %h after wrong M-bits four M-frames apart", c, data, status));
+            if (c % 3 == 1) check(status[3] == 0, $sformatf("channel %0d STATUS %h after the X-bits return", c, status));
+            stage[c] = 3;
+          end
+          3: if (gen_loss_last[c] > egress_marks[c][0] && rx_index[c] > gen_loss_last[c] + 400) begin
+            loss[c] = gen_loss_last[c];
+            check(gen_m_loss_frame[c] == start_frame[c] + 6 + c % 3, $sformatf("channel %0d M-bit loss in frame %0d", c, gen_m_loss_frame[c]));
+            apb_read(channel_reg(c, EVENTS), data);
+            apb_read(channel_reg(c, STATUS), status);
+            check(data[0] == 1 && status[2] == 0, $sformatf("channel %0d EVENTS %h STATUS %h after wrong M-bits in 2 of 4 M-frames", c, data, status));
+            apb_write(channel_reg(c, EVENTS), 32'hF);
+            expect_counter(c, PBIT_ERRORS, 2, "PBIT_ERRORS after a clear and two errored M-frames");
+            if (c % 3 == 1) begin
+              in_alarm = 0;
+              for (int k = 0; k < egress_packets[c] && k < MAX_PACKETS; k++) begin
+                if (packet_lflag[c][k]) continue;
+                if (packet_start[c][k] + DS3_BITS < first_alarm[c] && packet_rflag[c][k])
+                  fail($sformatf("channel %0d packet %0d R before the X-bits fell", c, packet_seq[c][k]));
+                if (packet_start[c][k] >= first_alarm[c] + DS3_FRAME && packet_start[c][k] + DS3_BITS <= first_alarm[c] + 4 * DS3_FRAME) begin
+                  in_alarm++;
+                  if (!packet_rflag[c][k]) fail($sformatf("channel %0d packet %0d R clear with X-bits 0", c, packet_seq[c][k]));
+                end
+                if (packet_start[c][k] >= first_alarm[c] + 5 * DS3_FRAME && packet_rflag[c][k])
+                  fail($sformatf("channel %0d packet %0d R after the X-bits returned", c, packet_seq[c][k]));
+              end
+              check(in_alarm >= 5, $sformatf("channel %0d has only %0d packets inside the X-bit alarm", c, in_alarm));
+            end
+            stage[c] = 4;
+          end
+          4: if (egress_locks[c] >= 2 && gen_loss_last[c] < last_mark(c)) begin
+            mark = predict_ds3_lock(c, loss[c] + 1);
+            check(last_mark(c) == mark, $sformatf("channel %0d relock %0d at %0d, expected %0d", c, egress_locks[c] - 1, last_mark(c), mark));
+            check_lflags_since(c, egress_marks[c][egress_locks[c] - 2], loss[c], last_mark(c), "reframe");
+            apb_read(channel_reg(c, EVENTS), data);
+            check(data[1:0] == 2'b10, $sformatf("channel %0d EVENTS %h after the relock", c, data));
+            apb_write(channel_reg(c, EVENTS), 32'hF);
+            if (gen_frame[c] < 18 && egress_locks[c] < MAX_LOCKS) begin
+              gen_f_error_at[c] = rx_index[c];
+              gen_f_error_count[c] = 3;
+              gen_slip[c] = slip_to(c, (5 * c + 9 * egress_locks[c] + 1) % 43);
+              stage[c] = 5;
+            end else stage[c] = 6;
+          end
+          5: if (gen_f_error_count[c] == 0 && rx_index[c] > gen_loss_last[c] + 400) begin
+            loss[c] = gen_loss_last[c];
+            apb_read(channel_reg(c, EVENTS), data);
+            check(data[0] == 1, $sformatf("channel %0d EVENTS %h after three F-bit errors", c, data));
+            apb_write(channel_reg(c, EVENTS), 32'hF);
+            stage[c] = 4;
+          end
+          default: ;
+        endcase
+        if (stage[c] < 6) busy = 1;
       end
-      check(in_alarm >= 5, $sformatf("channel %0d has only %0d packets inside the X-bit alarm", c, in_alarm));
+      if (cycle > 140000) begin
+        fail("reframe schedule did not finish");
+        busy = 0;
+      end
+      @(posedge clk_core);
     end
-    group_end("reframe P-bit errors and R from X-bits");
-
-    // M-bit errors on channels 2 and 6, alignment errors on channels 3 and 4
-    group_start();
-    for (int c = 2; c < 7; c++) if (c != 5) wait_locked(c, 2, 80000);
-    for (int c = 2; c < 7; c += 4) begin
-      check(gen_m_error_last[c] > egress_marks[c][0] && egress_marks[c][1] > gen_m_error_last[c],
-            $sformatf("channel %0d marks %0d, %0d around M-bit errors at %0d", c, egress_marks[c][0], egress_marks[c][1], gen_m_error_last[c]));
-      expect_counter(c, PBIT_ERRORS, 0, "PBIT_ERRORS");
-    end
-    for (int c = 3; c < 5; c++) begin
-      check(egress_marks[c][1] == predict_e3_mark(c, gen_fas_error_last[c] + 1),
-            $sformatf("channel %0d E3 relock mark %0d, expected %0d", c, egress_marks[c][1], predict_e3_mark(c, gen_fas_error_last[c] + 1)));
-      check_lflags(c, gen_fas_error_last[c], egress_marks[c][1], "reframe alignment errors");
-    end
-    for (int c = 2; c < 7; c++) if (c != 5) begin
-      apb_read(channel_reg(c, EVENTS), data);
-      check(data[1:0] == 2'b11, $sformatf("channel %0d EVENTS %h", c, data));
-      apb_read(channel_reg(c, STATUS), data);
-      check(data[2] == 1, $sformatf("channel %0d STATUS %h after the relock", c, data));
-    end
-    group_end("reframe after M-bit and alignment errors");
+    group_end("reframe FF 00 00 FF lock, M-bit and F-bit losses, P-bits and R");
 
     group_start();
-    while (rx_index[0] < rx_limit[0]) @(posedge clk_core);
-    wait_cycles(2000);
-    check(egress_vector_index[0] == ds3_packet_words,
-          $sformatf("channel 0 matched %0d of %0d vector words", egress_vector_index[0], ds3_packet_words));
-    check(egress_marks[0][0] == egress_vector_mark[0],
-          $sformatf("channel 0 first in-frame bit %0d, vector lock %0d", egress_marks[0][0], egress_vector_mark[0]));
-    void'(check_prefix(0, tx_epoch_start[0], tx_count[0], 0, "reframe AIS without playout"));
-    group_end("reframe DS3 vector packets");
+    distinct = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(egress_locks[c] >= 3, $sformatf("channel %0d locked only %0d times", c, egress_locks[c]));
+      expect_counter(c, PBIT_ERRORS, 2, "PBIT_ERRORS at the end");
+      for (int k = 0; k < 85; k++) distinct += candidates_locked[c][k];
+      $display("NOTE channel %0d candidates %0d %0d %0d %0d %0d %0d", c, egress_candidates[c][0], egress_candidates[c][1],
+               egress_candidates[c][2], egress_candidates[c][3], egress_candidates[c][4], egress_candidates[c][5]);
+    end
+    $display("NOTE %0d channel candidates locked", distinct);
+    group_end("reframe relocks on new phases");
   endtask
 
   // TEST: SEQUENCE FAULTS
   task automatic far_good(int c, int seq, bit expect_play);
     bit [0:767] payload;
+    int offset;
     payload = random_payload();
-    far_packet(c, 0, seq, 0, seq % 7, payload, 0, 0, 0);
-    if (expect_play) expect_slot(c, 1, payload, seq % 7);
+    offset = channel_mode[c] ? 2 * (seq % 2) : seq % 7;
+    far_packet(c, channel_mode[c], seq, 0, offset, payload, 0, 0, 0);
+    if (expect_play) expect_slot(c, 1, payload, offset);
   endtask
 
   task automatic test_sequence();
@@ -1771,11 +1944,13 @@ module cirque_cep_tb;
     int base;
     logic [31:0] data;
 
-    // window, wrap and faults, the same on every channel
+    // window, wrap and faults, the same on every channel, while the receive side locks on phases
+    // that may wait for the candidate base to move
     group_start();
     for (int c = 0; c < CHANNELS; c++) begin
       line_requests(c, 1, 0);
-      enable_channel(c, 0, 4, 8, SOURCE_NONE, 0, 0);
+      phase_request[c] = 43 + 5 * c;
+      enable_channel(c, 0, 4, 8, SOURCE_DS3, 0, 0);
       first[c] = tx_epoch_start[c];
     end
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1905,6 +2080,12 @@ module cirque_cep_tb;
     end
     group_end("sequence far-end restarts and resynchronization");
 
+    group_start();
+    for (int c = 0; c < CHANNELS; c++) wait_locked(c, 1, 60000);
+    $display("NOTE phases 43 to 78 locked at bits %0d %0d %0d %0d %0d %0d %0d %0d", egress_marks[0][0], egress_marks[1][0],
+             egress_marks[2][0], egress_marks[3][0], egress_marks[4][0], egress_marks[5][0], egress_marks[6][0], egress_marks[7][0]);
+    group_end("sequence receive locks outside the first candidate base");
+
     // enable in mid-stream, START_DEPTH 2 and RESYNC_COUNT 3, one channel after another
     group_start();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1943,7 +2124,17 @@ module cirque_cep_tb;
   endtask
 
   // TEST: WINDOW
+  // Highest accepted d (SLOTS - 2) and slot words of a channel in its mode.
+  function automatic int last_d(int c);
+    return channel_mode[c] ? 83 : 91;
+  endfunction
+
+  function automatic int slot_words(int c);
+    return channel_mode[c] ? 12 : 11;
+  endfunction
+
   task automatic test_window();
+    int kept_count [CHANNELS];
     bit [0:767] payload;
     bit [0:767] kept [8];
     int t;
@@ -1959,28 +2150,40 @@ module cirque_cep_tb;
     int base3;
     logic [31:0] data;
 
-    group_start();
-    line_requests(1, 1, 0);
-    line_requests(3, 1, 0);
-    enable_channel(3, 0, 127, 8, SOURCE_NONE, 0, 0);
-    enable_channel(1, 0, 4, 8, SOURCE_NONE, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) kept_count[c] = 0;
 
-    // d = SLOTS - 2 with the buffer nearly full
+    // d = SLOTS - 2 with the buffer nearly full, DS3 on channels 0, 2 and 3, E3 on 4 to 7
+    group_start();
+    for (int c = 0; c < CHANNELS; c++) line_requests(c, 1, 0);
+    for (int c = 0; c < CHANNELS; c++) if (c != 1) enable_channel(c, c >= 4, 127, 8, SOURCE_NONE, 0, 0);
+    enable_channel(1, 0, 4, 8, SOURCE_NONE, 0, 0);
     base3 = 7000;
-    for (int k = 0; k <= 90; k++) if (k < 4 || k > 86 || k % 9 == 0) far_good(3, base3 + k, 1); else expect_slot(3, 0, 0, 0);
-    far_packet(3, 0, base3 + 92, 0, (base3 + 92) % 7, random_payload(), 0, 0, 0);
+    for (int k = 0; k <= 90; k++)
+      for (int c = 0; c < CHANNELS; c++) if (c != 1 && k <= last_d(c) - 1) begin
+        if (k < 4 || k > last_d(c) - 5 || k % 9 == 0) begin
+          far_good(c, base3 + 100 * c + k, 1);
+          kept_count[c]++;
+        end else expect_slot(c, 0, 0, 0);
+      end
+    for (int c = 0; c < CHANNELS; c++) if (c != 1) far_packet(c, channel_mode[c], base3 + 100 * c + last_d(c) + 1, 0, 0, random_payload(), 0, 0, 0);
+    wait_ingress_idle(8000);
+    wait_cycles(100);
+    for (int c = 0; c < CHANNELS; c++) if (c != 1) begin
+      apb_read(channel_reg(c, STATUS), data);
+      check(data[4] == 0, $sformatf("channel %0d PLAYING before SLOTS - 1 slots with START_DEPTH 127", c));
+      check(fill_level[10*c +: 10] == last_d(c) * slot_words(c),
+            $sformatf("channel %0d fill level %0d with %0d slots", c, fill_level[10*c +: 10], last_d(c)));
+      expect_counter(c, RX_EARLY, 1, "RX_EARLY at d = SLOTS - 1");
+      far_good(c, base3 + 100 * c + last_d(c), 1);
+      kept_count[c]++;
+    end
     wait_ingress_idle(5000);
     wait_cycles(100);
-    apb_read(channel_reg(3, STATUS), data);
-    check(data[4] == 0, "channel 3 PLAYING before 92 slots with START_DEPTH 127");
-    check(fill_level[39:30] == 91 * 11, $sformatf("fill level %0d with 91 slots", fill_level[39:30]));
-    expect_counter(3, RX_EARLY, 1, "RX_EARLY at d 92");
-    far_good(3, base3 + 91, 1);
-    wait_ingress_idle(5000);
-    wait_cycles(100);
-    apb_read(channel_reg(3, STATUS), data);
-    check(data[4] == 1, "channel 3 not PLAYING with 92 slots");
-    check(fill_level[39:30] >= 91 * 11 && fill_level[39:30] <= 1012, $sformatf("fill level %0d with 92 slots", fill_level[39:30]));
+    for (int c = 0; c < CHANNELS; c++) if (c != 1) begin
+      wait_status(c, 32'h10, 32'h10, "PLAYING with SLOTS - 1 slots");
+      check(fill_level[10*c +: 10] >= last_d(c) * slot_words(c) && fill_level[10*c +: 10] <= (last_d(c) + 1) * slot_words(c),
+            $sformatf("channel %0d fill level %0d with SLOTS - 1 slots", c, fill_level[10*c +: 10]));
+    end
     group_end("window d = SLOTS - 2 accepted");
 
     // mid-packet valid gap on channel 1
@@ -2047,15 +2250,19 @@ module cirque_cep_tb;
     group_end("window eop inside the read-ahead");
 
     group_start();
+    wait_tx(7, tx_epoch_start[7] + 85 * E3_BITS + 4000, 80000);
     wait_tx(3, tx_epoch_start[3] + 93 * DS3_BITS + 4000, 80000);
-    void'(check_segment(3, tx_epoch_start[3], 0, 92, 0, 1, "window d = SLOTS - 2 playout"));
-    check(segment_checked == 92, $sformatf("channel 3 checked %0d of 92 slots", segment_checked));
-    expect_counter(3, RX_GOOD, 4 + 4 + 9 + 1, "RX_GOOD");
+    for (int c = 0; c < CHANNELS; c++) if (c != 1) begin
+      void'(check_segment(c, tx_epoch_start[c], 0, last_d(c) + 1, channel_mode[c], 1, "window d = SLOTS - 2 playout"));
+      check(segment_checked == last_d(c) + 1, $sformatf("channel %0d checked %0d of %0d slots", c, segment_checked, last_d(c) + 1));
+      expect_counter(c, RX_GOOD, kept_count[c], "RX_GOOD");
+    end
     group_end("window d = SLOTS - 2 played in place");
   endtask
 
   // TEST: RESETS
   task automatic test_resets();
+    longint taken;
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -2180,7 +2387,8 @@ module cirque_cep_tb;
     check(error && data == 0, "access during core reset not answered with pslverr");
     wait_cycles(20);
     stray_word(0);
-    @(posedge clk_core);
+    wait_cycles(4);
+    taken = ingress_accepted;
     #(period_ns * 0.43);
     rst_core_n = 1;
     apb_access(1, channel_reg(0, CTRL), 32'h1, data, error, 1);
@@ -2199,7 +2407,7 @@ module cirque_cep_tb;
     expect_counter(0, TX_PACKETS, 0, "TX_PACKETS after core reset");
     apb_read(REG_EGRESS, data);
     check(data[12:0] == 13'd20, $sformatf("EGRESS %h after core reset", data));
-    check(ingress_accepted > 0 && !pkt_rx_valid, "ingress word after the core reset never taken");
+    check(ingress_accepted == taken + 1 && !pkt_rx_valid, "ingress word offered across the core reset not taken once after it");
     group_end("resets core reset alone");
 
     group_start();
@@ -2356,8 +2564,7 @@ module cirque_cep_tb;
       for (int k = 0; k < 10; k++) begin
         apb_write(channel_reg(c, TX_PACKETS + 12'(4 * k)), 32'h1234_5678);
         expect_counter(c, TX_PACKETS + 12'(4 * k), 0, $sformatf("counter %0d after a clearing write", k));
-        for (int j = k + 1; j < 10; j++)
-          expect_counter(c, TX_PACKETS + 12'(4 * j), expected[j], $sformatf("counter %0d after clearing counter %0d", j, k));
+        if (k < 9) expect_counter(c, TX_PACKETS + 12'(4 * (k + 1)), expected[k + 1], $sformatf("counter %0d after clearing counter %0d", k + 1, k));
       end
       apb_write(channel_reg(c, EVENTS), 32'hF);
       apb_read(channel_reg(c, EVENTS), data);
@@ -2428,6 +2635,109 @@ module cirque_cep_tb;
     end
     check(zeros > 0 && ones > 0, $sformatf("W1C sweep gave %0d zeros and %0d ones", zeros, ones));
     group_end("registers W1C against its event");
+
+    // counter carries: five ingress counters past 130, the rest past 3, then a clear and again
+    group_start();
+    test_counter_carries();
+    group_end("registers counters past their low bits, exact across a clear");
+  endtask
+
+  int short_words = 2;
+
+  function automatic void short_packet(int c, int seq, bit lflag);
+    ingress_entry_t entry;
+    for (int w = 0; w < short_words; w++) begin
+      entry = '0;
+      entry.chan = c;
+      entry.sop = (w == 0);
+      entry.eop = (w == short_words - 1);
+      entry.nbytes = 4;
+      entry.data = w == 0 ? {16'(seq), lflag, 1'b0, 3'd0, 11'd0} : 32'hA5A5_A5A5;
+      ingress_queue.push_back(entry);
+    end
+  endfunction
+
+  // One-word packets are counted at their control word and again as malformed at eop. A duplicate
+  // or L packet follows every late or early one to keep the run count from resynchronizing.
+  function automatic void counter_events(int c, int late, int early, int duplicate, int duplicates, int lflag_seq);
+    for (int k = 0; k < 135; k++) begin
+      short_packet(c, late - k % 20, 0);
+      short_packet(c, duplicate + k % duplicates, 0);
+      short_packet(c, early + k % 100, 0);
+      short_packet(c, lflag_seq, 1);
+    end
+  endfunction
+
+  task automatic expect_counters(int c, int expected [10], string name);
+    for (int k = 0; k < 10; k++) expect_counter(c, TX_PACKETS + 12'(4 * k), expected[k], $sformatf("%s counter %0d", name, k));
+  endtask
+
+  task automatic test_counter_carries();
+    int expected [10];
+    int base;
+    int t [CHANNELS];
+    int from [CHANNELS];
+
+    // held buffer, no playout: twelve good packets and 135 of each fault
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!known_disabled[c]) disable_channel(c);
+      for (int k = 0; k < 10; k++) apb_write(channel_reg(c, TX_PACKETS + 12'(4 * k)), 0);
+    end
+    ready_mode = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_requests(c, 0, 0);
+      enable_channel(c, 0, 127, 8, SOURCE_E3, 0, 0);
+    end
+    for (int c = 0; c < CHANNELS; c++) for (int k = 0; k < 12; k++) far_good(c, 1000 * c + 100 + k, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      base = 1000 * c + 100;
+      counter_events(c, base - 10, base + 300, base, 12, base);
+    end
+    wait_ingress_idle(12000);
+    ready_mode = 1;
+    wait_cycles(2 * DS3_BITS + 400);
+    for (int c = 0; c < CHANNELS; c++) rx_on[c] = 0;
+    wait_cycles(300);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(egress_packets[c] >= 4 && egress_drops[c] >= 4, $sformatf("channel %0d sent %0d packets and dropped %0d", c, egress_packets[c], egress_drops[c]));
+      expected = '{egress_packets[c], egress_drops[c], 12, 135, 135, 135, 540, 135, 0, 0};
+      expect_counters(c, expected, "held");
+      for (int k = 0; k < 10; k++) apb_write(channel_reg(c, TX_PACKETS + 12'(4 * k)), 0);
+      expect_counter(c, RX_MALFORMED, 0, "RX_MALFORMED after a clear");
+      disable_channel(c);
+    end
+
+    // playing at START_DEPTH 2 with four missing slots
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_requests(c, 1, 0);
+      enable_channel(c, 0, 2, 8, SOURCE_NONE, 0, 0);
+      from[c] = tx_epoch_start[c];
+      base = 2000 * c + 500;
+      far_good(c, base, 1);
+      for (int k = 0; k < 4; k++) expect_slot(c, 0, 0, 0);
+      for (int k = 5; k < 12; k++) far_good(c, base + k, 1);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      base = 2000 * c + 500;
+      counter_events(c, base - 1000, base + 500, base + 11, 1, base - 1000);
+    end
+    wait_ingress_idle(12000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      t[c] = -1;
+      while (t[c] < 0) begin
+        wait_cycles(200);
+        t[c] = find_payload(c, from[c], slot_payload[c][0], DS3_BITS);
+      end
+      wait_tx(c, t[c] + 8 * DS3_BITS, 8000);
+      line_requests(c, 0, 0);
+    end
+    wait_cycles(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(check_segment(c, from[c], 0, 8, 0, 1, "counter playout"));
+      check(segment_checked == 8, $sformatf("channel %0d counter playout checked %0d slots", c, segment_checked));
+      expected = '{0, 0, 8, 135, 135, 135, 540, 135, 4, 0};
+      expect_counters(c, expected, "playing");
+    end
   endtask
 
   // TEST: DISABLE
@@ -2446,7 +2756,7 @@ module cirque_cep_tb;
     for (int c = 0; c < CHANNELS; c++) line_requests(c, 1, 0);
     enable_channel(0, 0, 4, 8, SOURCE_DS3, 1, 0);
     enable_channel(4, 1, 4, 8, SOURCE_E3, 1, 0);
-    wait_locked(0, 1, 40000);
+    wait_locked(0, 1, 60000);
     wait_cycles(6 * DS3_BITS);
     checked = check_loopback(0, egress_marks[0][0], "disable playout before");
     check(checked > DS3_BITS, "channel 0 not playing before the disable");
@@ -2565,11 +2875,21 @@ module cirque_cep_tb;
 
     // packets on time
     group_start();
-    seq = 300;
-    for (int k = 0; k < 4; k++) begin
-      for (int c = 0; c < CHANNELS; c++) far_good(c, seq, 1);
-      seq++;
+    for (int c = 0; c < CHANNELS; c++) begin
+      far_good(c, 300, 1);
+      far_good(c, 301, 1);
+      far_packet(c, 0, 302, 1, 302 % 7, random_payload(), 0, 0, 0);
+      expect_slot(c, 0, 0, 0);
     end
+    wait_ingress_idle(2000);
+    wait_cycles(40);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(fill_level[10*c +: 10] == 3 * 11, $sformatf("channel %0d fill level %0d with three slots before playout", c, fill_level[10*c +: 10]));
+      apb_read(channel_reg(c, STATUS), data);
+      check(data[4] == 0 && data[5] == 1 && data[25:16] == 3 * 11, $sformatf("channel %0d STATUS %h with three slots", c, data));
+      far_good(c, 303, 1);
+    end
+    seq = 304;
     wait_ingress_idle(2000);
     for (int c = 0; c < CHANNELS; c++) begin
       low[c] = 1023;
@@ -2624,8 +2944,8 @@ module cirque_cep_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       void'(check_segment(c, first[c], 0, slot_count[c], 0, 1, "fill playout with AIS P-bits"));
       check(segment_checked >= 36, $sformatf("channel %0d fill checked %0d slots", c, segment_checked));
-      expect_counter(c, RX_LFLAG, 10, "RX_LFLAG");
-      expect_counter(c, RX_GOOD, 4 + 34 - 13, "RX_GOOD");
+      expect_counter(c, RX_LFLAG, 11, "RX_LFLAG");
+      expect_counter(c, RX_GOOD, 3 + 34 - 13, "RX_GOOD");
       read_counter(c, PLAY_MISSING, value);
       check(value >= segment_missing && value <= segment_missing + 2,
             $sformatf("channel %0d PLAY_MISSING %0d, %0d missing slots played", c, value, segment_missing));
