@@ -306,7 +306,9 @@ Packet to line
 Every packet that arrives for an active channel goes through the checks below.
 The sequencer never stalls the stream, so the L and sequence checks are made
 when the control word arrives and the format is known only at eop. A packet
-can therefore be counted both late (or early, duplicate, L) and malformed.
+can therefore be counted both late (or early, duplicate, L) and malformed. A
+packet that ends on its control word (sop and eop together) carries no payload
+and is counted only as malformed, with no L or sequence check.
 
 #. Format. The control word has sop set, every word but the last has nbytes 4,
    the channel stays the same, and eop comes at word 23 with nbytes 1 (DS3) or

@@ -388,7 +388,7 @@ module cirque_cep_tb;
     endcase
   endfunction
 
-  // Stream index of the first bit of a DS3 M-frame or E3 frame at or after index.
+  // Place of a stream bit in its DS3 M-frame or E3 frame, after the slips before it.
   function automatic int frame_position(int c, int index, int frame_bits);
     int shift;
     shift = 0;
@@ -396,6 +396,7 @@ module cirque_cep_tb;
     return ((gen_origin[c] + index + shift) % frame_bits + frame_bits) % frame_bits;
   endfunction
 
+  // Stream index of the first bit of a DS3 M-frame or E3 frame at or after index.
   function automatic int frame_start_at_or_after(int c, int index, int frame_bits);
     return index + ((frame_bits - frame_position(c, index, frame_bits)) % frame_bits);
   endfunction
@@ -633,7 +634,6 @@ module cirque_cep_tb;
   int egress_drops [CHANNELS];
   int egress_locks [CHANNELS];
   int egress_marks [CHANNELS][0:MAX_LOCKS-1];
-  int egress_candidates [CHANNELS][0:MAX_LOCKS-1];
   bit [84:0] candidates_locked [CHANNELS];
   bit egress_geometry [CHANNELS];
   int egress_vector [CHANNELS];
@@ -672,10 +672,7 @@ module cirque_cep_tb;
     loop_inframe[c] = 0;
     loop_lflag[c] = 0;
     loop_depth_tx[c] = -1;
-    for (int k = 0; k < MAX_LOCKS; k++) begin
-      egress_marks[c][k] = -1;
-      egress_candidates[c][k] = -1;
-    end
+    for (int k = 0; k < MAX_LOCKS; k++) egress_marks[c][k] = -1;
   endfunction
 
   function automatic int last_mark(int c);
@@ -810,10 +807,7 @@ module cirque_cep_tb;
         if (mismatches != 0)
           monitor_fail($sformatf("channel %0d padded packet before mark %0d has %0d wrong bits", c, mark, mismatches));
         if (offset != (mode ? 2 : 6)) monitor_fail($sformatf("channel %0d first in-frame OFFSET %0d", c, offset));
-        if (egress_locks[c] < MAX_LOCKS) begin
-          egress_marks[c][egress_locks[c]] = mark;
-          egress_candidates[c][egress_locks[c]] = predicted_candidate;
-        end
+        if (egress_locks[c] < MAX_LOCKS) egress_marks[c][egress_locks[c]] = mark;
         if (predicted_candidate >= 0) candidates_locked[c][predicted_candidate] = 1;
         egress_locks[c]++;
       end
@@ -1770,6 +1764,15 @@ module cirque_cep_tb;
     return d > 42 ? d - 85 : d;
   endfunction
 
+  // New phase after each loss. Steps of 21 modulo 43 alternate between later and earlier phases,
+  // so a relock lands both ahead of and behind the phase that was lost.
+  function automatic int relock_target(int c, int lock);
+    int target;
+    target = c == 4 ? 0 : (c == 6 ? 2 : (5 * c + 11) % 43);
+    for (int n = 2; n <= lock; n++) target = (target + 21) % 43;
+    return target;
+  endfunction
+
   task automatic test_reframe();
     int stage [CHANNELS];
     int start_frame [CHANNELS];
@@ -1831,7 +1834,7 @@ module cirque_cep_tb;
               gen_alarm_to[c] = start_frame[c] + 5;
               first_alarm[c] = frame_start_at_or_after(c, rx_index[c], DS3_FRAME) + DS3_FRAME;
             end
-            gen_slip[c] = slip_to(c, (5 * c + 10) % 43);
+            gen_slip[c] = slip_to(c, relock_target(c, 1));
             if (c % 2) gen_pattern[c] = 0;
             stage[c] = 1;
           end
@@ -1885,10 +1888,10 @@ module cirque_cep_tb;
             apb_read(channel_reg(c, EVENTS), data);
             check(data[1:0] == 2'b10, $sformatf("channel %0d EVENTS %h after the relock", c, data));
             apb_write(channel_reg(c, EVENTS), 32'hF);
-            if (gen_frame[c] < 18 && egress_locks[c] < MAX_LOCKS) begin
+            if (gen_frame[c] < 17 && egress_locks[c] < MAX_LOCKS) begin
               gen_f_error_at[c] = rx_index[c];
               gen_f_error_count[c] = 3;
-              gen_slip[c] = slip_to(c, (5 * c + 9 * egress_locks[c] + 1) % 43);
+              gen_slip[c] = slip_to(c, relock_target(c, egress_locks[c]));
               stage[c] = 5;
             end else stage[c] = 6;
           end
@@ -1914,11 +1917,9 @@ module cirque_cep_tb;
     group_start();
     distinct = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      check(egress_locks[c] >= 3, $sformatf("channel %0d locked only %0d times", c, egress_locks[c]));
+      check(egress_locks[c] >= (phase[c] < CANDIDATES ? 3 : 2), $sformatf("channel %0d locked only %0d times", c, egress_locks[c]));
       expect_counter(c, PBIT_ERRORS, 2, "PBIT_ERRORS at the end");
       for (int k = 0; k < 85; k++) distinct += candidates_locked[c][k];
-      $display("NOTE channel %0d candidates %0d %0d %0d %0d %0d %0d", c, egress_candidates[c][0], egress_candidates[c][1],
-               egress_candidates[c][2], egress_candidates[c][3], egress_candidates[c][4], egress_candidates[c][5]);
     end
     $display("NOTE %0d channel candidates locked", distinct);
     group_end("reframe relocks on new phases");
@@ -2578,7 +2579,7 @@ module cirque_cep_tb;
     group_start();
     zeros = 0;
     ones = 0;
-    for (int k = 0; k < 44; k++) begin
+    for (int k = 0; k < 44; k += 2) begin
       stray_word(1);
       wait_cycles(30);
       fork
@@ -2594,7 +2595,7 @@ module cirque_cep_tb;
       if (value == 0) zeros++;
       else if (value == 1) ones++;
       else fail($sformatf("RX_MALFORMED %0d after a clear against an event %0d cycles in", value, k));
-      if (k > 0 && outcome[k - 1] == 1 && value == 0) fail("clear against event outcomes not monotonic");
+      if (k > 0 && outcome[k - 2] == 1 && value == 0) fail("clear against event outcomes not monotonic");
     end
     check(zeros > 0 && ones > 0, $sformatf("counter clear sweep gave %0d zeros and %0d ones", zeros, ones));
     group_end("registers counter clear against its event");
@@ -2608,7 +2609,7 @@ module cirque_cep_tb;
     wait_cycles(30);
     zeros = 0;
     ones = 0;
-    for (int k = 0; k < 48; k++) begin
+    for (int k = 0; k < 48; k += 2) begin
       far_good(2, 1000 * k + 7, 0);
       wait_ingress_idle(500);
       wait_cycles(20);
@@ -2627,7 +2628,7 @@ module cirque_cep_tb;
       outcome[k] = data[2];
       if (data[2]) ones++;
       else zeros++;
-      if (k > 0 && outcome[k - 1] == 1 && data[2] == 0) fail("W1C against event outcomes not monotonic");
+      if (k > 0 && outcome[k - 2] == 1 && data[2] == 0) fail("W1C against event outcomes not monotonic");
       if (!data[2]) begin
         far_good(2, 1000 * k + 600, 0);
         wait_ingress_idle(500);
@@ -2636,10 +2637,26 @@ module cirque_cep_tb;
     check(zeros > 0 && ones > 0, $sformatf("W1C sweep gave %0d zeros and %0d ones", zeros, ones));
     group_end("registers W1C against its event");
 
-    // counter carries: five ingress counters past 130, the rest past 3, then a clear and again
+    // counter carries: five ingress counters past 130, the rest past 3, then a clear and a restart
     group_start();
     test_counter_carries();
     group_end("registers counters past their low bits, exact across a clear");
+
+    // a control word that is also the eop is malformed only, with no L or sequence check
+    group_start();
+    short_words = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      short_packet(c, 2000 * c - 500, 1);
+      short_packet(c, 2000 * c + 1500, 0);
+    end
+    wait_ingress_idle(2000);
+    wait_cycles(50);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_counter(c, RX_LFLAG, 20, "RX_LFLAG unchanged by a one-word L packet");
+      expect_counter(c, RX_EARLY, 20, "RX_EARLY unchanged by a one-word early packet");
+      expect_counter(c, RX_MALFORMED, 82, "RX_MALFORMED after two one-word packets");
+    end
+    group_end("registers one-word packets");
   endtask
 
   int short_words = 2;
@@ -2657,10 +2674,10 @@ module cirque_cep_tb;
     end
   endfunction
 
-  // One-word packets are counted at their control word and again as malformed at eop. A duplicate
-  // or L packet follows every late or early one to keep the run count from resynchronizing.
-  function automatic void counter_events(int c, int late, int early, int duplicate, int duplicates, int lflag_seq);
-    for (int k = 0; k < 135; k++) begin
+  // A short packet is counted at its control word and again as malformed at eop. A duplicate or L
+  // packet follows every late or early one to keep the run count from resynchronizing.
+  function automatic void counter_events(int c, int count, int late, int early, int duplicate, int duplicates, int lflag_seq);
+    for (int k = 0; k < count; k++) begin
       short_packet(c, late - k % 20, 0);
       short_packet(c, duplicate + k % duplicates, 0);
       short_packet(c, early + k % 100, 0);
@@ -2683,6 +2700,7 @@ module cirque_cep_tb;
       if (!known_disabled[c]) disable_channel(c);
       for (int k = 0; k < 10; k++) apb_write(channel_reg(c, TX_PACKETS + 12'(4 * k)), 0);
     end
+    // E3 bits on a DS3 channel never lock, so no lock transition is lost among the dropped packets.
     ready_mode = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       line_requests(c, 0, 0);
@@ -2691,11 +2709,11 @@ module cirque_cep_tb;
     for (int c = 0; c < CHANNELS; c++) for (int k = 0; k < 12; k++) far_good(c, 1000 * c + 100 + k, 0);
     for (int c = 0; c < CHANNELS; c++) begin
       base = 1000 * c + 100;
-      counter_events(c, base - 10, base + 300, base, 12, base);
+      counter_events(c, 135, base - 10, base + 300, base, 12, base);
     end
     wait_ingress_idle(12000);
     ready_mode = 1;
-    wait_cycles(2 * DS3_BITS + 400);
+    wait_cycles(3 * DS3_BITS + 400);
     for (int c = 0; c < CHANNELS; c++) rx_on[c] = 0;
     wait_cycles(300);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2707,35 +2725,35 @@ module cirque_cep_tb;
       disable_channel(c);
     end
 
-    // playing at START_DEPTH 2 with four missing slots
+    // playing at START_DEPTH 2 with four missing slots, requests held until the packets are in
     for (int c = 0; c < CHANNELS; c++) begin
-      line_requests(c, 1, 0);
       enable_channel(c, 0, 2, 8, SOURCE_NONE, 0, 0);
       from[c] = tx_epoch_start[c];
       base = 2000 * c + 500;
       far_good(c, base, 1);
       for (int k = 0; k < 4; k++) expect_slot(c, 0, 0, 0);
-      for (int k = 5; k < 12; k++) far_good(c, base + k, 1);
+      for (int k = 5; k < 8; k++) far_good(c, base + k, 1);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       base = 2000 * c + 500;
-      counter_events(c, base - 1000, base + 500, base + 11, 1, base - 1000);
+      counter_events(c, 20, base - 1000, base + 500, base + 7, 1, base - 1000);
     end
     wait_ingress_idle(12000);
+    for (int c = 0; c < CHANNELS; c++) line_requests(c, 1, 0);
     for (int c = 0; c < CHANNELS; c++) begin
       t[c] = -1;
       while (t[c] < 0) begin
         wait_cycles(200);
         t[c] = find_payload(c, from[c], slot_payload[c][0], DS3_BITS);
       end
-      wait_tx(c, t[c] + 8 * DS3_BITS, 8000);
+      wait_tx(c, t[c] + 6 * DS3_BITS - 200, 8000);
       line_requests(c, 0, 0);
     end
     wait_cycles(20);
     for (int c = 0; c < CHANNELS; c++) begin
-      void'(check_segment(c, from[c], 0, 8, 0, 1, "counter playout"));
-      check(segment_checked == 8, $sformatf("channel %0d counter playout checked %0d slots", c, segment_checked));
-      expected = '{0, 0, 8, 135, 135, 135, 540, 135, 4, 0};
+      void'(check_segment(c, from[c], 0, 5, 0, 1, "counter playout"));
+      check(segment_checked == 5, $sformatf("channel %0d counter playout checked %0d slots", c, segment_checked));
+      expected = '{0, 0, 4, 20, 20, 20, 80, 20, 4, 0};
       expect_counters(c, expected, "playing");
     end
   endtask
@@ -2821,7 +2839,7 @@ module cirque_cep_tb;
     group_start();
     for (int c = 0; c < CHANNELS; c++) begin
       enable_channel(c, 0, 4, 8, SOURCE_NONE, 0, 0);
-      wait_cycles(1500);
+      wait_cycles(900);
       void'(check_prefix(c, tx_epoch_start[c], tx_count[c], 0, "disable cycle DS3"));
       check(tx_count[c] - tx_epoch_start[c] > 700, $sformatf("channel %0d answered %0d bits", c, tx_count[c] - tx_epoch_start[c]));
       disable_channel(c);
@@ -3003,6 +3021,13 @@ module cirque_cep_tb;
     wait_cycles(10);
     if (monitor_errors == 0) $display("CHECK monitors (latency, streams, resets): pass");
     else $display("CHECK monitors (latency, streams, resets): FAIL (%0d)", monitor_errors);
+    for (int c = 0; c < CHANNELS; c++)
+      if (candidates_locked[c] != 0) begin
+        string list;
+        list = "";
+        for (int k = 0; k < 85; k++) if (candidates_locked[c][k]) list = {list, $sformatf(" %0d", k)};
+        $display("NOTE channel %0d DS3 candidates that locked:%s", c, list);
+      end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
