@@ -1,0 +1,113 @@
+# IMPLEMENTATION FLOW
+# Each stage runs again only when the content of one of its inputs changes. A stage's stamp
+# holds the hashes of its inputs and settings, and is rewritten only when they differ.
+
+THREADS ?= 8
+OUTLINE ?= base
+FLOW_BUILD ?= build/flow
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+flow_work := $(FLOW_BUILD)/$(OUTLINE)
+flow_synth := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/cirque_cep/base
+flow_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
+flow_rtl = $(or $(VERILOG_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+export PROJECT_ROOT := $(CURDIR)
+export BUILD_DIR := $(abspath $(flow_work))
+export SYNTH_ODB := $(abspath $(flow_synth))/1_synth.odb
+export OUTLINE
+export REMOVE_ABC_BUFFERS := 1
+export FLOW_SCAN_FREE := 1
+
+.PHONY: flow-synth flow-floorplan flow-legal flow-place flow-congestion flow-check flow-check-cases flow-image flow-clean flow-force
+.DELETE_ON_ERROR:
+flow-force:
+
+# Writes the hashes of files $(1) and the words $(2) to the stamp, if they changed.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth.stamp: flow-force
+	$(call flow_stamp,$(flow_rtl) flow/config.mk flow/synth.tcl,$(flow_rtl))
+
+$(flow_synth)/1_synth.odb: $(FLOW_BUILD)/synth.stamp
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
+	  VERILOG_FILES="$(abspath $(flow_rtl))" DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2" \
+	  NUM_CORES=$(THREADS) clean_synth synth
+	touch $@
+
+flow-synth: $(flow_synth)/1_synth.odb
+
+# OPENROAD STAGES
+# A stage's database depends on its stamp alone, so an input that is rebuilt with the same
+# content stops the chain there. Arguments: database, script, inputs beyond the common ones.
+define flow_stage
+$(flow_work)/$(1).stamp: flow-force $(3)
+	$$(call flow_stamp,flow/$(2).tcl $(flow_common) $(3),OUTLINE=$(OUTLINE))
+
+$(flow_work)/$(1).odb: $(flow_work)/$(1).stamp
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(2).tcl > $(flow_work)/$(1).log 2>&1 || { tail -20 $(flow_work)/$(1).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,2_floorplan,floorplan,$(flow_synth)/1_synth.odb))
+$(eval $(call flow_stage,3_scan_swap,scan_swap,$(flow_work)/2_floorplan.odb))
+$(eval $(call flow_stage,4_pdn,pdn,$(flow_work)/3_scan_swap.odb))
+$(eval $(call flow_stage,5_global_place,place,$(flow_work)/4_pdn.odb))
+$(eval $(call flow_stage,6_scan_stitch,scan_stitch,$(flow_work)/5_global_place.odb))
+$(eval $(call flow_stage,6_legal,legalize,$(flow_work)/6_scan_stitch.odb))
+$(eval $(call flow_stage,7_place,resize,$(flow_work)/6_legal.odb))
+
+flow-floorplan: $(flow_work)/2_floorplan.odb
+flow-legal: $(flow_work)/6_legal.odb
+flow-place: $(flow_work)/7_place.odb
+
+# CONGESTION
+flow-congestion: $(flow_work)/7_place.odb
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/congestion.tcl > $(flow_work)/8_congestion.log 2>&1 || { tail -20 $(flow_work)/8_congestion.log; exit 1; }
+
+# CHECKS AND PICTURE
+FLOW_CHECK_DB ?= $(flow_work)/7_place.odb
+
+flow-check: $(FLOW_CHECK_DB)
+	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py --settings flow/settings.tcl \
+	  --chains $(flow_work)/scan_chains.tsv --outline $(OUTLINE) $(FLOW_CHECK_DB)
+
+# OpenROAD's save_image writes nothing on this machine (GUI-0078), so KLayout draws the picture.
+flow-image: $(flow_work)/7_place.odb
+	$(PYTHON_EXE) flow/image.py $(flow_work)/7_place.def $(flow_work)/$(OUTLINE)_place.png
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# The floorplan check must refuse each bad case under tests/cases.
+flow-check-cases:
+	! $(OPENROAD) -no_init -exit -python flow/check_floorplan.py --settings tests/cases/settings_topmetal2.tcl \
+	  --chains $(flow_work)/scan_chains.tsv $(FLOW_CHECK_DB)
+	! $(OPENROAD) -no_init -exit -python flow/check_floorplan.py --settings tests/cases/settings_unparsed.tcl \
+	  --chains $(flow_work)/scan_chains.tsv $(FLOW_CHECK_DB)
+	! $(OPENROAD) -no_init -exit -python flow/check_floorplan.py --chains tests/cases/no_chains.tsv tests/cases/pin_outside_window.def
+
+# DATABASE CHECKS
+# Constraints read without warnings, no unconstrained endpoint, legal macros, every supply
+# pin on a net. A warning while the constraints are read is a constraint that matched nothing.
+define flow_database_check
+	CHECK_DB=$(abspath $(1)) CHECK_SDC=$(abspath $(2)) $(OPENROAD) -no_init -exit flow/ci_checks.tcl > $(3) 2>&1 || { grep '^CHECK' $(3); exit 1; }
+	@awk '/^CHECK constraints begin/{inside=1} /^CHECK constraints end/{inside=0} inside && /WARNING|ERROR/' $(3) > $(3).sdc
+	@if [ -s $(3).sdc ]; then cat $(3).sdc; echo "CHECK FAIL constraints raised warnings"; exit 1; fi
+	@grep '^CHECK' $(3)
+endef
+
+flow-database-check: $(FLOW_CHECK_DB)
+	$(call flow_database_check,$(FLOW_CHECK_DB),constraints/func.sdc,$(flow_work)/database_check.log)
+
+# The database check must refuse a constraint that names a missing port.
+flow-database-check-cases: $(FLOW_CHECK_DB)
+	! $(MAKE) --no-print-directory flow-database-check-one CHECK_CASE_SDC=tests/cases/unmatched_port.sdc
+
+flow-database-check-one:
+	$(call flow_database_check,$(FLOW_CHECK_DB),$(CHECK_CASE_SDC),$(flow_work)/database_check_case.log)

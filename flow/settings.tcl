@@ -1,0 +1,53 @@
+# OUTLINE
+set UTILIZATION_BASE 0.46
+set UTILIZATION_NARROW 0.55
+set UTILIZATION_TOLERANCE 0.02
+set ASPECT_RATIO 2.0                ;# width over height
+set AREA_GROWTH 1.12                ;# clock tree, hold and repair buffers on top of the scan netlist
+set CORE_MARGIN 11.34
+set BASE_OUTLINE {}                 ;# frozen base core width and height in um, empty to size from synthesis
+set PIN_WINDOW_FRACTION 0.75
+
+# MACROS
+set JITTER_MASTER RM_IHPSG13_1P_1024x64_c2_bm_bist
+set EGRESS_MASTER RM_IHPSG13_2P_512x32_c2_bm_bist
+set MACRO_HALO 40.0
+set PIN_CHANNEL 150.0
+set COLUMN_GAP 70.0
+set EAST_BAND 330.0
+set EGRESS_WEST 300.0
+
+# PINS
+set WEST_LAYER Metal3
+set EAST_LAYER Metal3
+set NORTH_LAYER Metal2
+set SOUTH_LAYER Metal2
+set NORTH_FIRST 1000.0
+set SOUTH_FIRST 1000.0
+set SOUTH_LAST 1200.0
+
+# CLOCK GATES
+set CLOCK_GATE_MASTER sg13g2_slgcp_1
+set LEVEL1_GATE_PATTERN *g_channel*u_gate*
+set CLOCK_ROOT_WEST 1000.0
+set CLOCK_ROOT_EAST 1200.0
+
+# SCAN
+set SCAN_CHAINS 8
+set SCAN_ENABLE_PORT scan_en
+set APB_CLOCK_PORT clk_apb
+set LOCKUP_MASTER sg13g2_dllrq_1
+set SYNC_FIRST_STAGE_PATTERN *sync*stage1_q*
+
+# PLACEMENT
+set PLACE_DENSITY 0.60
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ROUTING
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER TopMetal1
+set LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# REPAIR
+set SETUP_SLACK_MARGIN 0.0
+set HOLD_SLACK_MARGIN 0.05
