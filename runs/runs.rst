@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner (1.08 V, 125 C) with 5% derate and 0.3 ns uncertainty, hold is the worst
+hold slack at the fast corner; both with ideal clocks before the clock tree.
+Area is the core; utilization counts cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core (um), utilization
+   * - ``trial85`` .. ``trial43d``
+     - 85 and 43 candidates
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see the trial synthesis record
+   * - ``place-repair-first``
+     - 43 candidates
+     - placement
+     - -0.708
+     - -78.5
+     - -0.411
+     - 
+     - 
+     - 3922 x 1966, 45.3%
+   * - ``place-legalize-first``
+     - 43 candidates
+     - placement, global route
+     - -0.279 (global route -0.864)
+     - -0.95 (global route -206)
+     - -0.411
+     - 0
+     - 
+     - 3922 x 1966, 45.3%
