@@ -456,7 +456,7 @@ until the next enable. Writing them while the channel is enabled changes only
 the register, and STATUS shows the mode in use.
 
 Writing ENABLE from 1 to 0 starts the disable sequence. STATUS.ACTIVE falls at
-once, and from the next request ``line_tx_data`` is 1. The packet being cut is
+once, and every request from two cycles later is answered with 1. The packet being cut is
 abandoned and its egress slot freed, the open ingress packet is discarded, the
 jitter buffer's slots and base are cleared, and then the channel's clock is
 stopped. STATUS.BUSY is high during either sequence, which lasts at most 16

@@ -78,7 +78,12 @@ Internal interfaces
 -------------------
 
 All internal signals are active high and synchronous to ``clk_core`` (or to a
-channel's gated branch of it) unless named ``_n``. ``rst_n`` is the core reset
+channel's gated branch of it) unless named ``_n``. The channel sequencers sit in
+the control unit, about 2 mm from the far jitter-buffer channels, so every unit
+registers ``clear``, ``active``, ``mode`` and the sampled settings once on
+arrival. All units see them one cycle after the sequencer, in the same order,
+and the sequencer closes the level-1 gate one cycle after its last clear cycle
+so that every unit still gets four clear cycles with its clock running. ``rst_n`` is the core reset
 after its synchronizer, asynchronous assertion. ``clear`` is a synchronous clear
 that the enable and disable sequences hold for 4 cycles with the channel's clock
 running. ``active`` is high while the channel is running. ``mode`` (0 DS3, 1 E3)
@@ -243,6 +248,20 @@ With writes first, the queue and the channel's 64-bit data register go, which
 took the channel from about 2,800 to about 1,700 cells. Slot s uses words 8s
 to 8s+7 and, for the rest, DS3 words 744+2s and 745+2s and 930+s, E3 words
 680+4s to 683+4s, so no address needs a multiplier.
+
+Control
+-------
+
+The APB bridge hands each access to ``clk_core`` by a four-phase handshake; an
+access takes 6 to 7 ``clk_apb`` cycles. The 80 event counters would need 80
+32-bit incrementers, about 9,500 cells. Instead each counter keeps its low bits
+with a small incrementer of its own (7 bits for the five ingress fault
+counters, which can count in every cycle, 3 for ``RX_GOOD``, 1 for the rest)
+and sets a carry flag when they wrap. A sweep visits the 80 counters in turn
+and adds the carries into the high bits through one shared, pipelined
+incrementer (fetch, add, write back). A register read uses the same 80-to-1
+mux and adds any carry still waiting, so software always reads the exact
+count.
 
 Clocks, resets and gating
 -------------------------

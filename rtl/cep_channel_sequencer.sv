@@ -39,7 +39,9 @@ module cep_channel_sequencer (
   // SEQUENCE
   // The clock runs for the four clear cycles on both sequences, and the clock enable
   // flop sits on the ungated clock next to its level-1 gate. The step count wraps to 0
-  // as each sequence ends, so it needs no reload.
+  // as each sequence ends, so it needs no reload. Every unit registers clear and active
+  // once on arrival, so the clock is stopped one cycle after the sequence ends, when the
+  // last delayed clear cycle has been taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= OFF;
@@ -54,6 +56,8 @@ module cep_channel_sequencer (
             state        <= STARTING;
             clock_enable <= 1'b1;
             clear        <= 1'b1;
+          end else begin
+            clock_enable <= 1'b0;
           end
         end
         STARTING: begin
@@ -74,9 +78,8 @@ module cep_channel_sequencer (
         default: begin
           step <= step + 2'd1;
           if (step_done) begin
-            state        <= OFF;
-            clock_enable <= 1'b0;
-            clear        <= 1'b0;
+            state <= OFF;
+            clear <= 1'b0;
           end
         end
       endcase

@@ -46,15 +46,18 @@ module cep_counters #(
   logic         selected_carry;
   logic         any_carry;
   logic         step;
-  logic         stage_busy;
-  logic         stage_kill;
-  logic [6:0]   stage_index;
-  logic [31:0]  stage_value;
 
-  logic [31:0]  operand;
-  logic [31:0]  mask;
-  logic         increment;
-  logic [31:0]  sum;
+  logic         fetch_valid;
+  logic         fetch_kill;
+  logic [6:0]   fetch_index;
+  logic [31:0]  fetch_value;
+  logic [2:1]   fetch_full;    // bytes 1 and 2 all ones
+  logic [31:0]  fetch_operand;
+  logic [3:0]   fetch_carry;   // carry into each byte
+  logic         sum_valid;
+  logic         sum_kill;
+  logic [6:0]   sum_index;
+  logic [31:0]  sum_value;
 
   // COUNTERS
   for (genvar c = 0; c < 8; c++) begin : g_channel
@@ -136,38 +139,76 @@ module cep_counters #(
     end
   end
 
-  // A clear of the counter waiting in the stage drops its increment with the carry.
-  assign stage_kill = clear && (stage_index == access_index);
+  // SWEEP PIPELINE
+  // A counter with a carry is fetched from the shared select, incremented in the next cycle
+  // and written back in the one after. Its carry flag stays set until the write, so a read in
+  // between still adds it. A register access holds the whole pipeline for its cycle, and a
+  // clear of a counter in flight drops that increment together with the carry.
+  assign fetch_kill = clear && (fetch_index == access_index);
+  assign sum_kill = clear && (sum_index == access_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_busy <= 1'b0;
-    end else if (stage_kill) begin
-      stage_busy <= 1'b0;
-    end else if (!access && (any_carry || stage_busy)) begin
-      stage_busy <= selected_carry;
+      fetch_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else if (access) begin
+      if (fetch_kill) begin
+        fetch_valid <= 1'b0;
+      end
+      if (sum_kill) begin
+        sum_valid <= 1'b0;
+      end
+    end else if (any_carry || fetch_valid || sum_valid) begin
+      fetch_valid <= step && selected_carry;
+      sum_valid <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_index <= '0;
+      fetch_index <= '0;
     end else if (step && selected_carry) begin
-      stage_index <= pointer;
+      fetch_index <= pointer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (step && selected_carry) begin
-      stage_value <= selected_value;
+      fetch_value <= selected_value;
+      fetch_full <= {&selected_value[23:16], &selected_value[15:8]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_index <= '0;
+    end else if (!access && fetch_valid) begin
+      sum_index <= fetch_index;
+    end
+  end
+
+  // The low bits are forced to ones so that one carry-in adds at the bottom of the high bits.
+  // The byte carries come from flags taken at the fetch, which keeps the mapper from chaining
+  // the increment through all 32 bits.
+  assign fetch_operand = fetch_value | low_mask(fetch_index[3:0]);
+  assign fetch_carry[0] = 1'b1;
+  assign fetch_carry[1] = &fetch_operand[7:0];
+  assign fetch_carry[2] = fetch_carry[1] && fetch_full[1];
+  assign fetch_carry[3] = fetch_carry[2] && fetch_full[2];
+
+  always_ff @(posedge clk) begin
+    if (!access && fetch_valid) begin
+      for (int b = 0; b < 4; b++) begin
+        sum_value[8*b+:8] <= fetch_operand[8*b+:8] + 8'(fetch_carry[b]);
+      end
     end
   end
 
   // BANK LOAD
   // One decoder serves both writers of a high bank: the clear in an access cycle, the
   // increment in any other cycle.
-  assign load_index = access ? access_index : stage_index;
-  assign load_valid = access ? clear : stage_busy;
+  assign load_index = access ? access_index : sum_index;
+  assign load_valid = access ? clear : sum_valid;
 
   always_comb begin
     bank_load = '0;
@@ -178,15 +219,16 @@ module cep_counters #(
   logic unused_bank_load;
   assign unused_bank_load = ^bank_load;
 
-  // INCREMENTER
-  // The low bits are forced to ones so that one carry-in adds at the bottom of the high
-  // bits. A read adds a carry that is still waiting, so it returns the full count.
-  assign operand = access ? selected_value : stage_value;
-  assign mask = low_mask(access ? access_type : stage_index[3:0]);
-  assign increment = access ? selected_carry : 1'b1;
-  assign sum = (operand | mask) + 32'(increment);
+  assign write_data = access ? '0 : sum_value;
 
-  assign read_data = (sum & ~mask) | (operand & mask);
-  assign write_data = access ? '0 : sum;
+  // READ
+  // A read adds a carry that is still waiting, so it returns the full count.
+  logic [31:0] read_mask;
+  logic [31:0] read_sum;
+
+  assign read_mask = low_mask(access_type);
+  assign read_sum = (selected_value | read_mask) + 32'(selected_carry);
+
+  assign read_data = (read_sum & ~read_mask) | (selected_value & read_mask);
 
 endmodule

@@ -26,6 +26,21 @@ module cep_egress (
   output logic [4:0]   queued_packets
 );
 
+  // CONTROL REGISTERS
+  // Taken on arrival from the channel sequencers across the die, like every other unit's copy.
+  logic [7:0] chan_active_q;
+  logic [7:0] chan_mode_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_active_q <= '0;
+      chan_mode_q <= '0;
+    end else begin
+      chan_active_q <= chan_active;
+      chan_mode_q <= chan_mode;
+    end
+  end
+
   logic        write_enable;
   logic [8:0]  write_address;
   logic [31:0] write_data;
@@ -41,8 +56,8 @@ module cep_egress (
   cep_egress_writer u_writer (
     .clk           (clk),
     .rst_n         (rst_n),
-    .chan_active   (chan_active),
-    .chan_mode     (chan_mode),
+    .chan_active   (chan_active_q),
+    .chan_mode     (chan_mode_q),
     .pz_valid      (pz_valid),
     .pz_data       (pz_data),
     .pz_first      (pz_first),

@@ -24,6 +24,21 @@ module cep_ingress (
   output logic [7:0]  rx_malformed
 );
 
+  // CONTROL REGISTERS
+  // Taken on arrival from the channel sequencers across the die, like every other unit's copy.
+  logic [7:0] chan_active_q;
+  logic [7:0] chan_mode_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_active_q <= '0;
+      chan_mode_q <= '0;
+    end else begin
+      chan_active_q <= chan_active;
+      chan_mode_q <= chan_mode;
+    end
+  end
+
   // INPUT REGISTERS
   logic        rx_valid;
   logic [31:0] rx_data;
@@ -100,8 +115,8 @@ module cep_ingress (
   assign start = rx_valid & rx_sop;
   assign payload = rx_valid & ~rx_sop & open;
   assign orphan = rx_valid & ~rx_sop & ~open;
-  assign dropped_now = dropped | ~chan_active[open_chan];
-  assign new_active = chan_active[rx_chan];
+  assign dropped_now = dropped | ~chan_active_q[open_chan];
+  assign new_active = chan_active_q[rx_chan];
 
   // new sop: the open packet is cut off, a query not yet sent is dropped with it
   assign cut_live = start & open & ~dropped_now;
@@ -149,7 +164,7 @@ module cep_ingress (
   always_ff @(posedge clk) begin
     if (start) begin
       open_chan <= rx_chan;
-      open_e3 <= chan_mode[rx_chan];
+      open_e3 <= chan_mode_q[rx_chan];
       open_offset <= rx_data[13:11];
     end
   end
@@ -172,7 +187,7 @@ module cep_ingress (
       dropped <= 1'b0;
     end else if (start) begin
       dropped <= ~new_active;
-    end else if (open & ~chan_active[open_chan]) begin
+    end else if (open & ~chan_active_q[open_chan]) begin
       dropped <= 1'b1;
     end
   end

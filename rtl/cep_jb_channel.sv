@@ -32,6 +32,37 @@ module cep_jb_channel (
   output logic        far_loss
 );
 
+  // CONTROL REGISTERS
+  // The channel sequencer sits across the die, so its outputs are taken into flops here first.
+  // The settings hold while the channel runs and are loaded during the clear.
+  logic       clear_q;
+  logic       active_q;
+  logic       mode_q;
+  logic [6:0] start_depth_q;
+  logic [3:0] resync_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+      active_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+      active_q <= active;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q <= 1'b0;
+      start_depth_q <= 7'd4;
+      resync_count_q <= 4'd8;
+    end else if (clear_q) begin
+      mode_q <= mode;
+      start_depth_q <= start_depth;
+      resync_count_q <= resync_count;
+    end
+  end
+
   logic        do_query;
   logic [15:0] query_seq;
   logic        query_lflag;
@@ -39,6 +70,7 @@ module cep_jb_channel (
   logic        commit_keep;
   logic        write_request;
   logic        write_keep;
+  logic        write_first;
   logic [6:0]  write_slot;
   logic [6:0]  play_slot;
   logic        read_request;
@@ -63,22 +95,23 @@ module cep_jb_channel (
 
   // SLOT BUS
   // Operations are taken as they arrive, with no queue
-  assign do_query = active && sb_select && sb_query;
+  assign do_query = active_q && sb_select && sb_query;
   assign query_seq = sb_seq;
   assign query_lflag = sb_lflag;
-  assign do_commit = active && sb_select && sb_commit;
+  assign do_commit = active_q && sb_select && sb_commit;
   assign commit_keep = sb_keep;
-  assign write_request = active && sb_select && sb_write;
+  assign write_request = active_q && sb_select && sb_write;
 
   // MEMORY PORT
   cep_jb_port u_port (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (clear),
-    .mode           (mode),
+    .clear          (clear_q),
+    .mode           (mode_q),
     .write_request  (write_request),
     .write_word     (sb_word),
     .write_keep     (write_keep),
+    .write_first    (write_first),
     .write_slot     (write_slot),
     .read_request   (read_request),
     .read_slot      (play_slot),
@@ -106,9 +139,9 @@ module cep_jb_channel (
   cep_slot_state u_slot_state (
     .clk             (clk),
     .rst_n           (rst_n),
-    .clear           (clear),
-    .mode            (mode),
-    .resync_count    (resync_count),
+    .clear           (clear_q),
+    .mode            (mode_q),
+    .resync_count    (resync_count_q),
     .do_query        (do_query),
     .query_seq       (query_seq),
     .query_lflag     (query_lflag),
@@ -116,6 +149,7 @@ module cep_jb_channel (
     .commit_keep     (commit_keep),
     .memory_write    (memory_write),
     .write_keep      (write_keep),
+    .write_first     (write_first),
     .write_slot      (write_slot),
     .play_slot       (play_slot),
     .advance_request (advance_request),
@@ -137,10 +171,10 @@ module cep_jb_channel (
   cep_playout u_playout (
     .clk             (clk),
     .rst_n           (rst_n),
-    .clear           (clear),
-    .active          (active),
-    .mode            (mode),
-    .start_depth     (start_depth),
+    .clear           (clear_q),
+    .active          (active_q),
+    .mode            (mode_q),
+    .start_depth     (start_depth_q),
     .base_loaded     (base_loaded),
     .newest          (newest),
     .resync_now      (resync_now),
@@ -167,9 +201,9 @@ module cep_jb_channel (
   logic [9:0] newest_high;  // newest times 8, plus the unread words
   logic [9:0] fill_target;
 
-  assign newest_low = mode ? {newest, 2'b00} : {1'b0, newest, 1'b0} + {2'b00, newest};
+  assign newest_low = mode_q ? {newest, 2'b00} : {1'b0, newest, 1'b0} + {2'b00, newest};
   assign newest_high = {newest + 7'(unread_words[3]), unread_words[2:0]};
-  assign fill_target = active ? newest_high + {1'b0, newest_low} : 10'd0;
+  assign fill_target = active_q ? newest_high + {1'b0, newest_low} : 10'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

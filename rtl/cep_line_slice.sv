@@ -23,6 +23,30 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
   output logic        pbit_error
 );
 
+  // CONTROL REGISTERS
+  // The channel sequencer sits across the die, so its outputs are taken into flops here first.
+  logic clear_q;
+  logic active_q;
+  logic mode_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+      active_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+      active_q <= active;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q <= 1'b0;
+    end else if (clear_q) begin
+      mode_q <= mode;
+    end
+  end
+
   // LINE REGISTERS
   logic line_bit;
   logic line_valid;
@@ -38,7 +62,7 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
     end
   end
 
-  assign take = line_valid && active;
+  assign take = line_valid && active_q;
 
   // BIT STAGE
   // One stage behind the line registers, where the DS3 lock decision lands on its M3 bit.
@@ -48,7 +72,7 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (clear) begin
+    end else if (clear_q) begin
       stage_valid <= 1'b0;
     end else if (take || stage_valid) begin
       stage_valid <= take;
@@ -74,8 +98,8 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
   cep_framer #(.FRAMER_CANDIDATES(FRAMER_CANDIDATES)) u_framer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .clear           (clear),
-    .take            (take && !mode),
+    .clear           (clear_q),
+    .take            (take && !mode_q),
     .line_bit        (line_bit),
     .mark            (ds3_mark),
     .marked_in_frame (ds3_marked_in_frame),
@@ -97,8 +121,8 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
   cep_framer_e3 u_framer_e3 (
     .clk             (clk),
     .rst_n           (rst_n),
-    .clear           (clear),
-    .take            (take && mode),
+    .clear           (clear_q),
+    .take            (take && mode_q),
     .line_bit        (line_bit),
     .mark            (e3_mark),
     .marked_in_frame (e3_marked_in_frame),
@@ -112,13 +136,13 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
   cep_packetizer u_packetizer (
     .clk          (clk),
     .rst_n        (rst_n),
-    .clear        (clear),
-    .mode         (mode),
-    .bit_valid    (stage_valid && active),
+    .clear        (clear_q),
+    .mode         (mode_q),
+    .bit_valid    (stage_valid && active_q),
     .line_bit     (stage_bit),
-    .mark         (mode ? e3_mark : ds3_mark),
-    .bit_in_frame (mode ? e3_marked_in_frame : ds3_marked_in_frame),
-    .remote       (mode ? e3_remote : ds3_remote),
+    .mark         (mode_q ? e3_mark : ds3_mark),
+    .bit_in_frame (mode_q ? e3_marked_in_frame : ds3_marked_in_frame),
+    .remote       (mode_q ? e3_remote : ds3_remote),
     .pz_valid     (pz_valid),
     .pz_data      (pz_data),
     .pz_first     (pz_first),
@@ -131,9 +155,9 @@ module cep_line_slice #(parameter int FRAMER_CANDIDATES = 85) (
   );
 
   // STATUS
-  assign in_frame = mode ? e3_in_frame : ds3_in_frame;
-  assign remote_defect = mode ? e3_remote : ds3_remote;
-  assign lof = mode ? e3_lof : ds3_lof;
-  assign lock = mode ? e3_lock : ds3_lock;
+  assign in_frame = mode_q ? e3_in_frame : ds3_in_frame;
+  assign remote_defect = mode_q ? e3_remote : ds3_remote;
+  assign lof = mode_q ? e3_lof : ds3_lof;
+  assign lock = mode_q ? e3_lock : ds3_lock;
 
 endmodule

@@ -78,7 +78,8 @@ module cep_registers (
   end
 
   assign counter_word = (word >= WORD_COUNTERS) && (word < WORD_COUNTERS + 6'(COUNTERS));
-  assign counter_index = 4'(word - WORD_COUNTERS);
+  // Words 0x08 to 0x11 give types 0 to 9 with no subtractor in front of the counter select
+  assign counter_index = {word[4], word[2:0]};
   assign channel_word_mapped = (word == WORD_CTRL) || (word == WORD_STATUS) || (word == WORD_EVENTS) || counter_word;
 
   always_comb begin

@@ -12,6 +12,18 @@ module cep_serializer (
   output logic       underrun
 );
 
+  // CONTROL REGISTER
+  // Taken on arrival from the channel sequencer across the die, like every other unit's copy.
+  logic active_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= active;
+    end
+  end
+
   localparam int DEPTH = 4;
 
   // REQUEST PIPELINE
@@ -47,8 +59,8 @@ module cep_serializer (
 
   assign empty = (write_position == read_position[5:3]);
   assign full = (write_position == {!read_position[5], read_position[4:3]});
-  assign push = active && pb_valid;
-  assign take = request && active && !empty;
+  assign push = active_q && pb_valid;
+  assign take = request && active_q && !empty;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
@@ -62,7 +74,7 @@ module cep_serializer (
     if (!rst_n) begin
       write_position <= '0;
       read_position <= '0;
-    end else if (!active) begin
+    end else if (!active_q) begin
       if (!empty || read_position[2:0] != 3'd0) begin
         write_position <= '0;
         read_position <= '0;
@@ -83,7 +95,7 @@ module cep_serializer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       primed <= 1'b0;
-    end else if (!active) begin
+    end else if (!active_q) begin
       primed <= 1'b0;
     end else if (push) begin
       primed <= 1'b1;
@@ -96,13 +108,13 @@ module cep_serializer (
       underrun <= 1'b0;
     end else if (take || pb_credit || request || underrun) begin
       pb_credit <= take && (read_position[2:0] == 3'd7);
-      underrun <= request && active && primed && empty;
+      underrun <= request && active_q && primed && empty;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (active) begin
+    if (active_q) begin
       assert (!(push && full && !(take && read_position[2:0] == 3'd7)));
     end
   end

@@ -12,6 +12,7 @@ module cep_slot_state (
   input  logic        commit_keep,
   input  logic        memory_write,
   output logic        write_keep,
+  output logic        write_first,
   output logic [6:0]  write_slot,
   output logic [6:0]  play_slot,
   input  logic        advance_request,
@@ -33,6 +34,7 @@ module cep_slot_state (
 
   logic [15:0] play_seq;  // sequence number of the slot before the base
   logic [6:0]  base_slot;
+  logic [8:0]  play_slot_less;  // play slot minus SLOTS
   logic [6:0]  open_slot;
   logic [3:0]  run_count;
   logic        open_accepted;
@@ -52,6 +54,7 @@ module cep_slot_state (
   // QUERY STAGE 1, DISTANCE AND SLOT
   // The count is the distance from the base plus one, taken from the slot before the base.
   // With no base, the subtractor gives the sequence number before the new base instead.
+  // The slot sum is formed both plain and wrapped, so the decision only picks one.
   logic [15:0] count;
   logic [6:0]  count_low;
   logic        stage1_lflag;
@@ -60,6 +63,7 @@ module cep_slot_state (
   logic        stage1_early;
   logic [6:0]  stage1_count;
   logic [7:0]  stage1_sum;
+  logic [8:0]  stage1_wrapped;
 
   assign count = query_seq - (base_loaded ? play_seq : 16'd1);
   assign count_low = base_loaded ? count[6:0] : 7'd1;
@@ -83,11 +87,11 @@ module cep_slot_state (
       stage1_early <= base_loaded && !count[15] && ((count[14:7] != 8'd0) || (count[6:0] > last_slot));
       stage1_count <= count_low;
       stage1_sum <= {1'b0, play_slot} + {1'b0, count_low};
+      stage1_wrapped <= play_slot_less + {2'b00, count_low};
     end
   end
 
   // QUERY DECISION
-  logic [8:0] sum_wrapped;
   logic [6:0] query_slot;
   logic       in_window;
   logic       query_accept;
@@ -98,12 +102,11 @@ module cep_slot_state (
   logic       commit_late;
   logic       bitmap_bit;
 
-  assign sum_wrapped = {1'b0, stage1_sum} - {2'b00, last_slot} - 9'd1;
-  assign query_slot = sum_wrapped[8] ? stage1_sum[6:0] : sum_wrapped[6:0];
+  assign query_slot = stage1_wrapped[8] ? stage1_sum[6:0] : stage1_wrapped[6:0];
 
-  // Below 2 x SLOTS, so the wrapped sum always fits in seven bits
+  // Below 2 x SLOTS, so the slot always fits in seven bits
   logic unused_wrap;
-  assign unused_wrap = sum_wrapped[7];
+  assign unused_wrap = stage1_sum[7] ^ stage1_wrapped[7];
 
   assign in_window = !stage1_nobase && !stage1_late && !stage1_early;
   assign query_accept = stage1_valid && !stage1_lflag && in_window && !bitmap_bit;
@@ -116,6 +119,7 @@ module cep_slot_state (
   assign resync_now = (query_out || commit_late) && (run_next >= resync_count);
 
   // A first word may come in the cycle of its query's decision
+  assign write_first = stage1_valid;
   assign write_keep = stage1_valid ? query_accept : open_accepted;
   assign write_slot = stage1_valid ? query_slot : open_slot;
 
@@ -192,16 +196,22 @@ module cep_slot_state (
     end
   end
 
-  // The played slot survives a resynchronization, so the slot still being read stays outside the window
-  assign base_slot = (play_slot == last_slot) ? 7'd0 : play_slot + 7'd1;
-
+  // The played slot survives a resynchronization, so the slot still being read stays outside the
+  // window. The base slot is kept in its own register, one ahead of the played slot, so the
+  // bitmap select sees no incrementer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       play_slot <= '0;
+      base_slot <= 7'd1;
+      play_slot_less <= -9'd93;
     end else if (clear) begin
       play_slot <= '0;
+      base_slot <= 7'd1;
+      play_slot_less <= -{2'b00, last_slot} - 9'd1;
     end else if (advance_grant) begin
       play_slot <= base_slot;
+      base_slot <= (base_slot == last_slot) ? 7'd0 : base_slot + 7'd1;
+      play_slot_less <= {2'b00, base_slot} - {2'b00, last_slot} - 9'd1;
     end
   end
 
