@@ -12,9 +12,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Functional mode holds scan shift and the reset bypass off. The implementation flow sets
-# ::env(FLOW_SCAN_FREE) to leave scan_en open, so that shift paths are timed and repaired
-# together with functional ones.
+# Functional mode holds scan shift and the reset bypass off. The implementation stages alone
+# set ::env(FLOW_SCAN_FREE) to leave scan_en open, so that shift paths are timed and
+# repaired together with functional ones; sign-off never sets it.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -12,9 +12,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Shift holds every flop on its scan input and every clock gate open, and scan_mode holds
-# the resets off behind their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode holds the resets off behind their synchronizers. scan_en is left free and timed
+# as an input at the shift clock, because its change between shift and capture is timed in
+# no other mode; both values are covered, so every scan input and clock gate is timed too.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

@@ -1,39 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
-# Every STA warning raised while the constraints are read is a constraint that matched nothing
-# or could not be applied, so reading them is checked apart from loading the libraries.
-set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$::env(PROJECT_ROOT)/constraints/func.sdc"}]
-set reports [file dirname $::env(CHECK_DB)]/reports
-file mkdir $reports
+# Constraints, unconstrained endpoints and unmatched names are judged by signoff --early on
+# the same database. This check covers what that leaves out before routing: the macros'
+# placement and the supply connection of every cell.
 set failures 0
-
-# DATABASE AND LIBRARIES
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro [list $JITTER_MASTER $EGRESS_MASTER] {
-  read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
-}
+read_lef $platform_dir/lef/sg13g2_tech.lef
 read_db $::env(CHECK_DB)
-
-# CONSTRAINTS
-puts "CHECK constraints begin"
-read_sdc $sdc_file
-puts "CHECK constraints end"
-
-# UNCONSTRAINED ENDPOINTS
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/check_setup.rpt
-set handle [open $reports/check_setup.rpt]
-set setup_lines [lsearch -all -inline -not [split [read $handle] "\n"] {}]
-close $handle
-if {[llength $setup_lines]} {
-  puts "CHECK FAIL check_setup: [llength $setup_lines] lines in $reports/check_setup.rpt"
-  foreach line [lrange $setup_lines 0 9] { puts "  $line" }
-  incr failures
-} else {
-  puts "CHECK PASS check_setup: no unconstrained endpoint, unclocked register or loop"
-}
 
 # MACROS
 set block [ord::get_db_block]

@@ -18,7 +18,6 @@ export BUILD_DIR := $(abspath $(flow_work))
 export SYNTH_ODB := $(abspath $(flow_synth))/1_synth.odb
 export OUTLINE
 export REMOVE_ABC_BUFFERS := 1
-export FLOW_SCAN_FREE := 1
 
 .PHONY: flow-synth flow-floorplan flow-legal flow-place flow-congestion flow-check flow-check-cases flow-image flow-clean flow-force
 .DELETE_ON_ERROR:
@@ -51,7 +50,7 @@ $(flow_work)/$(1).stamp: flow-force $(3)
 	$$(call flow_stamp,flow/$(2).tcl $(flow_common) $(3),OUTLINE=$(OUTLINE))
 
 $(flow_work)/$(1).odb: $(flow_work)/$(1).stamp
-	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(2).tcl > $(flow_work)/$(1).log 2>&1 || { tail -20 $(flow_work)/$(1).log; exit 1; }
+	FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(2).tcl > $(flow_work)/$(1).log 2>&1 || { tail -20 $(flow_work)/$(1).log; exit 1; }
 endef
 
 $(eval $(call flow_stage,2_floorplan,floorplan,$(flow_synth)/1_synth.odb))
@@ -93,21 +92,15 @@ flow-check-cases:
 	! $(OPENROAD) -no_init -exit -python flow/check_floorplan.py --chains tests/cases/no_chains.tsv tests/cases/pin_outside_window.def
 
 # DATABASE CHECKS
-# Constraints read without warnings, no unconstrained endpoint, legal macros, every supply
-# pin on a net. A warning while the constraints are read is a constraint that matched nothing.
-define flow_database_check
-	CHECK_DB=$(abspath $(1)) CHECK_SDC=$(abspath $(2)) $(OPENROAD) -no_init -exit flow/ci_checks.tcl > $(3) 2>&1 || { grep '^CHECK' $(3); exit 1; }
-	@awk '/^CHECK constraints begin/{inside=1} /^CHECK constraints end/{inside=0} inside && /WARNING|ERROR/' $(3) > $(3).sdc
-	@if [ -s $(3).sdc ]; then cat $(3).sdc; echo "CHECK FAIL constraints raised warnings"; exit 1; fi
-	@grep '^CHECK' $(3)
-endef
-
+# Legal macros and every supply pin on a net; constraints are judged by signoff --early.
 flow-database-check: $(FLOW_CHECK_DB)
-	$(call flow_database_check,$(FLOW_CHECK_DB),constraints/func.sdc,$(flow_work)/database_check.log)
+	CHECK_DB=$(abspath $(FLOW_CHECK_DB)) $(OPENROAD) -no_init -exit flow/ci_checks.tcl > $(flow_work)/database_check.log 2>&1 \
+	  || { grep '^CHECK' $(flow_work)/database_check.log; exit 1; }
+	@grep '^CHECK' $(flow_work)/database_check.log
 
-# The database check must refuse a constraint that names a missing port.
+# The database check must refuse a copy with a macro moved onto another and a supply pin off its net.
 flow-database-check-cases: $(FLOW_CHECK_DB)
-	! $(MAKE) --no-print-directory flow-database-check-one CHECK_CASE_SDC=tests/cases/unmatched_port.sdc
-
-flow-database-check-one:
-	$(call flow_database_check,$(FLOW_CHECK_DB),$(CHECK_CASE_SDC),$(flow_work)/database_check_case.log)
+	CHECK_DB=$(abspath $(FLOW_CHECK_DB)) BROKEN_DB=$(abspath $(flow_work))/broken.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/break_database.tcl > $(flow_work)/broken.log 2>&1
+	! CHECK_DB=$(abspath $(flow_work))/broken.odb $(OPENROAD) -no_init -exit flow/ci_checks.tcl > $(flow_work)/database_check_case.log 2>&1
+	@grep '^CHECK FAIL' $(flow_work)/database_check_case.log
