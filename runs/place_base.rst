@@ -47,8 +47,37 @@ use, 6.2 m of wire), and its setup read -0.864 ns, with TNS -206 ns. The
 remaining paths are long wires from the channel sequencers in the control unit
 to the SRAM address registers of the jitter-buffer channels, about 2 mm, and
 the slot-address logic inside each jitter-buffer channel, about 45 gates deep.
-Both are being pipelined in the RTL. Hold was not repaired in these runs,
-because it waits for the clock tree.
+Hold was not repaired in these runs, because it waits for the clock tree.
+
+Pipelined RTL (``place-pipelined``). Every unit now registers the channel
+control signals on arrival, the jitter-buffer channel computes the slot index
+and tail-word bases a cycle ahead, and the counter sweep is split into fetch,
+add and write-back stages. Synthesis gave 54,590 cells (from 53,562), and the
+outline grew to 3,949 x 1,977 um with it.
+
+.. code-block:: text
+
+   worst slack max 0.007
+   tns max 0.000
+   worst slack min -0.440
+   ok   utilization 0.452 against 0.46 +- 0.02 (base)
+   ok   chain lengths [1585, 1584, 1584, 1584, 1584, 1584, 1584, 1584]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Legalize first
+     - Pipelined RTL
+   * - worst setup slack, slow corner
+     - -0.279 ns
+     - +0.007 ns
+   * - total negative slack
+     - -0.95 ns
+     - 0
+   * - worst hold slack, fast corner, ideal clocks
+     - -0.411 ns
+     - -0.440 ns
 
 Not checked in these runs: shift mode after placement, the narrow outline on
 the real RTL, and IR drop.

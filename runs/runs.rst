@@ -45,3 +45,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 
      - 3922 x 1966, 45.3%
+   * - ``place-pipelined``
+     - 43 candidates, pipelined control, slot address and counters
+     - placement
+     - +0.007
+     - 0.000
+     - -0.440
+     - 
+     - 
+     - 3949 x 1977, 45.2%

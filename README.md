@@ -1,0 +1,71 @@
+# Cirque-CEP
+
+Cirque-CEP is the eight-channel DS3/E3 circuit-emulation-over-packet engine of a
+multiservice edge chip, in IHP SG13G2 at 100 MHz. Each channel is framed (DS3
+C-bit parity or E3 G.751), cut into packets of one M-subframe or two
+quarter-frames and queued on a 32-bit egress stream. Packets from the 32-bit
+ingress stream are checked for sequence, held in a jitter buffer per channel
+and played out bit by bit on the line neighbor's request. It is one flat block
+with nine SRAM macros (eight 1024x64 jitter buffers, one 512x32 egress buffer),
+to be closed in a base outline and again in a narrower one.
+
+![Placed base outline](runs/base_place.png)
+
+The specification is in `doc/`: the plan (`doc/plan.rst`), the interface seen
+at the ports and registers (`doc/interface.rst`), the design review
+(`doc/design_review.rst`), the slot-protocol model check
+(`doc/model_check.rst`) and the integration notes (`doc/integration.rst`).
+
+## Status
+
+The block is **not signed off**. It is placed in the base outline, but has no
+clock tree, routing or full `signoff run` yet. Figures below come from the
+commit that added this file unless a row names another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Egress stream peak | 100% | 100% | bench `burst` |
+| Ingress stream peak | 100% | 100% | bench `burst` |
+| Eight-DS3 stream load | at most 15% | 12.11% | bench `workload` |
+| Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | every bench run |
+| Bench, coverage, mutants | pass | pass: lines 99.85%, branches 99.5%, mutants 28 of 30 and 17 of 20 | `signoff --only lock,design,bench,coverage,mutants` |
+| Constraints before routing | pass | sdc, constrained, exceptions pass | `signoff --early` on the legalized placement |
+| Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, runs/trial_synthesis.rst |
+| Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, runs/place_base.rst |
+| Setup and hold in every mode | clean | open: no clock tree yet | |
+| Base utilization | 46% | 45.2% after placement | `place-pipelined` |
+| Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
+| Idle power ratio, gated flops | at most 15%, at least 85% | open | |
+| Static IR drop | at most 2% per rail (block share) | open | |
+| Narrow outline at 55% | signed off | open | |
+
+What is closed: the specification, the reference model and its tests, the
+Murphi models of the slot protocol, the whole RTL at full size, the testbench
+with all its runs, and the flow through placement with its own checks.
+
+What is open: clock tree, routing, GDS and the full sign-off of the base
+outline, then the narrow outline. The block has 54,590 cells where the
+requirements estimated about 32,000; no accepted setting of
+`FRAMER_CANDIDATES` brings it near that (runs/trial_synthesis.rst).
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it counts as signed off. It also needs
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+Verilator, KLayout, Python 3 with pytest, the IHP SG13G2 kit (`$PDK_ROOT`) and,
+for `make model` only, Rumur.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI test: model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow through legalized global placement, the database, floorplan and early checks |
+| `make bench` | `signoff --only lock,design,bench` |
+| `make vectors` | writes the bench vectors in `tb/vectors` from the reference model |
+| `make model` | runs the Murphi models of the slot protocol (not in CI) |
+| `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
+| `make check` | floorplan and scan check of the placed design |
+| `make early` | `signoff --early` on the placed database |
+
+Each flow stage reruns only when the content of its inputs changes.
