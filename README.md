@@ -11,10 +11,11 @@ to be closed in a base outline and again in a narrower one.
 
 ![Placed base outline](runs/base_place.png)
 
-The specification is in `doc/`: the plan (`doc/plan.rst`), the interface seen
-at the ports and registers (`doc/interface.rst`), the design review
-(`doc/design_review.rst`), the slot-protocol model check
-(`doc/model_check.rst`) and the integration notes (`doc/integration.rst`).
+The documents in `doc/` are the plan (the specification, with its floorplan
+and clocking), the interface note (what is seen at the ports and registers),
+the design review, the reference model and slot-protocol check, and the
+integration notes. `runs/` holds the table of runs and a record of each run
+that decided something.
 
 ## Status
 
@@ -30,8 +31,8 @@ commit that added this file unless a row names another run.
 | Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | every bench run |
 | Bench, coverage, mutants | pass | pass: lines 99.85%, branches 99.5%, mutants 28 of 30 and 17 of 20 | `signoff --only lock,design,bench,coverage,mutants` |
 | Constraints before routing | pass | sdc, constrained, exceptions pass | `signoff --early` on the legalized placement |
-| Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, runs/trial_synthesis.rst |
-| Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, runs/place_base.rst |
+| Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, trial synthesis record |
+| Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, placement record |
 | Setup and hold in every mode | clean | open: no clock tree yet | |
 | Base utilization | 46% | 45.2% after placement | `place-pipelined` |
 | Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
@@ -46,7 +47,7 @@ with all its runs, and the flow through placement with its own checks.
 What is open: clock tree, routing, GDS and the full sign-off of the base
 outline, then the narrow outline. The block has 54,590 cells where the
 requirements estimated about 32,000; no accepted setting of
-`FRAMER_CANDIDATES` brings it near that (runs/trial_synthesis.rst).
+`FRAMER_CANDIDATES` brings it near that (trial synthesis record).
 
 ## Tools
 
