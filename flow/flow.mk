@@ -104,3 +104,12 @@ flow-database-check-cases: $(FLOW_CHECK_DB)
 	  $(OPENROAD) -no_init -exit tests/cases/break_database.tcl > $(flow_work)/broken.log 2>&1
 	! CHECK_DB=$(abspath $(flow_work))/broken.odb $(OPENROAD) -no_init -exit flow/ci_checks.tcl > $(flow_work)/database_check_case.log 2>&1
 	@grep '^CHECK FAIL' $(flow_work)/database_check_case.log
+
+# OUTLINE PIN COMPARISON
+# West, north and south pins must not move between the outlines; east pins move with the edge.
+flow-compare-pins: $(FLOW_BUILD)/base/7_place.odb $(FLOW_BUILD)/narrow/7_place.odb
+	$(OPENROAD) -no_init -exit -python flow/compare_pins.py $^
+
+# The comparison must refuse a layout whose north pins have moved.
+flow-compare-pins-case: $(FLOW_BUILD)/base/7_place.odb
+	! $(OPENROAD) -no_init -exit -python flow/compare_pins.py $< tests/cases/pin_outside_window.def

@@ -54,3 +54,12 @@ Area is the core; utilization counts cells and macros.
      - 
      - 
      - 3949 x 1977, 45.2%
+   * - ``place-narrow``
+     - as ``place-pipelined``
+     - placement, narrow outline
+     - +0.033
+     - 0.000
+     - -0.409
+     - 
+     - 
+     - 3303 x 1977, 54.0%

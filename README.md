@@ -38,7 +38,8 @@ commit that added this file unless a row names another run.
 | Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
 | Idle power ratio, gated flops | at most 15%, at least 85% | open | |
 | Static IR drop | at most 2% per rail (block share) | open | |
-| Narrow outline at 55% | signed off | open | |
+| Narrow outline at 55% | placed, then signed off | placed at +0.033 ns, 54.0%; sign-off open | `place-narrow` |
+| Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved with the edge | `place-narrow`, pin comparison |
 
 What is closed: the specification, the reference model and its tests, the
 Murphi models of the slot protocol, the whole RTL at full size, the testbench
