@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test ci-flow bench vectors model-test place early check image signoff clean
+.PHONY: all test ci-flow bench vectors model-test place route final early check image signoff clean
 
 all: place
 
@@ -31,11 +31,16 @@ ci-flow: flow-legal
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --early $(FLOW_CHECK_DB) --out build/signoff/early
 
 include flow/flow.mk
+include flow/backend.mk
 -include model/model.mk
 
 place: flow-place
 
 check: flow-check
+
+route: backend-route
+
+final: backend-finish
 
 image: flow-image
 

@@ -1,0 +1,83 @@
+# BACK END
+# Clock tree, routing, final views and ECO, from the placed database onward. As in the
+# implementation flow, a stage runs again only when the content of one of its inputs changes.
+
+THREADS ?= 8
+OUTLINE ?= base
+FLOW_BUILD ?= build/flow
+BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+FINISH_STAGE ?= 9_route
+ECO_STAGE ?= 9_route
+CLOCK_REPORT_STAGE ?= 8_cts
+SHIFT_STAGE ?= 8_cts
+SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
+
+backend_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
+# Targets name the stage folder relative to the root, as the implementation flow does, so that
+# 7_place.odb is the same target in both files.
+backend_work := $(patsubst $(CURDIR)/%,%,$(abspath $(BUILD_DIR)))
+
+export PROJECT_ROOT := $(CURDIR)
+export BUILD_DIR OUTLINE PYTHON_EXE FINISH_STAGE ECO_STAGE CLOCK_REPORT_STAGE SHIFT_STAGE SIGNOFF_PARASITICS
+
+.PHONY: backend-cts backend-global-route backend-route backend-finish backend-eco backend-clock-report backend-shift-hold \
+  backend-force
+.DELETE_ON_ERROR:
+backend-force:
+
+# Writes the hashes of files $(1) and the words $(2) to the stamp, if they changed.
+define backend_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Runs script $(1) into log $(2), showing the end of the log when it fails.
+define backend_run
+	FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(1).tcl > $(backend_work)/$(2).log 2>&1 || { tail -20 $(backend_work)/$(2).log; exit 1; }
+endef
+
+# STAGES
+# A stage's database depends on its stamp alone. Arguments: database, script, inputs beyond the
+# common ones.
+define backend_stage
+$(backend_work)/$(1).stamp: backend-force $(3)
+	$$(call backend_stamp,flow/$(2).tcl $(backend_common) $(3),OUTLINE=$(OUTLINE))
+
+$(backend_work)/$(1).odb: $(backend_work)/$(1).stamp
+	$$(call backend_run,$(2),$(1))
+endef
+
+$(eval $(call backend_stage,8_cts,cts,$(backend_work)/7_place.odb))
+$(eval $(call backend_stage,9_route,route,$(backend_work)/8_cts.odb))
+$(eval $(call backend_stage,10_final,finish,$(backend_work)/$(FINISH_STAGE).odb flow/stream.py))
+
+backend-cts: $(backend_work)/8_cts.odb
+backend-route: $(backend_work)/9_route.odb
+backend-finish: $(backend_work)/10_final.odb
+
+# Global route alone, with its congestion and timing reports, for layer and placement trials.
+backend-global-route: $(backend_work)/8_cts.odb
+	GLOBAL_ROUTE_ONLY=1 $(call backend_run,route,9_global_route)
+
+# ECO
+# A round of timing repair on a routed database, written as 9_eco.odb; finish it with
+# 'make backend-finish FINISH_STAGE=9_eco'. Signoff's parasitics are read from SIGNOFF_PARASITICS.
+$(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
+	$(call backend_stamp,flow/eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb $(wildcard $(SIGNOFF_PARASITICS)/*.spef),OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
+	$(call backend_run,eco,9_eco)
+
+backend-eco: $(backend_work)/9_eco.odb
+
+# CLOCK REPORT
+backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb
+	$(call backend_run,clock_report,clock_$(CLOCK_REPORT_STAGE))
+
+# SCAN SHIFT HOLD
+# The flow repairs with scan_en free, which covers shift paths; this reads a stage in shift mode.
+backend-shift-hold: $(backend_work)/$(SHIFT_STAGE).odb
+	$(call backend_run,shift_hold,shift_hold_$(SHIFT_STAGE))

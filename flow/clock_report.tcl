@@ -1,0 +1,220 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "8_cts"}]
+set ::clock_tree_built 1
+load_stage $::env(BUILD_DIR)/$stage.odb
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# PARASITICS
+# A routed stage is read with its extracted parasitics where they were written.
+set spef $::env(BUILD_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set parasitics "extracted ($stage.spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set corners {slow fast}
+set failures {}
+set lines {}
+proc line {text} { lappend ::lines $text }
+proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
+
+# REGISTER ARRIVALS
+# Each register's arrival is midway between its early and late latency at the active edge, as
+# the port budgets count it. SRAMs and clock gates are no sinks here.
+set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+
+proc spread {pins arrivals clock corner} {
+  set times {}
+  foreach pin $pins {
+    if {[dict exists $arrivals $clock $pin $corner]} { lappend times [dict get $arrivals $clock $pin $corner] }
+  }
+  if {![llength $times]} { return {} }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  return [list [llength $times] $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+}
+
+line "Clock report of $stage, parasitics $parasitics"
+line ""
+line "CLOCKS"
+line [format "%-8s %-5s %6s %9s %9s %9s %9s" clock corner sinks min_ns max_ns mean_ns skew_ns]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  if {![dict exists $arrivals $clock]} {
+    lappend failures "$clock has no propagated arrival at any register"
+    continue
+  }
+  set pins [dict keys [dict get $arrivals $clock]]
+  foreach corner $corners {
+    set figures [spread $pins $arrivals $clock $corner]
+    if {![llength $figures]} {
+      lappend failures "$clock has no arrival at the $corner corner"
+      continue
+    }
+    lassign $figures count low high mean
+    line [format "%-8s %-5s %6d %9s %9s %9s %9s" $clock $corner $count [ns $low] [ns $high] [ns $mean] [ns [expr {$high - $low}]]]
+  }
+}
+
+# PORT REGISTERS
+# Registers that an input port feeds or that drive an output port. scan_en is left out,
+# since it reaches every scan flop and is timed in neither mode.
+set register_pins {}
+dict for {clock pins} $arrivals {
+  dict for {pin corner_times} $pins { dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin }
+}
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_name $port }] $SCAN_ENABLE_PORT]
+set port_pins {}
+foreach pin [concat \
+  [get_fanout -from [get_ports $inputs] -flat -endpoints_only] \
+  [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  set name [get_full_name $cell]
+  if {[dict exists $register_pins $name]} { dict set port_pins [dict get $register_pins $name] 1 }
+}
+
+line ""
+line "PORT REGISTERS (limit 300 ps from the mean)"
+line [format "%-8s %-5s %6s %9s %9s %9s %9s" clock corner sinks min_ns max_ns mean_ns off_ns]
+set port_rows 0
+foreach clock [lsort [dict keys $arrivals]] {
+  foreach corner $corners {
+    set figures [spread [dict keys $port_pins] $arrivals $clock $corner]
+    if {![llength $figures]} continue
+    lassign $figures count low high mean off
+    line [format "%-8s %-5s %6d %9s %9s %9s %9s%s" $clock $corner $count [ns $low] [ns $high] [ns $mean] [ns $off] \
+      [expr {$off > 0.3e-9 ? "  over" : ""}]]
+    incr port_rows
+  }
+}
+if {!$port_rows} { lappend failures "no port register has a clock arrival" }
+
+# JITTER-BUFFER USEFUL SKEW
+# The lead is the mean arrival of the SRAM's interface flops less the arrival at its clock pin.
+proc interface_flops {macro} {
+  set registers {}
+  foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *BIST*]
+  set outputs [get_pins $macro/A_DOUT*]
+  set flops {}
+  foreach pin [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    set name [get_full_name $cell]
+    if {![dict exists $registers $name] || ![llength [get_pins -quiet $name/CLK]]} continue
+    dict set flops $name 1
+  }
+  return [dict keys $flops]
+}
+
+# The level-1 gate above a clock pin, through buffers and leaf gates; empty on the trunk.
+proc level1_gate {pin} {
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {$master eq $::CLOCK_GATE_MASTER} {
+      if {[string match $::LEVEL1_GATE_PATTERN [$cell getName]]} { return [$cell getName] }
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+line ""
+line "JITTER-BUFFER USEFUL SKEW (interface flops on the SRAM's own branch; planned lead 0.5 to 0.8 ns, slow)"
+line [format "%-40s %5s %-5s %9s %9s %9s" macro flops corner sram_ns flops_ns lead_ns]
+set macro_rows 0
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $JITTER_MASTER} continue
+  $inst getName
+}]] {
+  set gate [level1_gate [[$block findInst $inst] findITerm A_CLK]]
+  set flops {}
+  foreach flop [interface_flops [string map {\\ {}} $inst]] {
+    set flop_gate [level1_gate [[sta::sta_to_db_inst [get_cells $flop]] findITerm CLK]]
+    if {$gate ne "" && $flop_gate eq $gate} { lappend flops $flop }
+  }
+  set clock_pin [get_pins [string map {\\ {}} $inst]/A_CLK]
+  set sram [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {![llength $flops] || ![dict exists $sram clk_core]} {
+    lappend failures "$inst has no clock arrival or no interface flops"
+    continue
+  }
+  set flop_pins [lmap flop $flops { get_pins $flop/CLK }]
+  foreach corner $corners {
+    set figures [spread $flop_pins $arrivals clk_core $corner]
+    if {![llength $figures]} {
+      lappend failures "$inst: interface flops without arrival at the $corner corner"
+      continue
+    }
+    set mean [lindex $figures 3]
+    set macro_time [dict get $sram clk_core $corner]
+    set lead [expr {$mean - $macro_time}]
+    set flag [expr {$corner eq "slow" && ($lead < 0.5e-9 || $lead > 0.8e-9) ? "  outside plan" : ""}]
+    line [format "%-40s %5d %-5s %9s %9s %9s%s" $inst [llength $flops] $corner [ns $macro_time] [ns $mean] [ns $lead] $flag]
+    incr macro_rows
+  }
+}
+if {!$macro_rows} { lappend failures "no jitter-buffer SRAM was measured" }
+
+# CLOCK NET FANOUT
+# The tree is walked from each clock port through buffers, inverters and clock gates. Liberty's
+# fanout limit of 8 holds on every net of it, so a net over it means the tree is not built.
+set clock_nets 0
+set crowded {}
+set pending [lmap port {clk_core clk_apb} { [$block findBTerm $port] getNet }]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  incr clock_nets
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    incr loads
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    set output ""
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { set output [$term getNet] }
+      }
+    } elseif {$master eq $CLOCK_GATE_MASTER && [[$pin getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    }
+    if {$output ne "" && $output ne "NULL"} { lappend pending $output }
+  }
+  if {$loads > 8} { lappend crowded "[$net getName] ($loads)" }
+}
+line ""
+line "CLOCK NET FANOUT (limit 8)"
+line "clock nets walked: $clock_nets, over the limit: [llength $crowded]"
+foreach entry [lrange $crowded 0 9] { line "  $entry" }
+if {[llength $crowded]} { lappend failures "[llength $crowded] clock nets over the fanout limit" }
+
+# OUTPUT
+set report [open $reports/clock_$stage.rpt w]
+puts $report [join $lines \n]
+if {[llength $failures]} {
+  puts $report "\nFAILED"
+  foreach failure $failures { puts $report "  $failure" }
+}
+close $report
+puts [join $lines \n]
+if {[llength $failures]} {
+  foreach failure $failures { puts stderr "Error: $failure" }
+  exit 1
+}

@@ -1,0 +1,274 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+load_stage $::env(BUILD_DIR)/7_place.odb
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# JITTER-BUFFER CLOCK PINS
+# The tree builder would give each jitter-buffer SRAM a macro tree of its own, balanced to the
+# channel's flops. The SRAM clock pins are taken off their channel nets here and hung back on
+# the branch after the tree, ahead of the interface flops.
+set jitter_sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $JITTER_MASTER} continue
+  set pin [$inst findITerm A_CLK]
+  set net [$pin getNet]
+  $pin disconnect
+  dict set jitter_sram_pins [$inst getName] [$net getName]
+}
+puts "Jitter-buffer clock pins set aside: [dict size $jitter_sram_pins]"
+
+# CLOCK ROOT
+# The level-1 gates and their enable flops stay on the port's net at the clock root. Everything
+# else on that net moves behind one trunk buffer beside them, so that the tree builder takes the
+# gates straight off the root instead of clustering them with the trunk's leaves. Each channel
+# branch then starts about one buffer below the port, and its length balances the trunk's.
+set root_net [[$block findBTerm clk_core] getNet]
+set root_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
+  if {![string match $LEVEL1_GATE_PATTERN [$inst getName]]} continue
+  dict set root_cells [$inst getName] 1
+  foreach pin [[[$inst findITerm GATE] getNet] getITerms] {
+    if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isSequential]} {
+      dict set root_cells [[$pin getInst] getName] 1
+    }
+  }
+}
+set trunk_pins {}
+set root_x 0
+set root_y 0
+foreach pin [$root_net getITerms] {
+  set inst [$pin getInst]
+  if {[dict exists $root_cells [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set root_x [expr {max($root_x, $x)}]
+    set root_y [expr {max($root_y, $y)}]
+    continue
+  }
+  lappend trunk_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]]
+}
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_16 -net clk_core -load_pins $trunk_pins \
+  -location [list [expr {$root_x / double($dbu) + 10.0}] [expr {$root_y / double($dbu)}]] \
+  -buffer_name clock_trunk -net_name clk_core_trunk
+puts "Clock root: [dict size $root_cells] gates and enable flops, [llength $trunk_pins] trunk sinks behind clock_trunk"
+
+# CLOCK NETS
+# The tree builder takes a net on one of its own buffer types as built already (CTS-0105), which
+# would leave the trunk without a tree, so the trunk buffer's type (sg13g2_buf_16) is kept off
+# its lists. Every net of the clock network is also named to it, from the ports down through the
+# trunk buffer and every clock gate.
+set clock_nets {}
+set pending [lmap port {clk_core clk_apb} { [$block findBTerm $port] getNet }]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend clock_nets [$net getName]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend pending [[$inst findITerm X] getNet]
+    } elseif {$master eq $CLOCK_GATE_MASTER && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+puts "Clock nets for the tree builder: [llength $clock_nets]"
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most and
+# the root wires are buffered every 200 um. The root nets get no non-default rule, with which
+# timing repair after the tree can stop on ODB-0445. The gates' insertion delay is left out: with
+# it, latency balancing added some 600 delay buffers, and the slow-corner register arrivals spread
+# from 0.4 to 5 ns, against 0.9 to 2.5 ns without it.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+clock_tree_synthesis \
+  -clk_nets [join $clock_nets " "] \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -apply_ndr none \
+  -repair_clock_nets \
+  -no_insertion_delay
+estimate_parasitics -placement
+
+# LEVEL-1 GATES
+set level1_gates [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
+  if {![string match $LEVEL1_GATE_PATTERN [$inst getName]]} continue
+  $inst getName
+}]]
+foreach name $level1_gates {
+  set gate [$block findInst $name]
+  if {[$gate getPlacementStatus] ni {FIRM LOCKED}} { error "$name has left the clock root" }
+}
+puts "Level-1 gates at the clock root: [llength $level1_gates]"
+
+# USEFUL SKEW AT THE JITTER BUFFERS
+# Every buffered net of a channel branch above the leaf gates is a tap for the SRAM clock. Of the
+# taps on the way from the interface flops up to the level-1 gate, the SRAM takes the one whose
+# slow-corner lead over the mean of its interface flops comes nearest the planned 0.65 ns, inside
+# 0.5 to 0.8 ns if any tap reaches it. A tap that already drives 8 pins is passed over, since the
+# fanout limit holds on clock nets too. A buffer beside the SRAM drives its clock pin, because a
+# tap's long wire breaks the pin's transition limit of 0.38 ns. Taps are ranked by the arrival at
+# their driver less 0.2 ns for that buffer and its wire, since a full timing update for each trial
+# takes minutes here. The leads are measured once every SRAM is connected.
+set skew_low 0.5e-9
+set skew_high 0.8e-9
+set skew_target 0.65e-9
+set buffer_delay 0.2e-9
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc slow_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict get $arrivals clk_core slow]
+}
+
+proc interface_flops {macro} {
+  set registers {}
+  foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *BIST*]
+  set outputs [get_pins $macro/A_DOUT*]
+  set flops {}
+  foreach pin [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    set name [get_full_name $cell]
+    if {![dict exists $registers $name] || ![llength [get_pins -quiet $name/CLK]]} continue
+    dict set flops $name 1
+  }
+  return [dict keys $flops]
+}
+
+# Buffered clock nets from a clock pin up to its level-1 gate, past any leaf gate, and the
+# gate itself; no gate for a pin on the ungated trunk.
+proc branch_taps {pin} {
+  set taps {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend taps $net
+      set net [[$cell findITerm A] getNet]
+    } elseif {$master eq $::CLOCK_GATE_MASTER} {
+      if {[string match $::LEVEL1_GATE_PATTERN [$cell getName]]} {
+        return [list [$cell getName] [lappend taps $net]]
+      }
+      set taps {}
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+
+set useful_skew {}
+foreach macro [lsort -dictionary [dict keys $jitter_sram_pins]] {
+  set inst [$block findInst $macro]
+  set pin [$inst findITerm A_CLK]
+  set sta_name [string map {\\ {}} $macro]
+  set gate [[[$block findNet [dict get $jitter_sram_pins $macro]] getFirstOutput] getInst]
+
+  # interface flops on this channel's own branch, and the taps above them
+  set flops {}
+  set taps {}
+  foreach flop [interface_flops $sta_name] {
+    set branch [branch_taps [[sta::sta_to_db_inst [get_cells $flop]] findITerm CLK]]
+    if {[lindex $branch 0] ne [$gate getName]} continue
+    lappend flops $flop
+    foreach net [lindex $branch 1] { dict set taps [$net getName] $net }
+  }
+  if {![llength $flops]} { error "$macro has no interface flops on its channel branch" }
+
+  set flop_mean 0.0
+  foreach flop $flops { set flop_mean [expr {$flop_mean + [slow_arrival $flop/CLK]}] }
+  set flop_mean [expr {$flop_mean / [llength $flops]}]
+
+  set best {}
+  dict for {name net} $taps {
+    if {[$net getITermCount] > 8} continue
+    set driver [$net getFirstOutput]
+    set driver_name [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+    set lead [expr {$flop_mean - [slow_arrival $driver_name] - $buffer_delay}]
+    set miss [expr {$lead < $skew_low || $lead > $skew_high}]
+    set distance [expr {abs($lead - $skew_target)}]
+    if {![llength $best] || $miss < [lindex $best 0] || $miss == [lindex $best 0] && $distance < [lindex $best 1]} {
+      set best [list $miss $distance $name $lead]
+    }
+  }
+  lassign $best miss distance tap lead
+  $pin connect [$block findNet $tap]
+  dict set useful_skew $macro [list $tap $flops]
+}
+
+estimate_parasitics -placement
+dict for {macro entry} $useful_skew {
+  set box [[[$block findInst $macro] findITerm A_CLK] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [string map {\\ {}} [lindex $entry 0]] \
+    -load_pins [get_pins [string map {\\ {}} $macro]/A_CLK] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name jitter_clock -net_name jitter_clock
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {macro entry} $useful_skew {
+  lassign $entry tap flops
+  set flop_mean 0.0
+  foreach flop $flops { set flop_mean [expr {$flop_mean + [slow_arrival $flop/CLK]}] }
+  set lead [expr {$flop_mean / [llength $flops] - [slow_arrival [string map {\\ {}} $macro]/A_CLK]}]
+  dict set useful_skew $macro [list $tap [llength $flops] $lead]
+  puts [format "%s: tap %s, %d interface flops, lead %.3f ns%s" $macro $tap [llength $flops] [expr {$lead * 1e9}] \
+    [expr {$lead < $skew_low || $lead > $skew_high ? " (outside 0.5 to 0.8 ns)" : ""}]]
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew -setup -digits 3 > $reports/8_cts_skew_before_repair.rpt
+report_worst_slack -max -digits 3 > $reports/8_cts_before_repair.rpt
+report_tns -digits 3 >> $reports/8_cts_before_repair.rpt
+report_worst_slack -min -digits 3 >> $reports/8_cts_before_repair.rpt
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at the slow one and hold at the fast one. The
+# strings of rebuffer cells that setup repair leaves are taken out at global route.
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/8_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/8_hold_fast.rpt
+report_worst_slack -max -digits 3 > $reports/8_summary.rpt
+report_tns -digits 3 >> $reports/8_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/8_summary.rpt
+report_clock_skew -setup -digits 3 >> $reports/8_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_electrical.rpt
+report_design_area >> $reports/8_summary.rpt
+set summary [open $reports/8_useful_skew.rpt w]
+dict for {macro entry} $useful_skew {
+  lassign $entry tap count lead
+  puts $summary [format "%s  tap %s  flops %d  lead %.3f ns" $macro $tap $count [expr {$lead * 1e9}]]
+}
+close $summary
+
+save_stage 8_cts

@@ -1,0 +1,123 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_route"}]
+set ::clock_tree_built 1
+load_stage $::env(BUILD_DIR)/$stage.odb
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# PARASITICS
+# Signoff's extracted parasitics are read per corner where they exist, else the routed
+# database is extracted here with the platform's nominal rules.
+set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
+set slow_spef [lindex [glob -nocomplain $parasitics/slow*.spef] 0]
+set fast_spef [lindex [glob -nocomplain $parasitics/fast*.spef] 0]
+if {$slow_spef ne "" && $fast_spef ne ""} {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+  puts "Parasitics: $slow_spef, $fast_spef"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/9_eco_input.spef
+  read_spef -corner slow $::env(BUILD_DIR)/9_eco_input.spef
+  read_spef -corner fast $::env(BUILD_DIR)/9_eco_input.spef
+  puts "Parasitics: extracted from $stage"
+}
+
+report_worst_slack -max -digits 3 > $reports/9_eco.rpt
+report_tns -digits 3 >> $reports/9_eco.rpt
+report_worst_slack -min -digits 3 >> $reports/9_eco.rpt
+
+# NOTHING TO FIX
+# A database that meets both margins is written out unchanged, fill and wires included.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9} {
+  puts "Nothing to fix: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
+  save_stage 9_eco
+  write_def $::env(BUILD_DIR)/9_eco.def
+  exit
+}
+
+# REPAIR
+# Every cell's master is noted first, so that new and resized cells can be told apart. Pin
+# swaps are left out, since a swapped pin keeps no wire of its own to be rerouted.
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_pin_swap
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+puts "New or resized cells: [dict size $changed]"
+if {![dict size $changed]} {
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  save_stage 9_eco
+  write_def $::env(BUILD_DIR)/9_eco.def
+  exit
+}
+
+# PLACEMENT
+# Unchanged cells are locked while the new and resized ones are legalized among them.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
+# REROUTE
+# Nets on a changed cell lose their wires, so the router connects them afresh.
+set rerouted {}
+dict for {name inst} $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+puts "Nets to reroute: [dict size $rerouted]"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+set route_arguments [list \
+  -output_drc $reports/9_eco_drc.rpt \
+  -verbose 1]
+detailed_route {*}$route_arguments
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { error "nets left unrouted after the ECO" }
+
+save_stage 9_eco
+write_def $::env(BUILD_DIR)/9_eco.def

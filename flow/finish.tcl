@@ -1,0 +1,38 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "9_route"}]
+set ::clock_tree_built 1
+load_stage $::env(BUILD_DIR)/$stage.odb
+set_propagated_clock [all_clocks]
+
+set reports $::env(BUILD_DIR)/reports
+set final $::env(BUILD_DIR)/final
+file mkdir $reports $final
+
+# FINAL DATABASE AND VIEWS
+global_connect
+save_stage 10_final
+write_db $final/cirque_cep.odb
+write_def $final/cirque_cep.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $final/cirque_cep.v
+
+# GDS AND PICTURE
+# KLayout streams from the final DEF, with every LEF and layer map named in full.
+exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/flow/stream.py $final/cirque_cep.def $final/cirque_cep.gds \
+  $final/cirque_cep.png >@ stdout 2>@ stderr
+
+# EXTRACTED TIMING
+# The platform's rules give one nominal corner, read at both library corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/10_final.spef
+read_spef -corner slow $::env(BUILD_DIR)/10_final.spef
+read_spef -corner fast $::env(BUILD_DIR)/10_final.spef
+
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/10_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/10_hold_fast.rpt
+report_worst_slack -max -digits 3 > $reports/10_summary.rpt
+report_tns -digits 3 >> $reports/10_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/10_summary.rpt
+report_clock_skew -setup -digits 3 >> $reports/10_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_electrical.rpt
+report_design_area >> $reports/10_summary.rpt
