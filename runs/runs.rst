@@ -63,3 +63,12 @@ Area is the core; utilization counts cells and macros.
      - 
      - 
      - 3303 x 1977, 54.0%
+   * - ``backend-first``
+     - as ``place-legalize-first``
+     - detailed route (antenna repair not finished)
+     - -0.303 (global route)
+     - -39.8 (global route)
+     - +0.046
+     - 0
+     - 0 after detailed route
+     - 3922 x 1966
