@@ -19,8 +19,10 @@ that decided something.
 
 ## Status
 
-The block is **not signed off**. It is placed in the base outline, but has no
-clock tree, routing or full `signoff run` yet. Figures below come from the
+The block is **not signed off**. It is placed in both outlines. A first clock
+tree and detailed route of an earlier base placement reached no routing
+violations, but left the clock branches unbalanced, and no routed database,
+GDS or full `signoff run` exists yet. Figures below come from the
 commit that added this file unless a row names another run.
 
 | Target | Limit | Measured | Run |
@@ -33,7 +35,8 @@ commit that added this file unless a row names another run.
 | Constraints before routing | pass | sdc, constrained, exceptions pass | `signoff --early` on the legalized placement |
 | Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, trial synthesis record |
 | Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, placement record |
-| Setup and hold in every mode | clean | open: no clock tree yet | |
+| Setup and hold in every mode | clean | open: -0.303 ns setup after repair at global route; clock branches 2 ns apart | `backend-first` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 0.62 to 0.78 ns | `backend-first` |
 | Base utilization | 46% | 45.2% after placement | `place-pipelined` |
 | Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
 | Idle power ratio, gated flops | at most 15%, at least 85% | open | |
@@ -45,8 +48,8 @@ What is closed: the specification, the reference model and its tests, the
 Murphi models of the slot protocol, the whole RTL at full size, the testbench
 with all its runs, and the flow through placement with its own checks.
 
-What is open: clock tree, routing, GDS and the full sign-off of the base
-outline, then the narrow outline. The block has 54,590 cells where the
+What is open: a balanced clock tree, routing, GDS and the full sign-off of
+the base outline, then the narrow outline, and the hand-off views. The block has 54,590 cells where the
 requirements estimated about 32,000; no accepted setting of
 `FRAMER_CANDIDATES` brings it near that (trial synthesis record).
 
@@ -69,5 +72,7 @@ for `make model` only, Rumur.
 | `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
 | `make check` | floorplan and scan check of the placed design |
 | `make early` | `signoff --early` on the placed database |
+| `make route`, `make final` | clock tree and routing; final database, netlist, GDS and picture |
+| `make flow-compare-pins` | pin comparison of the two placed outlines |
 
 Each flow stage reruns only when the content of its inputs changes.
