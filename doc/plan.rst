@@ -290,3 +290,142 @@ Eight chains of equal length, stitched after placement. Both clocks run at
 50 MHz in shift. The ``clk_apb`` flops end chain 7 behind one lockup latch. No
 chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
 the RTL and the scan ports stand in the RTL so that RTL, netlist and LEF agree.
+
+Floorplan
+---------
+
+The outline is a rectangle of 2:1, sized from the synthesized cell area. The
+flow takes the cell area after synthesis, adds 12% for the clock tree, hold
+and repair buffers, adds the macros and divides by 46% (base) or 55% (narrow)
+at the same height. For the pipelined RTL with 43 candidates
+(``place-pipelined``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Narrow
+   * - core (um)
+     - 3,949.4 x 1,976.9
+     - 3,303.4 x 1,976.9
+   * - core area (mm2)
+     - 7.81
+     - 6.53
+   * - macros (mm2)
+     - 2.26
+     - 2.26
+   * - cells and macros after placement
+     - 45.2%
+     - 54.0%
+
+The eight jitter buffers take 2.11 mm2 (784.48 x 336.46 um each) and the
+egress buffer 0.15 mm2 (685.49 x 219.77 um). The narrow outline gives up a
+strip of 646 um on the east edge.
+
+From west to east:
+
+- West band: the eight line slices in pin order, and the egress buffer along
+  the south edge at x 312 to 997 um, mirrored so that its pins face north to
+  the writer and reader.
+- Centre band: control under the APB pins, and the clock root by the south
+  pins at x 1,000 to 1,200 um, where the eight level-1 gates and their enable
+  flops are placed by script before global placement.
+- Jitter-buffer block: two columns of four SRAMs at x 1,965 to 2,749 and
+  2,819 to 3,603 um, with a 70 um gap between the columns. In each column the
+  lower SRAM of a pair is mirrored (pins up) and the upper one is not (pins
+  down), so the two face a pin channel of 150 um. Pairs stand back to back
+  with the 40 um halo between them. The pin channels hold the jitter-buffer
+  channels' logic, the slot bus from the east and the byte links to the west.
+- East band: 346 um in the base outline, holding the ingress, the sequencer
+  and the ``pkt_tx`` output stage.
+
+The pin channel width comes from the logic it holds. A jitter-buffer channel
+has about 33,000 um2 of cells after synthesis (the area of the unit less its
+SRAM), which at the 60% placement density over the 784 um SRAM edge needs
+about 70 um. Two channels face each pin channel, so 150 um holds both with
+little to spare, and the slot bus and the byte links route over them on the
+upper metals.
+
+Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
+each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East
+pins are on Metal3. North pins (APB and ``fill_level``) and south pins
+(clocks, resets, scan) are on Metal2, all at x at most 0.75 x 3,303.4 =
+2,477 um, the western three quarters of the narrow edge, so they stay where
+they are in both outlines. 40 west, 84 east, 161 north and 22 south pins.
+
+Power grid. Metal1 follow-pin rails, TopMetal1 straps north to south of 4 um
+width at a 75.6 um pitch over the whole core (the block's supply pins), and
+Metal5 straps over the SRAMs that cross their Metal4 supply pins. Metal5
+straps over the whole core would run parallel to the Metal1 rails, and the
+grid generator then reports every rail between them as unconnected, so the
+rails join the TopMetal1 straps through via stacks instead. Nothing is drawn
+on TopMetal2.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - core setup
+     - 10 ns, less 0.3 ns uncertainty and 5% derate, slow corner
+   * - APB setup
+     - 20 ns, less 0.6 ns
+   * - hold
+     - 50 ps uncertainty, slow and fast corners
+   * - line and fill ports
+     - 4.0 ns outside, so 5.7 ns inside after uncertainty
+   * - packet ports
+     - 5.0 ns outside, 4.7 ns inside
+   * - APB ports
+     - 9.0 ns outside, 10.4 ns inside
+   * - scan shift
+     - 20 ns, 5.0 ns at every port
+   * - ``line_tx_req`` to bit
+     - 3 cycles, 4 allowed
+
+SRAM read. The jitter buffer's clock-to-output is 7.3 to 7.6 ns at the slow
+corner, 8.0 ns with the 5% derate. Of the 9.7 ns cycle this leaves about
+1.7 ns for the wire to the capture flops and their setup, so the read data is
+captured in flops beside the SRAM with no logic in front. The SRAM's clock pin
+is taken from its channel branch ahead of the interface flops, by 0.5 to
+0.8 ns at the slow corner, which the read path gains.
+
+SRAM hold. The SRAM inputs need 0.85 to 1.16 ns of hold at the slow corner
+and about 0.4 ns at the fast corner. The same lead of the SRAM clock counts
+against hold at its inputs, which the interface flops launch. The address,
+data and enable flops therefore sit on the same branch as the SRAM, and hold
+repair adds delay on those nets only.
+
+Idle power. Idle means every channel disabled with both clocks running. The
+eight level-1 gates then stop the line slices and jitter-buffer channels,
+which hold about three quarters of the flops. What still switches is the clock
+trunk up to the level-1 gates and the leaf gates of the shared units, the
+flops of the shared units that are not behind a leaf gate (under 10% of their
+4,900 flops), and the serializers' request pipelines. The SRAMs take no clock
+edge while their branch is stopped. We therefore expect the idle standard-cell
+power at 5 to 10% of the eight-DS3 load. The ratio and the share of gated
+flops are measured on the final netlist.
+
+Instances per unit, from the trial synthesis (43 candidates, area script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - line slices (8)
+     - 21,600
+   * - jitter-buffer channels (8)
+     - 13,700
+   * - control
+     - 12,200
+   * - egress buffer
+     - 4,000
+   * - serializers (8)
+     - 1,500
+   * - ingress
+     - 500
