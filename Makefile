@@ -34,6 +34,12 @@ include flow/flow.mk
 include flow/backend.mk
 -include model/model.mk
 
+# The model checker comes from Debian's rumur package.
+.PHONY: model-tools
+model: model-tools
+model-tools:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+
 place: flow-place
 
 check: flow-check
