@@ -72,3 +72,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 after detailed route
      - 3922 x 1966
+   * - ``route-pipelined``
+     - as ``place-pipelined``
+     - global route (detailed route running)
+     - -0.168
+     - -0.267
+     - +0.050
+     - 0
+     - 
+     - 3949 x 1977
