@@ -19,10 +19,11 @@ that decided something.
 
 ## Status
 
-The block is **not signed off**. It is placed in both outlines. A first clock
-tree and detailed route of an earlier base placement reached no routing
-violations, but left the clock branches unbalanced, and no routed database,
-GDS or full `signoff run` exists yet. Figures below come from the
+The block is **not signed off**. It is placed in both outlines and the base
+outline has a clock tree and a global route. A first detailed route of an
+earlier base placement reached no routing violations, but no routed database,
+GDS or full `signoff run` exists yet, and the clock branches are not yet
+balanced. Figures below come from the
 commit that added this file unless a row names another run.
 
 | Target | Limit | Measured | Run |
@@ -35,8 +36,8 @@ commit that added this file unless a row names another run.
 | Constraints before routing | pass | sdc, constrained, exceptions pass | `signoff --early` on the legalized placement |
 | Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, trial synthesis record |
 | Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, placement record |
-| Setup and hold in every mode | clean | open: -0.303 ns setup after repair at global route; clock branches 2 ns apart | `backend-first` |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 0.62 to 0.78 ns | `backend-first` |
+| Setup and hold in every mode | clean | open: -0.168 ns setup, +0.050 ns hold at global route after repair; clock branches unbalanced | `route-pipelined` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 0.22 to 0.77 ns (three SRAMs under 0.5) | `route-pipelined` |
 | Base utilization | 46% | 45.2% after placement | `place-pipelined` |
 | Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
 | Idle power ratio, gated flops | at most 15%, at least 85% | open | |
