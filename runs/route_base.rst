@@ -44,6 +44,24 @@ registers at 5.3 ns and the jitter-buffer interface flops at 1.9 ns, so the
 branches are far from balanced; port-register skew is not yet measured for
 this run.
 
-Detailed routing was still running when this record was written (iteration 1
-of the router, 22,651 violations at its start). Not run: final views, ECO,
-sign-off.
+Detailed routing converged to no violations, and antenna repair with the
+re-route that follows it left none either. The final stage wrote the routed
+database, DEF, netlist, GDS and the picture below, and timed the design with
+the parasitics it extracted:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max -2.136
+   tns max -151.307
+   worst slack min -0.184
+   u_ingress/_565_/GATE                    2.51    3.59   -1.08 (VIOLATED)
+
+.. image:: base_route.png
+
+The worst setup paths are recovery checks from the core reset synchronizer to
+the flops of the line slices, and 99 pins break the slew limit, the worst on a
+leaf clock-gate enable in the ingress. Both come from high-fanout nets that
+the routed wires made slower than the placement estimate. They are the first
+work for the ECO stage and for the reset tree. Not run: ECO, sign-off.

@@ -74,10 +74,10 @@ Area is the core; utilization counts cells and macros.
      - 3922 x 1966
    * - ``route-pipelined``
      - as ``place-pipelined``
-     - global route (detailed route running)
-     - -0.168
-     - -0.267
-     - +0.050
+     - detailed route, final views (extracted)
+     - -2.136 (global route -0.168)
+     - -151.3 (global route -0.267)
+     - -0.184
      - 0
-     - 
+     - 0 (router)
      - 3949 x 1977

@@ -19,11 +19,11 @@ that decided something.
 
 ## Status
 
-The block is **not signed off**. It is placed in both outlines and the base
-outline has a clock tree and a global route. A first detailed route of an
-earlier base placement reached no routing violations, but no routed database,
-GDS or full `signoff run` exists yet, and the clock branches are not yet
-balanced. Figures below come from the
+The block is **not signed off**. It is placed in both outlines, and the base
+outline is routed with no router or antenna violations and streamed to GDS.
+After extraction it misses setup by 2.136 ns on reset recovery paths and has
+99 slew violations; the clock branches are not yet balanced, and no full
+`signoff run` has been made. Figures below come from the
 commit that added this file unless a row names another run.
 
 | Target | Limit | Measured | Run |
@@ -36,7 +36,8 @@ commit that added this file unless a row names another run.
 | Constraints before routing | pass | sdc, constrained, exceptions pass | `signoff --early` on the legalized placement |
 | Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, trial synthesis record |
 | Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, placement record |
-| Setup and hold in every mode | clean | open: -0.168 ns setup, +0.050 ns hold at global route after repair; clock branches unbalanced | `route-pipelined` |
+| Setup and hold in every mode | clean | open: -2.136 ns setup, -0.184 ns hold after routing and extraction (global route: -0.168, +0.050) | `route-pipelined` |
+| Routing | no violation | 0 router violations, 0 antenna violations | `route-pipelined` |
 | Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 0.22 to 0.77 ns (three SRAMs under 0.5) | `route-pipelined` |
 | Base utilization | 46% | 45.2% after placement | `place-pipelined` |
 | Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
