@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test ci-flow bench vectors model-test place route final early check image signoff clean
+.PHONY: all test ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks clean
 
 all: place
 
@@ -53,8 +53,20 @@ image: flow-image
 early: flow-place
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --early $(flow_work)/7_place.odb --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --out build/signoff/full
+# SIGN-OFF
+# From a clean checkout: the flow to GDS with its ECO round, the supply feed points of the
+# routed grid, the full sign-off run and the project's own checks. Every check runs even when
+# an earlier one fails, and the target fails if any did.
+signoff: final power-sources
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The chip's TopMetal2 crossings with the routed TopMetal1 straps; a generated, committed file.
+power-sources: final
+	PROJECT_ROOT=$(CURDIR) OUTLINE=$(OUTLINE) SOURCES_DATABASE=$(flow_work)/final/cirque_cep.odb \
+	  $(OPENROAD) -no_init -exit flow/power_sources.tcl
 
 clean:
 	rm -rf build/*

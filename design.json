@@ -9,6 +9,7 @@
     "rtl/cep_counters.sv",
     "rtl/cep_registers.sv",
     "rtl/cep_reset_sync.sv",
+    "rtl/cep_reset_stage.sv",
     "rtl/cep_control.sv",
     "rtl/cep_egress_reader.sv",
     "rtl/cep_egress_writer.sv",

@@ -32,7 +32,8 @@ set packet_outputs [get_ports {pkt_rx_ready pkt_tx_valid pkt_tx_data[*] pkt_tx_s
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set apb_test_outputs [get_ports {scan_out[7]}]
 
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_apb}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $line_inputs
@@ -44,6 +45,12 @@ set_load 0.015 $line_outputs
 set_load 0.060 $packet_outputs
 set_load 0.030 $apb_outputs
 set_load 0.020 $test_outputs
+set_load 0.020 $apb_test_outputs
+
+# DESIGN RULES
+# Long nets in the pin channels grow in detailed routing. A slew bound well under Liberty's
+# 2.5 ns makes repair buffer them before routing rather than after extraction.
+set_max_transition 1.5 [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
@@ -73,6 +80,9 @@ set_input_delay {*}$core_outside -max 5.0 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 5.0 $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
+# Chain 7 ends on the clk_apb flops.
+set_output_delay {*}$apb_outside -max 5.0 $apb_test_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_test_outputs
 set_input_delay {*}$core_outside -max 5.0 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside -max 5.0 [get_ports rst_apb_n]

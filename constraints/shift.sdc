@@ -31,6 +31,9 @@ set_load 0.060 [get_ports pkt_* -filter "direction == output"]
 set_load 0.030 [get_ports apb_* -filter "direction == output"]
 set_load 0.020 [get_ports {scan_out[*]}]
 
+# DESIGN RULES
+set_max_transition 1.5 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

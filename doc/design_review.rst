@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second pass over the plan and the requirements added
-rows S1 to S6. Every case below failed on the plan as first written, and the
+rows S1 to S6, and the first routed layout and its sign-off run added S7 to S9. Every case below failed on the plan as first written, and the
 plan was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
@@ -153,3 +153,28 @@ flow step that covers the case.
      - A packet whose control word arrived while its channel was not active is
        discarded, and so is the rest of one whose channel stops.
      - ``disable``: packet spanning a disable and an enable
+   * - S7
+     - One core reset synchronizer drove the reset pin of about 12,600 flops
+       across the die. After routing and extraction its recovery path missed by
+       2.136 ns (run ``route-pipelined``), through a string of 14 small
+       buffers with up to 1.67 ns of slew.
+     - serious
+     - The synchronized reset feeds one release flop per region (each channel
+       slice, each jitter-buffer channel, egress, ingress, control), which drives
+       that region alone and releases one cycle later. The serializers stay on
+       the synchronizer, so requests are still answered from the third edge.
+     - ``resets``; recovery in the timing check
+   * - S8
+     - After stitching, each ``scan_out`` followed its chain's last flop in
+       functional use, where the RTL holds it at 0. The sustained workload failed
+       on the final netlist and a clk_apb flop reached a port timed on clk_core.
+     - moderate
+     - The stitch stage drives each ``scan_out`` through an AND with
+       ``scan_mode``.
+     - workload on the final netlist; crossings check
+   * - S9
+     - Timing repair cloned a channel's leaf clock gate and left the copy's
+       clock pin unconnected, so 15 flops of a slot bitmap had no clock.
+     - serious
+     - Timing repair runs without gate cloning in every stage.
+     - structure, equivalence and crossings checks on the final netlist

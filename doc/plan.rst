@@ -68,6 +68,10 @@ eight times in the top.
      - several
      -
      - two-flop synchronizer, reset synchronizer with scan bypass
+   * - ``cep_reset_stage``
+     - 19
+     -
+     - regional release flop of the core reset, with scan bypass
    * - ``cep_sram_jb``, ``cep_sram_egress``
      - 8, 1
      -
@@ -84,7 +88,7 @@ registers ``clear``, ``active``, ``mode`` and the sampled settings once on
 arrival. All units see them one cycle after the sequencer, in the same order,
 and the sequencer closes the level-1 gate one cycle after its last clear cycle
 so that every unit still gets four clear cycles with its clock running. ``rst_n`` is the core reset
-after its synchronizer, asynchronous assertion. ``clear`` is a synchronous clear
+after its synchronizer and the unit's regional release flop, asynchronous assertion. ``clear`` is a synchronous clear
 that the enable and disable sequences hold for 4 cycles with the channel's clock
 running. ``active`` is high while the channel is running. ``mode`` (0 DS3, 1 E3)
 is stable while ``active`` is high.
@@ -275,6 +279,15 @@ Clocks, resets and gating
   synchronizers and holds the resets off. The core half of the bridge is
   cleared synchronously by a copy of ``rst_apb_n`` synchronized into
   ``clk_core`` on assertion and release.
+- The synchronized core reset drives one release flop per region: each
+  channel's line slice, each jitter-buffer channel, the egress buffer, the
+  ingress and the control unit. Each flop is cleared with the synchronizer and
+  releases its region one cycle after it, so every region leaves reset on the
+  same edge and its reset net stays inside the region. The first routed layout
+  showed the need: one synchronizer driving about 12,600 reset pins across the
+  die missed recovery by 2.1 ns after extraction. The serializers stay on the
+  synchronizer itself, so that requests are answered from the third edge after
+  ``rst_core_n`` rises, as the interface note states.
 - Level 1: one ``sg13g2_slgcp_1`` per channel, fed by an enable flop in
   ``cep_control`` on the ungated trunk. The branch clocks the channel's line
   slice and jitter-buffer channel, the SRAM included. Level 2: leaf gates
@@ -290,6 +303,8 @@ Eight chains of equal length, stitched after placement. Both clocks run at
 50 MHz in shift. The ``clk_apb`` flops end chain 7 behind one lockup latch. No
 chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
 the RTL and the scan ports stand in the RTL so that RTL, netlist and LEF agree.
+The stitch stage drives each ``scan_out`` from its chain's last flop through an
+AND with ``scan_mode``, so it stays low in functional use as in the RTL.
 
 Floorplan
 ---------

@@ -8,11 +8,10 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_route
+FINISH_STAGE ?= 9_eco
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
-SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
 
 backend_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
 # Targets name the stage folder relative to the root, as the implementation flow does, so that
@@ -20,7 +19,7 @@ backend_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
 backend_work := $(patsubst $(CURDIR)/%,%,$(abspath $(BUILD_DIR)))
 
 export PROJECT_ROOT := $(CURDIR)
-export BUILD_DIR OUTLINE PYTHON_EXE FINISH_STAGE ECO_STAGE CLOCK_REPORT_STAGE SHIFT_STAGE SIGNOFF_PARASITICS
+export BUILD_DIR OUTLINE PYTHON_EXE FINISH_STAGE ECO_STAGE CLOCK_REPORT_STAGE SHIFT_STAGE
 
 .PHONY: backend-cts backend-global-route backend-route backend-finish backend-eco backend-clock-report backend-shift-hold \
   backend-force
@@ -63,10 +62,10 @@ backend-global-route: $(backend_work)/8_cts.odb
 	GLOBAL_ROUTE_ONLY=1 $(call backend_run,route,9_global_route)
 
 # ECO
-# A round of timing repair on a routed database, written as 9_eco.odb; finish it with
-# 'make backend-finish FINISH_STAGE=9_eco'. Signoff's parasitics are read from SIGNOFF_PARASITICS.
+# A round of design-rule and timing repair on the routed database, against parasitics
+# extracted as sign-off extracts them, written as 9_eco.odb, which the final stage reads.
 $(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
-	$(call backend_stamp,flow/eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb $(wildcard $(SIGNOFF_PARASITICS)/*.spef),OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 	$(call backend_run,eco,9_eco)

@@ -86,9 +86,10 @@ def plain(name):
 
 
 class Checker:
-    def __init__(self, settings, outline):
+    def __init__(self, settings, outline, stage):
         self.settings = settings
         self.outline = outline
+        self.stage = stage
         self.misses = []
 
     def miss(self, text):
@@ -140,8 +141,12 @@ class Checker:
         area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells + macros)
         utilization = area / ((core.xMax() - core.xMin()) * (core.yMax() - core.yMin()))
         target = number(self.settings, "UTILIZATION_NARROW" if self.outline == "narrow" else "UTILIZATION_BASE")
-        tolerance = number(self.settings, "UTILIZATION_TOLERANCE")
-        text = f"utilization {utilization:.3f} against {target:.2f} +- {tolerance:.2f} ({self.outline})"
+        if self.stage == "placed":
+            target /= number(self.settings, "PLACED_GROWTH")
+            tolerance = number(self.settings, "UTILIZATION_TOLERANCE")
+        else:
+            tolerance = number(self.settings, "FINAL_UTILIZATION_TOLERANCE")
+        text = f"utilization {utilization:.3f} against {target:.3f} +- {tolerance:.3f} ({self.outline}, {self.stage})"
         (self.good if abs(utilization - target) <= tolerance else self.miss)(text)
         aspect = core_width / core_height
         if self.outline == "base":
@@ -323,7 +328,8 @@ class Checker:
                 master = inst.getMaster().getName()
                 if pin == "SCD" or (pin == "D" and master == lockup):
                     found = inst
-                elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")) or (
+                        pin == "A" and inst.getName().startswith("scan_out_gate_")):
                     for output in inst.getITerms():
                         if output.isOutputSignal() and output.getNet() is not None:
                             queue.append(output.getNet())
@@ -390,10 +396,11 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--outline", choices=["base", "narrow"], default="base")
+    parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
-        checker = Checker(settings, arguments.outline)
+        checker = Checker(settings, arguments.outline, arguments.stage)
         checker.settings_layers()
         db = load_database(arguments.database)
         checker.database(db.getChip().getBlock(), arguments.chains)

@@ -86,6 +86,7 @@ puts "Clock nets for the tree builder: [llength $clock_nets]"
 # it, latency balancing added some 600 delay buffers, and the slow-corner register arrivals spread
 # from 0.4 to 5 ns, against 0.9 to 2.5 ns without it.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set buffer_distance [expr {[info exists ::env(CTS_BUFFER_DISTANCE)] ? $::env(CTS_BUFFER_DISTANCE) : 400}]
 clock_tree_synthesis \
   -clk_nets [join $clock_nets " "] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -93,11 +94,12 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 \
+  -distance_between_buffers $buffer_distance \
   -apply_ndr none \
   -repair_clock_nets \
   -no_insertion_delay
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 
 # LEVEL-1 GATES
 set level1_gates [lsort -dictionary [lmap inst [$block getInsts] {
@@ -249,7 +251,7 @@ report_worst_slack -min -digits 3 >> $reports/8_cts_before_repair.rpt
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow one and hold at the fast one. The
 # strings of rebuffer cells that setup repair leaves are taken out at global route.
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 check_placement -verbose

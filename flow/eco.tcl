@@ -9,33 +9,25 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # PARASITICS
-# Signoff's extracted parasitics are read per corner where they exist, else the routed
-# database is extracted here with the platform's nominal rules.
-set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
-set slow_spef [lindex [glob -nocomplain $parasitics/slow*.spef] 0]
-set fast_spef [lindex [glob -nocomplain $parasitics/fast*.spef] 0]
-if {$slow_spef ne "" && $fast_spef ne ""} {
-  read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef
-  puts "Parasitics: $slow_spef, $fast_spef"
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/9_eco_input.spef
-  read_spef -corner slow $::env(BUILD_DIR)/9_eco_input.spef
-  read_spef -corner fast $::env(BUILD_DIR)/9_eco_input.spef
-  puts "Parasitics: extracted from $stage"
-}
+# The same rules and cut resistances as sign-off's extraction, which gives one nominal set for
+# every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/9_eco_input.spef
+read_spef -corner slow $::env(BUILD_DIR)/9_eco_input.spef
+read_spef -corner fast $::env(BUILD_DIR)/9_eco_input.spef
 
 report_worst_slack -max -digits 3 > $reports/9_eco.rpt
 report_tns -digits 3 >> $reports/9_eco.rpt
 report_worst_slack -min -digits 3 >> $reports/9_eco.rpt
 
 # NOTHING TO FIX
-# A database that meets both margins is written out unchanged, fill and wires included.
+# A database that meets both margins and every design rule is written out unchanged, fill and
+# wires included.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9} {
+set rule_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9 && $rule_violations == 0} {
   puts "Nothing to fix: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
   save_stage 9_eco
   write_def $::env(BUILD_DIR)/9_eco.def
@@ -54,7 +46,8 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_pin_swap
 
 set changed {}

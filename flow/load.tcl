@@ -16,6 +16,11 @@ proc load_stage {database} {
   read_db $database
   read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
   source $platform_dir/setRC.tcl
+  # The platform estimates a cut at 2 ohms; the kit's extraction, as read at sign-off, takes
+  # 20 on Via1 to Via4, so repair works with the kit's figures.
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
   set_dont_use $DONT_USE_CELLS
 }
 

@@ -47,13 +47,13 @@ foreach round {1 2 3} {
   }
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100
+  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -skip_gate_cloning
   detailed_placement
 }
 
 # A last pass only sizes and swaps, so that the legalizer has no new buffers to move.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -sequence unbuffer,sizeup,swap
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -sequence unbuffer,sizeup,swap -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose

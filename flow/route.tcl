@@ -41,6 +41,8 @@ if {[llength $strings]} {
   remove_buffers {*}[lmap name $strings { string map {\\[ ? \\] ?} $name }]
 }
 
+set ROUTE_SETUP_LIMIT 0.3            ;# ns of setup miss at global route that detailed routing may start from
+
 # ROUTING LAYERS
 # Signals run on Metal2 to TopMetal1, and Metal1 only inside pin access. TopMetal2 belongs to
 # the chip. ROUTE_LAYER_ADJUSTMENTS replaces the adjustments for trials at global route.
@@ -73,7 +75,7 @@ report_worst_slack -min -digits 3 >> $reports/9_global_route.rpt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 global_connect
@@ -88,6 +90,13 @@ report_tns -digits 3 >> $reports/9_global_route.rpt
 report_worst_slack -min -digits 3 >> $reports/9_global_route.rpt
 report_checks -path_delay max -corner slow -digits 3 > $reports/9_setup_slow_global.rpt
 report_checks -path_delay min -corner fast -digits 3 > $reports/9_hold_fast_global.rpt
+
+# Detailed routing takes most of an hour, so it starts only with setup nearly met here.
+set global_setup [sta::worst_slack_cmd max]
+if {$global_setup < -$ROUTE_SETUP_LIMIT * 1e-9} {
+  save_stage 9_global_route
+  error "setup at global route is [format %.3f [expr {$global_setup * 1e9}]] ns, beyond -$ROUTE_SETUP_LIMIT ns"
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

@@ -97,6 +97,8 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 # STITCHING
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster $LOCKUP_MASTER]
+set scan_out_master [$db findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set record [open $::env(BUILD_DIR)/scan_chains.tsv w]
 puts $record "chain\tposition\tinstance\tclock"
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
@@ -112,7 +114,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
       [$latch findITerm D] connect $input_net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_${chain}_tie]
-      set tie_net [odb::dbNet_create $block scan_lockup_${chain}_tie]
+      set tie_net [odb::dbNet_create $block scan_lockup_${chain}_high]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       set input_net [odb::dbNet_create $block scan_lockup_${chain}_q]
@@ -131,11 +133,20 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     incr position
   }
 
-  # The RTL ties scan_out low; the port takes the chain's last flop instead.
+  # The RTL ties scan_out low. The port takes the chain's last flop through an AND with
+  # scan_mode instead, so that it stays low in functional use, as the RTL has it.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   $output disconnect
-  $output connect $input_net
+  set gate [odb::dbInst_create $block $scan_out_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $input_net
+  [$gate findITerm B] connect $scan_mode_net
+  set output_net [odb::dbNet_create $block scan_out_$chain]
+  [$gate findITerm X] connect $output_net
+  $output connect $output_net
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   if {$tied ne "NULL" && [$tied getBTermCount] == 0} {
     set loads 0
     foreach pin [$tied getITerms] {

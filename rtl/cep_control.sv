@@ -44,6 +44,7 @@ module cep_control (
 );
 
   logic        apb_rst_n;
+  logic        control_rst_n;
   logic        reg_read;
   logic        reg_write;
   logic [9:0]  reg_address;
@@ -59,6 +60,13 @@ module cep_control (
     .rst_out_n (core_rst_n)
   );
 
+  cep_reset_stage u_control_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (control_rst_n)
+  );
+
   cep_reset_sync u_apb_reset_sync (
     .clk       (clk_apb),
     .rst_in_n  (rst_apb_n),
@@ -71,7 +79,7 @@ module cep_control (
     .clk_apb        (clk_apb),
     .apb_rst_n      (apb_rst_n),
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (control_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -91,7 +99,7 @@ module cep_control (
   // REGISTERS
   cep_registers u_registers (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (control_rst_n),
     .reg_read          (reg_read),
     .reg_write         (reg_write),
     .reg_address       (reg_address),

@@ -41,6 +41,10 @@ module cirque_cep #(
 );
 
   logic         core_rst_n;
+  logic [7:0]   slice_rst_n;
+  logic [7:0]   jb_rst_n;
+  logic         egress_rst_n;
+  logic         ingress_rst_n;
 
   // channel control
   logic [7:0]   chan_clock_en;
@@ -155,6 +159,21 @@ module cirque_cep #(
   for (genvar c = 0; c < 8; c++) begin : g_channel
     logic channel_clk;
 
+    // regional reset copies
+    cep_reset_stage u_slice_reset (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (slice_rst_n[c])
+    );
+
+    cep_reset_stage u_jb_reset (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (jb_rst_n[c])
+    );
+
     cep_clock_gate u_gate (
       .clk         (clk_core),
       .enable      (chan_clock_en[c]),
@@ -166,7 +185,7 @@ module cirque_cep #(
       .FRAMER_CANDIDATES (FRAMER_CANDIDATES)
     ) u_slice (
       .clk           (channel_clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (slice_rst_n[c]),
       .clear         (chan_clear[c]),
       .active        (chan_active[c]),
       .mode          (chan_mode[c]),
@@ -190,7 +209,7 @@ module cirque_cep #(
 
     cep_jb_channel u_jb (
       .clk          (channel_clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (jb_rst_n[c]),
       .clear        (chan_clear[c]),
       .active       (chan_active[c]),
       .mode         (chan_mode[c]),
@@ -235,10 +254,25 @@ module cirque_cep #(
     );
   end
 
+  // SHARED UNIT RESETS
+  cep_reset_stage u_egress_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (egress_rst_n)
+  );
+
+  cep_reset_stage u_ingress_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ingress_rst_n)
+  );
+
   // EGRESS
   cep_egress u_egress (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (egress_rst_n),
     .chan_active    (chan_active),
     .chan_mode      (chan_mode),
     .pz_valid       (pz_valid),
@@ -266,7 +300,7 @@ module cirque_cep #(
   // INGRESS
   cep_ingress u_ingress (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (ingress_rst_n),
     .chan_active   (chan_active),
     .chan_mode     (chan_mode),
     .pkt_rx_valid  (pkt_rx_valid),

@@ -1,4 +1,4 @@
 [files]
-synth = "build/base/synth/cirque_cep.v"
-odb = "build/base/final/cirque_cep.odb"
-gds = "build/base/final/cirque_cep.gds"
+synth = "build/flow/orfs/results/ihp-sg13g2/cirque_cep/base/1_2_yosys.v"
+odb = "build/flow/base/final/cirque_cep.odb"
+gds = "build/flow/base/final/cirque_cep.gds"

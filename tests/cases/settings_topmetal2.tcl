@@ -1,12 +1,17 @@
 # OUTLINE
 set UTILIZATION_BASE 0.46
 set UTILIZATION_NARROW 0.55
-set UTILIZATION_TOLERANCE 0.02
+set UTILIZATION_TOLERANCE 0.02       ;# at placement, around the target over PLACED_GROWTH
+set FINAL_UTILIZATION_TOLERANCE 0.005
+set PLACED_GROWTH 1.06              ;# final over placed cell and macro area, run route-pipelined
 set ASPECT_RATIO 2.0                ;# width over height
 set AREA_GROWTH 1.12                ;# clock tree, hold and repair buffers on top of the scan netlist
 set CORE_MARGIN 11.34
-set BASE_OUTLINE {}                 ;# frozen base core width and height in um, empty to size from synthesis
+set BASE_OUTLINE {4010.40 2007.18}  ;# frozen base core width and height in um, empty to size from synthesis
 set PIN_WINDOW_FRACTION 0.75
+
+# CHIP GRID
+set CHIP_STRAP_PITCH 150.0         ;# assumed TopMetal2 strap pitch of each supply net, in um
 
 # MACROS
 set JITTER_MASTER RM_IHPSG13_1P_1024x64_c2_bm_bist

@@ -1,0 +1,173 @@
+# CLOCK BALANCE
+# The tree builder balances each gated net on its own, so a channel branch, the trunk and the
+# leaf gates below them reach their flops at different times. Delay is added top down: a net
+# whose latest flop is early by at least one step against the target takes a chain of delay
+# buffers ahead of its driver, which moves its whole subtree, and its children are then judged
+# with that delay included. Two rounds of timing update correct the estimates.
+
+set balance_target_quantile 0.98     ;# flops later than this are left to timing repair
+set balance_step 0.08e-9             ;# smallest delay worth a buffer, slow corner
+set balance_buffer sg13g2_buf_2
+set balance_delay_cell sg13g2_dlygate4sd3_1
+
+# Latest slow-corner clock arrival of every register, by instance name, for one clock.
+proc register_arrivals {clock} {
+  set arrivals {}
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies $clock]} { return {} }
+  dict for {pin corners} [dict get $latencies $clock] {
+    set inst [string map {\\ {}} [get_full_name [$pin instance]]]
+    dict set arrivals $inst [dict get $corners slow]
+  }
+  return $arrivals
+}
+
+# Nets of the clock tree below a port, each with its driver and the registers and nets it feeds.
+proc clock_children {net} {
+  set children {}
+  set registers {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential] && [$master getName] ne $::CLOCK_GATE_MASTER} {
+      lappend registers [$inst getName]
+      continue
+    }
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT" && [$candidate getNet] ne "NULL"} { set output [$candidate getNet] }
+    }
+    if {$output ne ""} { lappend children [list $output $pin] }
+  }
+  return [list $children $registers]
+}
+
+# Latest arrival below each net, filled into the global latest_below.
+proc latest_below {net arrivals} {
+  global latest_below
+  lassign [clock_children $net] children registers
+  set latest -1.0
+  foreach name $registers {
+    set key [string map {\\ {}} $name]
+    if {[dict exists $arrivals $key]} { set latest [expr {max($latest, [dict get $arrivals $key])}] }
+  }
+  foreach child $children {
+    set latest [expr {max($latest, [latest_below [lindex $child 0] $arrivals])}]
+  }
+  dict set latest_below [$net getName] $latest
+  return $latest
+}
+
+# Adds delay ahead of each net that is early by a step or more, then visits its children.
+proc add_delay {net target added} {
+  global latest_below balance_step balance_buffer balance_delay_cell delay_estimates inserted
+  lassign [clock_children $net] children registers
+  foreach child $children {
+    lassign $child child_net input_pin
+    set latest [dict get $latest_below [$child_net getName]]
+    if {$latest < 0} continue
+    set early [expr {$target - $latest - $added}]
+    set child_added $added
+    if {$early >= $balance_step} {
+      set driver [$input_pin getInst]
+      set driver_name [string map {\\ {}} [$driver getName]]
+      set pin_name $driver_name/[[$input_pin getMTerm] getName]
+      lassign [$driver getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set remaining $early
+      while {$remaining >= $balance_step} {
+        set cell [expr {$remaining >= [dict get $delay_estimates $balance_delay_cell] ? $balance_delay_cell : $balance_buffer}]
+        set parent [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+        insert_buffer -buffer_cell $cell -net $parent -load_pins [get_pins $pin_name] -location $location \
+          -buffer_name clock_balance -net_name clock_balance
+        set remaining [expr {$remaining - [dict get $delay_estimates $cell]}]
+        incr inserted
+      }
+      set child_added [expr {$added + $early - $remaining}]
+      puts [format "  %s: latest %.3f ns, %.3f ns added ahead of %s" [$child_net getName] [expr {$latest * 1e9}] \
+        [expr {($early - $remaining) * 1e9}] $pin_name]
+    }
+    add_delay $child_net $target $child_added
+  }
+}
+
+proc balance_clock {port} {
+  global latest_below balance_target_quantile inserted
+  set block [ord::get_db_block]
+  set arrivals [register_arrivals $port]
+  if {![dict size $arrivals]} { error "no register arrivals on $port" }
+  set sorted [lsort -real [dict values $arrivals]]
+  set count [llength $sorted]
+  set target [lindex $sorted [expr {min($count - 1, int($balance_target_quantile * $count))}]]
+  puts [format "%s: %d registers, arrivals %.3f to %.3f ns, target %.3f ns" $port $count \
+    [expr {[lindex $sorted 0] * 1e9}] [expr {[lindex $sorted end] * 1e9}] [expr {$target * 1e9}]]
+  set latest_below {}
+  set root [[$block findBTerm $port] getNet]
+  latest_below $root $arrivals
+  set inserted 0
+  add_delay $root $target 0.0
+  puts "$port: $inserted delay cells inserted"
+  return $inserted
+}
+
+# FANOUT
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder leaves a few nets
+# above it. Their loads are put behind buffers of at most 8 each, ordered by position, so
+# that every load of such a net gains the same stage.
+proc split_clock_fanout {net} {
+  lassign [clock_children $net] children registers
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $x $y [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]]
+  }
+  set split 0
+  if {[llength $loads] > 8} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set loads [lsort -integer -index 0 $loads]
+    set net_name [string map {\\ {}} [$net getName]]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [get_pins [lmap load $group { lindex $load 2 }]] \
+        -location [list $x $y] -buffer_name clock_fanout -net_name clock_fanout
+    }
+    set split 1
+  }
+  foreach child $children {
+    incr split [split_clock_fanout [lindex $child 0]]
+  }
+  return $split
+}
+
+set block [ord::get_db_block]
+foreach port {clk_core clk_apb} {
+  puts "$port: [split_clock_fanout [[$block findBTerm $port] getNet]] clock nets split for fanout"
+}
+
+# Delay of each cell type in a chain, slow corner, first estimates refined by the rounds.
+set delay_estimates [dict create $balance_buffer 0.10e-9 $balance_delay_cell 0.55e-9]
+
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set total 0
+  foreach port {clk_core clk_apb} {
+    incr total [balance_clock $port]
+  }
+  puts "Balance round $round: $total cells"
+  if {$total == 0} break
+}
+estimate_parasitics -placement
+foreach port {clk_core clk_apb} {
+  set sorted [lsort -real [dict values [register_arrivals $port]]]
+  set count [llength $sorted]
+  puts [format "%s after balance: arrivals %.3f to %.3f ns, quantiles 0.02 %.3f, 0.5 %.3f, 0.98 %.3f ns" $port \
+    [expr {[lindex $sorted 0] * 1e9}] [expr {[lindex $sorted end] * 1e9}] \
+    [expr {[lindex $sorted [expr {int(0.02 * $count)}]] * 1e9}] [expr {[lindex $sorted [expr {int(0.5 * $count)}]] * 1e9}] \
+    [expr {[lindex $sorted [expr {min($count - 1, int(0.98 * $count))}]] * 1e9}]]
+}
