@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks clean
+.PHONY: all test ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clean
 
 all: place
 
@@ -19,10 +19,12 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --only lock,design,bench --out build/signoff/bench
 
-# CI: sources, bench, coverage and mutants, then the flow through global placement with
-# its database, floorplan and early checks, each also shown to fail on a bad case
+# CI: sources, bench, coverage and mutants, the bad cases of the own checks that need no
+# layout, then the flow through global placement with its database, floorplan and early
+# checks, each also shown to fail on a bad case
 test: model-test
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) check-four-state-cases check-gated-flops-cases check-idle-power-cases
 	$(MAKE) ci-flow
 
 ci-flow: FLOW_CHECK_DB = $(flow_work)/6_legal.odb
@@ -32,6 +34,8 @@ ci-flow: flow-legal
 
 include flow/flow.mk
 include flow/backend.mk
+include checks/checks_sim.mk
+include checks/checks_power.mk
 -include model/model.mk
 
 # The model checker comes from Debian's rumur package.
@@ -62,6 +66,29 @@ signoff: final power-sources
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# OWN CHECKS
+# What sign-off does not measure, on the final database and netlist: four-state outputs after
+# reset, the scan shift through every chain, idle power and gated flops, the final floorplan
+# (utilization, pin sides and windows, macros, chains) and the clock report (skew, insertion
+# delay, port registers, SRAM lead).
+POWER_SPEF = $(flow_work)/10_final.spef
+SCAN_CHAINS = $(flow_work)/scan_chains.tsv
+NETLIST = $(flow_work)/final/cirque_cep.v
+POWER_NETLIST = $(NETLIST)
+
+own-checks: final
+	$(MAKE) -k check-four-state check-scan-shift check-idle-power check-gated-flops final-check clock-check
+
+final-check: final
+	$(MAKE) flow-check FLOW_CHECK_DB=$(flow_work)/final/cirque_cep.odb FLOW_CHECK_STAGE=final
+
+clock-check: final
+	$(MAKE) backend-clock-report CLOCK_REPORT_STAGE=10_final
+
+# The bad cases of the own checks, each of which must fail for its stated reason.
+own-check-cases:
+	$(MAKE) -k check-four-state-cases check-scan-shift-cases check-idle-power-cases check-gated-flops-cases
 
 # The chip's TopMetal2 crossings with the routed TopMetal1 straps; a generated, committed file.
 power-sources: final

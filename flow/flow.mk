@@ -71,10 +71,11 @@ flow-congestion: $(flow_work)/7_place.odb
 
 # CHECKS AND PICTURE
 FLOW_CHECK_DB ?= $(flow_work)/7_place.odb
+FLOW_CHECK_STAGE ?= placed
 
 flow-check: $(FLOW_CHECK_DB)
 	$(OPENROAD) -no_init -exit -python flow/check_floorplan.py --settings flow/settings.tcl \
-	  --chains $(flow_work)/scan_chains.tsv --outline $(OUTLINE) $(FLOW_CHECK_DB)
+	  --chains $(flow_work)/scan_chains.tsv --outline $(OUTLINE) --stage $(FLOW_CHECK_STAGE) $(FLOW_CHECK_DB)
 
 # OpenROAD's save_image writes nothing on this machine (GUI-0078), so KLayout draws the picture.
 flow-image: $(flow_work)/7_place.odb
