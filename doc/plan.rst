@@ -295,6 +295,17 @@ Clocks, resets and gating
   test enable on ``scan_en``.
 - The serializers, the egress buffer, the ingress and the control unit run on
   the ungated trunk and gate their banks on their own activity.
+- Clock tree. The tree builder builds each gated net on its own and does not
+  balance a branch behind a gate against the trunk, so after the tree a flow
+  stage adds delay from the top down: a clock net whose latest flop arrives
+  earlier than the target takes a chain of delay buffers ahead of its driver,
+  which moves its whole subtree, and its children are judged with that delay
+  counted. The target is the 98th percentile of the flops' arrivals at the slow
+  corner, so that a few far flops do not delay every other one. Two rounds of
+  timing update correct the estimates. Clock nets with more than 8 loads are
+  split first, since Liberty's fanout limit holds on clock nets too. On the
+  frozen outline this held 96% of the clk_core flops between 2.84 and 3.37 ns
+  at the slow corner (run ``route-balanced``).
 
 Scan
 ----
@@ -309,11 +320,12 @@ AND with ``scan_mode``, so it stays low in functional use as in the RTL.
 Floorplan
 ---------
 
-The outline is a rectangle of 2:1, sized from the synthesized cell area. The
-flow takes the cell area after synthesis, adds 12% for the clock tree, hold
-and repair buffers, adds the macros and divides by 46% (base) or 55% (narrow)
-at the same height. For the pipelined RTL with 43 candidates
-(``place-pipelined``):
+The outline is a rectangle of 2:1. Until the RTL was frozen the flow sized it
+from the synthesized cell area, with 12% added for the clock tree, hold and
+repair buffers. At the freeze it was fixed from the routed design of
+``route-pipelined``: 3,702,749 um2 of cells and macros after routing, divided
+by 46%, at 2:1, rounded to whole rows and sites. The narrow outline keeps the
+height and takes the width that gives 55% with the same cells.
 
 .. list-table::
    :header-rows: 1
@@ -322,21 +334,24 @@ at the same height. For the pipelined RTL with 43 candidates
      - Base
      - Narrow
    * - core (um)
-     - 3,949.4 x 1,976.9
-     - 3,303.4 x 1,976.9
+     - 4,009.9 x 2,007.2
+     - 3,354.2 x 2,007.2
    * - core area (mm2)
-     - 7.81
-     - 6.53
+     - 8.05
+     - 6.73
+   * - die (um)
+     - 4,033.1 x 2,029.9
+     - 3,377.4 x 2,029.9
    * - macros (mm2)
      - 2.26
      - 2.26
-   * - cells and macros after placement
-     - 45.2%
-     - 54.0%
+   * - cells and macros, routed (``route-balanced``)
+     - 45.9%
+     - not yet placed on the frozen outline
 
 The eight jitter buffers take 2.11 mm2 (784.48 x 336.46 um each) and the
 egress buffer 0.15 mm2 (685.49 x 219.77 um). The narrow outline gives up a
-strip of 646 um on the east edge.
+strip of 656 um on the east edge.
 
 From west to east:
 
@@ -365,8 +380,8 @@ upper metals.
 Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
 each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East
 pins are on Metal3. North pins (APB and ``fill_level``) and south pins
-(clocks, resets, scan) are on Metal2, all at x at most 0.75 x 3,303.4 =
-2,477 um, the western three quarters of the narrow edge, so they stay where
+(clocks, resets, scan) are on Metal2, all at x at most 0.75 x 46/55 x 4,010.4 =
+2,515.6 um, the western three quarters of the narrow core's width, so they stay where
 they are in both outlines. 40 west, 84 east, 161 north and 22 south pins.
 
 Power grid. Metal1 follow-pin rails, TopMetal1 straps north to south of 4 um

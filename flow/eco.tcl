@@ -21,13 +21,37 @@ report_worst_slack -max -digits 3 > $reports/9_eco.rpt
 report_tns -digits 3 >> $reports/9_eco.rpt
 report_worst_slack -min -digits 3 >> $reports/9_eco.rpt
 
+# CLONED DRIVERS
+# The clock stage can leave a clone of a clock buffer or gate (clone_N_NAME) with its clock
+# input open, so that the loads it took over get no clock. Each open input takes the net of
+# the same pin on the original, and the clone's nets are routed again below.
+set reconnected {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} continue
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} { error "[$inst getName] has no original $original_name" }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" || [$pin getIoType] ne "INPUT"} continue
+    set net [[$original findITerm [[$pin getMTerm] getName]] getNet]
+    if {$net eq "NULL"} { error "$original_name/[[$pin getMTerm] getName] is open too" }
+    $pin connect $net
+    dict set reconnected [$inst getName] $inst
+    puts "Connected [$inst getName]/[[$pin getMTerm] getName] to [$net getName]"
+  }
+}
+
 # NOTHING TO FIX
 # A database that meets both margins and every design rule is written out unchanged, fill and
 # wires included.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set rule_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9 && $rule_violations == 0} {
+tee -variable rule_report -file $reports/9_eco_rules.rpt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set rule_violations [regexp -all {VIOLATED} $rule_report]
+puts "Design rule violations before the ECO: $rule_violations"
+if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9 && $rule_violations == 0
+    && ![dict size $reconnected]} {
   puts "Nothing to fix: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
   save_stage 9_eco
   write_def $::env(BUILD_DIR)/9_eco.def
@@ -58,6 +82,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "New or resized cells: [dict size $changed]"
+set changed [dict merge $changed $reconnected]
 if {![dict size $changed]} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
