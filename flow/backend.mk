@@ -65,7 +65,7 @@ backend-global-route: $(backend_work)/8_cts.odb
 # A round of design-rule and timing repair on the routed database, against parasitics
 # extracted as sign-off extracts them, written as 9_eco.odb, which the final stage reads.
 $(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
-	$(call backend_stamp,flow/eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 	$(call backend_run,eco,9_eco)

@@ -9,6 +9,7 @@ set balance_target_quantile 0.98     ;# flops later than this are left to timing
 set balance_step 0.08e-9             ;# smallest delay worth a buffer, slow corner
 set balance_buffer sg13g2_buf_2
 set balance_delay_cell sg13g2_dlygate4sd3_1
+set balance_driver sg13g2_buf_8       ;# first cell of a chain after a clock gate, drives its loads
 
 # Latest slow-corner clock arrival of every register, by instance name, for one clock.
 proc register_arrivals {clock} {
@@ -62,7 +63,7 @@ proc latest_below {net arrivals} {
 
 # Adds delay ahead of each net that is early by a step or more, then visits its children.
 proc add_delay {net target added} {
-  global latest_below balance_step balance_buffer balance_delay_cell delay_estimates inserted
+  global latest_below balance_step balance_buffer balance_delay_cell balance_driver delay_estimates inserted
   lassign [clock_children $net] children registers
   foreach child $children {
     lassign $child child_net input_pin
@@ -73,22 +74,55 @@ proc add_delay {net target added} {
     if {$early >= $balance_step} {
       set driver [$input_pin getInst]
       set driver_name [string map {\\ {}} [$driver getName]]
-      set pin_name $driver_name/[[$input_pin getMTerm] getName]
       lassign [$driver getLocation] x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       set remaining $early
-      while {$remaining >= $balance_step} {
-        set cell [expr {$remaining >= [dict get $delay_estimates $balance_delay_cell] ? $balance_delay_cell : $balance_buffer}]
-        set parent [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
-        insert_buffer -buffer_cell $cell -net $parent -load_pins [get_pins $pin_name] -location $location \
-          -buffer_name clock_balance -net_name clock_balance
-        set remaining [expr {$remaining - [dict get $delay_estimates $cell]}]
-        incr inserted
+      if {[[$driver getMaster] getName] eq $::CLOCK_GATE_MASTER} {
+        # Behind a clock gate the chain goes after the gate, on its output, so that it stops with
+        # the gate: a chain ahead of a gate would switch in idle. The first cell drives the
+        # gate's former loads and is a strong buffer; the rest stack between it and the gate.
+        set loads [lmap pin [$child_net getITerms] {
+          if {[$pin getIoType] eq "OUTPUT"} continue
+          set pin
+        }]
+        set first 1
+        while {$first || $remaining >= $balance_step} {
+          if {$first} {
+            set cell $balance_driver
+          } else {
+            set cell [expr {$remaining >= [dict get $delay_estimates $balance_delay_cell] ? $balance_delay_cell : $balance_buffer}]
+          }
+          set net_name [string map {\\ {}} [$child_net getName]]
+          set load_pins [lmap pin [$child_net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} continue
+            string cat [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
+          }]
+          insert_buffer -buffer_cell $cell -net $net_name -load_pins [get_pins $load_pins] -location $location \
+            -buffer_name clock_balance -net_name clock_balance
+          set remaining [expr {$remaining - [dict get $delay_estimates $cell]}]
+          set first 0
+          incr inserted
+        }
+        # the gate's former loads now hang on the first cell's output net
+        set child_net [[lindex $loads 0] getNet]
+        dict set latest_below [$child_net getName] $latest
+        set where "after $driver_name"
+      } else {
+        set pin_name $driver_name/[[$input_pin getMTerm] getName]
+        while {$remaining >= $balance_step} {
+          set cell [expr {$remaining >= [dict get $delay_estimates $balance_delay_cell] ? $balance_delay_cell : $balance_buffer}]
+          set parent [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+          insert_buffer -buffer_cell $cell -net $parent -load_pins [get_pins $pin_name] -location $location \
+            -buffer_name clock_balance -net_name clock_balance
+          set remaining [expr {$remaining - [dict get $delay_estimates $cell]}]
+          incr inserted
+        }
+        set where "ahead of $pin_name"
       }
       set child_added [expr {$added + $early - $remaining}]
-      puts [format "  %s: latest %.3f ns, %.3f ns added ahead of %s" [$child_net getName] [expr {$latest * 1e9}] \
-        [expr {($early - $remaining) * 1e9}] $pin_name]
+      puts [format "  %s: latest %.3f ns, %.3f ns added %s" [$child_net getName] [expr {$latest * 1e9}] \
+        [expr {($early - $remaining) * 1e9}] $where]
     }
     add_delay $child_net $target $child_added
   }
@@ -151,7 +185,7 @@ foreach port {clk_core clk_apb} {
 }
 
 # Delay of each cell type in a chain, slow corner, first estimates refined by the rounds.
-set delay_estimates [dict create $balance_buffer 0.10e-9 $balance_delay_cell 0.55e-9]
+set delay_estimates [dict create $balance_buffer 0.10e-9 $balance_delay_cell 0.55e-9 $balance_driver 0.08e-9]
 
 foreach round {1 2} {
   estimate_parasitics -placement

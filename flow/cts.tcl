@@ -152,8 +152,8 @@ proc interface_flops {macro} {
   return [dict keys $flops]
 }
 
-# Buffered clock nets from a clock pin up to its level-1 gate, past any leaf gate, and the
-# gate itself; no gate for a pin on the ungated trunk.
+# Buffered clock nets from a clock pin up to its level-1 gate, past any leaf gate and the
+# balance stage's delay cells, and the gate itself; no gate for a pin on the ungated trunk.
 proc branch_taps {pin} {
   set taps {}
   set net [$pin getNet]
@@ -162,7 +162,7 @@ proc branch_taps {pin} {
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       lappend taps $net
       set net [[$cell findITerm A] getNet]
     } elseif {$master eq $::CLOCK_GATE_MASTER} {
@@ -178,6 +178,33 @@ proc branch_taps {pin} {
   return {}
 }
 
+# The tap whose estimated lead, less wire_delay per um of wire to the SRAM pin, lies in the
+# window and nearest the target; taps in the excluded list are passed over. Returns the tap's
+# name and its estimated lead and wire length.
+proc choose_tap {candidates wire_delay excluded} {
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate name lead length
+    if {$name in $excluded} continue
+    set lead [expr {$lead - $wire_delay * $length}]
+    set miss [expr {$lead < $::skew_low || $lead > $::skew_high}]
+    set distance [expr {abs($lead - $::skew_target)}]
+    if {![llength $best] || $miss < [lindex $best 0] || $miss == [lindex $best 0] && $distance < [lindex $best 1]} {
+      set best [list $miss $distance $name $candidate]
+    }
+  }
+  if {![llength $best]} { return {} }
+  return [lindex $best 3]
+}
+
+proc measured_lead {macro flops} {
+  set flop_mean 0.0
+  foreach flop $flops { set flop_mean [expr {$flop_mean + [slow_arrival $flop/CLK]}] }
+  return [expr {$flop_mean / [llength $flops] - [slow_arrival [string map {\\ {}} $macro]/A_CLK]}]
+}
+
+set tap_candidates {}
+set tap_estimate {}
 set useful_skew {}
 foreach macro [lsort -dictionary [dict keys $jitter_sram_pins]] {
   set inst [$block findInst $macro]
@@ -200,21 +227,24 @@ foreach macro [lsort -dictionary [dict keys $jitter_sram_pins]] {
   foreach flop $flops { set flop_mean [expr {$flop_mean + [slow_arrival $flop/CLK]}] }
   set flop_mean [expr {$flop_mean / [llength $flops]}]
 
-  set best {}
+  # each tap: its net, the estimated lead without wire, and the wire length to the SRAM pin
+  set pin_box [$pin getBBox]
+  set candidates {}
   dict for {name net} $taps {
     if {[$net getITermCount] > 8} continue
     set driver [$net getFirstOutput]
     set driver_name [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
-    set lead [expr {$flop_mean - [slow_arrival $driver_name] - $buffer_delay}]
-    set miss [expr {$lead < $skew_low || $lead > $skew_high}]
-    set distance [expr {abs($lead - $skew_target)}]
-    if {![llength $best] || $miss < [lindex $best 0] || $miss == [lindex $best 0] && $distance < [lindex $best 1]} {
-      set best [list $miss $distance $name $lead]
-    }
+    set driver_box [[$driver getInst] getBBox]
+    set length [expr {(abs(([$driver_box xMin] + [$driver_box xMax]) / 2.0 - [$pin_box xMin])
+                       + abs(([$driver_box yMin] + [$driver_box yMax]) / 2.0 - [$pin_box yMin])) / double($dbu)}]
+    lappend candidates [list $name [expr {$flop_mean - [slow_arrival $driver_name] - $buffer_delay}] $length]
   }
-  lassign $best miss distance tap lead
-  $pin connect [$block findNet $tap]
-  dict set useful_skew $macro [list $tap $flops]
+  if {![llength $candidates]} { error "$macro has no clock tap with room on its channel branch" }
+  set tap [choose_tap $candidates 0.0 {}]
+  $pin connect [$block findNet [lindex $tap 0]]
+  dict set useful_skew $macro [list [lindex $tap 0] $flops]
+  dict set tap_candidates $macro $candidates
+  dict set tap_estimate $macro $tap
 }
 
 estimate_parasitics -placement
@@ -226,13 +256,61 @@ dict for {macro entry} $useful_skew {
     -buffer_name jitter_clock -net_name jitter_clock
 }
 
+# The estimate leaves out the tap's wire to the SRAM, which a weak tap driver on a long wire
+# turns into most of the miss. One delay per um of that wire is fitted to the measured leads of
+# all SRAMs (least squares through zero), and each SRAM outside the window tries the best other
+# tap by the corrected estimate; it keeps the new tap only if the measured lead comes nearer
+# the target.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+set measured {}
+set sum_xy 0.0
+set sum_xx 0.0
+dict for {macro entry} $useful_skew {
+  set lead [measured_lead $macro [lindex $entry 1]]
+  dict set measured $macro $lead
+  lassign [dict get $tap_estimate $macro] name estimate length
+  set sum_xy [expr {$sum_xy + ($estimate - $lead) * $length}]
+  set sum_xx [expr {$sum_xx + $length * $length}]
+}
+set wire_delay [expr {$sum_xx > 0 ? max(0.0, $sum_xy / $sum_xx) : 0.0}]
+puts [format "SRAM tap wire delay fitted: %.3f ps/um" [expr {$wire_delay * 1e12}]]
+set retried {}
+dict for {macro entry} $useful_skew {
+  set lead [dict get $measured $macro]
+  if {$lead >= $skew_low && $lead <= $skew_high} continue
+  set old_tap [lindex $entry 0]
+  set new [choose_tap [dict get $tap_candidates $macro] $wire_delay [list $old_tap]]
+  if {![llength $new]} continue
+  set clock_buffer [[[[$block findInst $macro] findITerm A_CLK] getNet] getFirstOutput]
+  set buffer_input [[$clock_buffer getInst] findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect [$block findNet [lindex $new 0]]
+  dict set retried $macro [list $old_tap [lindex $new 0] $buffer_input]
+}
+if {[dict size $retried]} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {macro retry} $retried {
+    lassign $retry old_tap new_tap buffer_input
+    set flops [lindex [dict get $useful_skew $macro] 1]
+    set old_lead [dict get $measured $macro]
+    set new_lead [measured_lead $macro $flops]
+    puts [format "%s: tap %s lead %.3f ns, tap %s lead %.3f ns" $macro $old_tap [expr {$old_lead * 1e9}] \
+      $new_tap [expr {$new_lead * 1e9}]]
+    if {abs($new_lead - $skew_target) < abs($old_lead - $skew_target)} {
+      dict set useful_skew $macro [list $new_tap $flops]
+    } else {
+      $buffer_input disconnect
+      $buffer_input connect [$block findNet $old_tap]
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 dict for {macro entry} $useful_skew {
   lassign $entry tap flops
-  set flop_mean 0.0
-  foreach flop $flops { set flop_mean [expr {$flop_mean + [slow_arrival $flop/CLK]}] }
-  set lead [expr {$flop_mean / [llength $flops] - [slow_arrival [string map {\\ {}} $macro]/A_CLK]}]
+  set lead [measured_lead $macro $flops]
   dict set useful_skew $macro [list $tap [llength $flops] $lead]
   puts [format "%s: tap %s, %d interface flops, lead %.3f ns%s" $macro $tap [llength $flops] [expr {$lead * 1e9}] \
     [expr {$lead < $skew_low || $lead > $skew_high ? " (outside 0.5 to 0.8 ns)" : ""}]]

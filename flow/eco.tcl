@@ -10,10 +10,11 @@ file mkdir $reports
 
 # PARASITICS
 # The same rules and cut resistances as sign-off's extraction, which gives one nominal set for
-# every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/9_eco_input.spef
+# every corner. The extraction runs in a session of its own (flow/extract.tcl), since it
+# rewrites the wires of the database it reads and the router then rejects them.
+set ::env(EXTRACT_DB) $::env(BUILD_DIR)/$stage.odb
+set ::env(EXTRACT_SPEF) $::env(BUILD_DIR)/9_eco_input.spef
+exec openroad -no_init -exit $::env(PROJECT_ROOT)/flow/extract.tcl > $::env(BUILD_DIR)/9_eco_extract.log 2>@ stderr
 read_spef -corner slow $::env(BUILD_DIR)/9_eco_input.spef
 read_spef -corner fast $::env(BUILD_DIR)/9_eco_input.spef
 
