@@ -79,3 +79,9 @@ of the same pin on its original and routes those nets again. The first ECO
 attempt stopped with a crash of OpenSTA's fanout count
 (``sta::CheckFanouts::check``), which the stage no longer calls; it reads the
 design-rule report instead.
+
+The second ECO attempt read, with the routed database extracted, setup
+-0.753 ns (TNS -4.845 ns), hold -0.147 ns and 195 slew, capacitance and fanout
+violations. Its repair was re-routing 846 nets when the machine running it was
+replaced; the database was lost with it, and the run ``route-gated-balance``
+rebuilt the flow from a clean checkout.

@@ -81,3 +81,21 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router)
      - 3949 x 1977
+   * - ``route-balanced``
+     - regional reset release (commit ``18b73c0``)
+     - detailed route, ECO not finished (database lost with its machine)
+     - -0.753 extracted (global route -0.158)
+     - -4.845 extracted (global route -0.362)
+     - -0.147 extracted
+     - 0
+     - 0 (router), 0 antenna
+     - 4010 x 2007, 46%
+   * - ``route-gated-balance``
+     - as ``route-balanced``
+     - detailed route; ECO stopped on DRT-1010, rerun after the fix
+     - -1.010 extracted (global route +0.072)
+     - -3.669 extracted (global route 0.000)
+     - -0.268 extracted (global route +0.024)
+     - 0
+     - 0 (router), 0 antenna
+     - 4010 x 2007, 46%

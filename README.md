@@ -19,12 +19,17 @@ that decided something.
 
 ## Status
 
-The block is **not signed off**. It is placed in both outlines, and the base
-outline is routed with no router or antenna violations and streamed to GDS.
-After extraction it misses setup by 2.136 ns on reset recovery paths and has
-99 slew violations; the clock branches are not yet balanced, and no full
-`signoff run` has been made. Figures below come from the
-commit that added this file unless a row names another run.
+The block is **not signed off**, and the RTL is **not frozen**. Figures below
+come from commit `bc3c11c` (run `route-gated-balance`, rebuilt from a clean
+checkout) unless a row names another run. The base outline is placed, its
+clock tree balanced, routed with no router or antenna violations and taken
+through a scripted ECO round on the routed database; the final stage (GDS,
+extracted timing) and the full `signoff run` of this run are not recorded
+here. No full `signoff run` of the current layout has been recorded, so there
+is no signoff/pending list yet: its rows come from that run.
+
+The block is one level: there are no partitions, so the flat timing that
+`signoff` reports is the level's own timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,27 +37,57 @@ commit that added this file unless a row names another run.
 | Ingress stream peak | 100% | 100% | bench `burst` |
 | Eight-DS3 stream load | at most 15% | 12.11% | bench `workload` |
 | Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | every bench run |
-| Bench, coverage, mutants | pass | pass: lines 99.85%, branches 99.5%, mutants 28 of 30 and 17 of 20 | `signoff --only lock,design,bench,coverage,mutants` |
-| Constraints before routing | pass | sdc, constrained, exceptions pass | `signoff --early` on the legalized placement |
-| Instances | about 32,000 | 54,590 cells after synthesis (43 candidates) | `place-pipelined`, trial synthesis record |
-| Setup after placement, slow corner | at least -0.5 ns at this stage | +0.007 ns | `place-pipelined`, placement record |
-| Setup and hold in every mode | clean | open: -2.136 ns setup, -0.184 ns hold after routing and extraction (global route: -0.168, +0.050) | `route-pipelined` |
-| Routing | no violation | 0 router violations, 0 antenna violations | `route-pipelined` |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 0.22 to 0.77 ns (three SRAMs under 0.5) | `route-pipelined` |
-| Base utilization | 46% | 45.2% after placement | `place-pipelined` |
-| Scan | eight equal chains | 1,584 to 1,585 flops each | `place-pipelined` |
-| Idle power ratio, gated flops | at most 15%, at least 85% | open | |
+| Bench, coverage, mutants | pass | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 (one control survivor: a sequencer's `clock_enable` is never reset) | `make test` on a clean clone of `82e4834` |
+| Constraints before routing | pass | sdc 21, constrained 19, exceptions 3 items pass | `signoff --early` on the legalized placement, same CI run |
+| Instances | about 32,000 | 54,590 cells after synthesis (43 candidates); 75,023 placed cells after the tree | trial synthesis record, `route-gated-balance` |
+| Setup after placement, slow corner | met | +0.009 ns | `route-gated-balance` |
+| Setup and hold at global route | met | +0.072 ns, TNS 0, hold +0.024 ns | `route-gated-balance` |
+| Setup and hold, routed and extracted | clean | open: -1.010 ns setup (TNS -3.669), -0.268 ns hold before the ECO; after the ECO not yet measured | `route-gated-balance` |
+| Routing | no violation | overflow 0; 0 router and 0 antenna violations after routing and after the ECO | `route-gated-balance` |
+| Clock skew, clk_core | balanced | 96% of flops between 2.988 and 3.518 ns, slow corner, estimated parasitics | `route-gated-balance` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 5 of 8 in the window; 0.251, 0.363 and 0.933 ns outside | `route-gated-balance` |
+| Base utilization | 46% | 46% (3,711,348 um2 of cells and macros) | `route-gated-balance` |
+| Scan | eight equal chains | 1,586 to 1,587 flops each | `route-balanced` |
+| Idle power ratio | at most 15% | open: 24.60% (FAIL) | own check on the `route-pipelined` netlist |
+| Gated flops | at least 85% | 96.36% (12,212 of 12,673) | own check on the `route-pipelined` netlist |
 | Static IR drop | at most 2% per rail (block share) | open | |
-| Narrow outline at 55% | placed, then signed off | placed at +0.033 ns, 54.0%; sign-off open | `place-narrow` |
+| Narrow outline at 55% | placed, then signed off | placed at +0.033 ns, 54.0% on the earlier outline; not redone on the current one | `place-narrow` |
 | Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved with the edge | `place-narrow`, pin comparison |
+
+Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
+2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
+run `route-pipelined`; the narrow core keeps the height at 3,354.2 um width
+(55%). The plan's floorplan section gives the derivation.
 
 What is closed: the specification, the reference model and its tests, the
 Murphi models of the slot protocol, the whole RTL at full size, the testbench
-with all its runs, and the flow through placement with its own checks.
+with all its runs, the flow through placement with its own checks, and
+routing of the base outline to no router or antenna violations.
 
-What is open: a balanced clock tree, routing, GDS and the full sign-off of
-the base outline, then the narrow outline, and the hand-off views. The block has 54,590 cells where the
-requirements estimated about 32,000; no accepted setting of
+What is open, in order:
+
+- the final stage, GDS and the full `signoff run` of the base outline, with a
+  pending row for every miss;
+- timing after extraction: the routed design misses setup by 1.010 ns before
+  the ECO, at a clock gate's enable in channel 7's jitter buffer;
+- idle power: 24.60% of the eight-DS3 load, against at most 15%. The clock
+  trunk's buffers (3.84 mW), 502 flops outside any gate (2.14 mW) and 329
+  gates (0.52 mW) stay switching when every channel is disabled. This calls
+  for a clock gate over the shared units, an RTL change, before the RTL is
+  frozen; balance chains now sit behind the gates, so they no longer add to it;
+- three SRAM clock leads outside 0.5 to 0.8 ns;
+- the own checks on the final netlist (four-state, scan shift, idle power,
+  gated flops, final floorplan, clock report); their bad cases run in CI;
+- the narrow outline, and the hand-off views.
+
+Known weaknesses, found by reasoning or by the checks and not yet mended:
+the source of two clock-stage clones with an open clock input
+(`route-balanced`; the ECO stage connects them); the RTL does not compile in
+Icarus (an unpacked localparam array, a variable part-select), so the
+four-state check runs on the netlist only; `pkt_tx_data` has no reset and is
+judged only while `pkt_tx_valid` is high; the control mutant that leaves a
+sequencer's `clock_enable` unreset survives the bench. The block has 54,590
+cells where the requirements estimated about 32,000; no accepted setting of
 `FRAMER_CANDIDATES` brings it near that (trial synthesis record).
 
 ## Tools
@@ -60,7 +95,7 @@ requirements estimated about 32,000; no accepted setting of
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also needs
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout, Python 3 with pytest, the IHP SG13G2 kit (`$PDK_ROOT`) and,
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 kit (`$PDK_ROOT`) and,
 for `make model` only, Rumur.
 
 ## Use
@@ -74,7 +109,11 @@ for `make model` only, Rumur.
 | `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
 | `make check` | floorplan and scan check of the placed design |
 | `make early` | `signoff --early` on the placed database |
-| `make route`, `make final` | clock tree and routing; final database, netlist, GDS and picture |
+| `make route`, `make final` | clock tree and routing; the ECO round on the routed database; final database, netlist, GDS and picture |
+| `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
+| `make signoff` | from a clean checkout: the flow to GDS, the feed points, the full `signoff run` and the own checks |
+| `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report |
+| `make own-check-cases` | the bad cases of the own checks, each of which must fail |
 | `make flow-compare-pins` | pin comparison of the two placed outlines |
 
 Each flow stage reruns only when the content of its inputs changes.
