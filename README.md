@@ -9,7 +9,7 @@ and played out bit by bit on the line neighbor's request. It is one flat block
 with nine SRAM macros (eight 1024x64 jitter buffers, one 512x32 egress buffer),
 to be closed in a base outline and again in a narrower one.
 
-![Placed base outline](runs/base_place.png)
+![Routed base outline, run route-gated-balance](runs/base_route.png)
 
 The documents in `doc/` are the plan (the specification, with its floorplan
 and clocking), the interface note (what is seen at the ports and registers),
@@ -23,9 +23,11 @@ The block is **not signed off**, and the RTL is **not frozen**. Figures below
 come from commit `bc3c11c` (run `route-gated-balance`, rebuilt from a clean
 checkout) unless a row names another run. The base outline is placed, its
 clock tree balanced, routed with no router or antenna violations and taken
-through a scripted ECO round on the routed database; the final stage (GDS,
-extracted timing) and the full `signoff run` of this run are not recorded
-here. No full `signoff run` of the current layout has been recorded, so there
+through a scripted ECO round on the routed database and streamed to GDS. After
+the ECO and extraction the flow's own report reads setup -0.327 ns (TNS
+-1.280 ns) at the slow corner and hold +0.003 ns at the fast corner
+(10_summary report). The full `signoff run` of this layout was started and is
+not recorded here. No full `signoff run` of the current layout has been recorded, so there
 is no signoff/pending list yet: its rows come from that run.
 
 The block is one level: there are no partitions, so the flat timing that
@@ -42,7 +44,7 @@ The block is one level: there are no partitions, so the flat timing that
 | Instances | about 32,000 | 54,590 cells after synthesis (43 candidates); 75,023 placed cells after the tree | trial synthesis record, `route-gated-balance` |
 | Setup after placement, slow corner | met | +0.009 ns | `route-gated-balance` |
 | Setup and hold at global route | met | +0.072 ns, TNS 0, hold +0.024 ns | `route-gated-balance` |
-| Setup and hold, routed and extracted | clean | open: -1.010 ns setup (TNS -3.669), -0.268 ns hold before the ECO; after the ECO not yet measured | `route-gated-balance` |
+| Setup and hold, routed and extracted | clean | open: -0.327 ns setup (TNS -1.280), +0.003 ns hold after the ECO (before it: -1.010, -0.268), flow's own extraction, not sign-off's | `route-gated-balance` |
 | Routing | no violation | overflow 0; 0 router and 0 antenna violations after routing and after the ECO | `route-gated-balance` |
 | Clock skew, clk_core | balanced | 96% of flops between 2.988 and 3.518 ns, slow corner, estimated parasitics | `route-gated-balance` |
 | Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 5 of 8 in the window; 0.251, 0.363 and 0.933 ns outside | `route-gated-balance` |
@@ -68,8 +70,9 @@ What is open, in order:
 
 - the final stage, GDS and the full `signoff run` of the base outline, with a
   pending row for every miss;
-- timing after extraction: the routed design misses setup by 1.010 ns before
-  the ECO, at a clock gate's enable in channel 7's jitter buffer;
+- timing after extraction: the routed design misses setup by 0.327 ns after
+  the ECO (1.010 ns before it, at a clock gate's enable in channel 7's jitter
+  buffer);
 - idle power: 24.60% of the eight-DS3 load, against at most 15%. The clock
   trunk's buffers (3.84 mW), 502 flops outside any gate (2.14 mW) and 329
   gates (0.52 mW) stay switching when every channel is disabled. This calls
