@@ -72,6 +72,21 @@ inserted 24 design-rule buffers, resized 45 cells and put in 86 hold buffers
 (``A_BM``, ``A_BIST_*``) to their tie cells. Decoding one such wire from the
 routed database showed orthogonal segments; the extraction run in the same
 session had rewritten them. The stage now extracts in a session of its own
-(``flow/extract.tcl``) and reads the SPEF. That second ECO attempt was running
-when this record was written; its result, the final database, GDS and the
-full sign-off run are not in this record.
+(``flow/extract.tcl``) and reads the SPEF. With that, the ECO's detailed
+routing went from 1,227 violations to 0 and antenna repair found none.
+
+Final stage
+-----------
+
+The final stage streamed the GDS and extracted again (10_summary report):
+
+.. code-block:: text
+
+   worst slack max -0.327
+   tns max -1.280
+   worst slack min 0.003
+   Design area 3713257 um^2 46% utilization.
+
+While reading the SPEF, OpenSTA warned ``net clone_1_g_channel\[6\].u_jb/_2808_
+not found``: the clock-stage clone of a leaf clock gate appeared again in this
+run. Its source is still not found.

@@ -92,10 +92,10 @@ Area is the core; utilization counts cells and macros.
      - 4010 x 2007, 46%
    * - ``route-gated-balance``
      - as ``route-balanced``
-     - detailed route; ECO stopped on DRT-1010, rerun after the fix
-     - -1.010 extracted (global route +0.072)
-     - -3.669 extracted (global route 0.000)
-     - -0.268 extracted (global route +0.024)
+     - ECO and final views (extracted); first ECO stopped on DRT-1010
+     - -0.327 final (before ECO -1.010, global route +0.072)
+     - -1.280 final (before ECO -3.669, global route 0.000)
+     - +0.003 final (before ECO -0.268, global route +0.024)
      - 0
      - 0 (router), 0 antenna
      - 4010 x 2007, 46%
