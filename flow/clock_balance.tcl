@@ -99,7 +99,7 @@ proc add_delay {net target added} {
             string cat [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
           }]
           insert_buffer -buffer_cell $cell -net $net_name -load_pins [get_pins $load_pins] -location $location \
-            -buffer_name clock_balance -net_name clock_balance
+            -buffer_name clock_balance -net_name clock_balance_net
           set remaining [expr {$remaining - [dict get $delay_estimates $cell]}]
           set first 0
           incr inserted
@@ -114,7 +114,7 @@ proc add_delay {net target added} {
           set cell [expr {$remaining >= [dict get $delay_estimates $balance_delay_cell] ? $balance_delay_cell : $balance_buffer}]
           set parent [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
           insert_buffer -buffer_cell $cell -net $parent -load_pins [get_pins $pin_name] -location $location \
-            -buffer_name clock_balance -net_name clock_balance
+            -buffer_name clock_balance -net_name clock_balance_net
           set remaining [expr {$remaining - [dict get $delay_estimates $cell]}]
           incr inserted
         }

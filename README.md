@@ -68,6 +68,19 @@ routing of the base outline to no router or antenna violations.
 
 What is open, in order:
 
+- the netlist of `route-gated-balance` does not compile: the balance stage
+  gave its cells and nets the same names (`clock_balance14234` is both), so
+  Icarus and sign-off's netlist checks (rtl, structure, crossings, equiv,
+  power, ir) stop on it. The stage now names its nets `clock_balance_net`;
+  the flow has not been rerun with that. In the partial `signoff run` of this
+  layout, lock, design, size, bench, coverage, mutants, antenna, grid,
+  placement, macros, corners, constrained, exceptions, sdc and routing
+  passed; slack (32 of 39), clocks (8 of 16, port skew in shift mode 1.18 ns
+  against 0.6), electrical (6 of 19) and parasitics failed. The own final
+  floorplan check passed every item but the chain trace (chains 1,586 to
+  1,587 flops, utilization 0.461), and gated flops read 96.34% on this
+  netlist;
+
 - the final stage, GDS and the full `signoff run` of the base outline, with a
   pending row for every miss;
 - timing after extraction: the routed design misses setup by 0.327 ns after
