@@ -2,6 +2,7 @@
   "top": "cirque_cep",
   "files": [
     "rtl/cep_clock_gate.sv",
+    "rtl/cep_gate_enable.sv",
     "rtl/cep_sync.sv",
     "rtl/cep_apb_bridge.sv",
     "rtl/cep_channel_sequencer.sv",

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TESTBENCH = ROOT / "checks/scan_shift_tb.sv"
 CHAINS = 8
 MARGIN = 32
-LEVEL1_GATES = "*g_channel*u_gate*"
+LEVEL1_GATES = "*u_gate*"
 CLOCK_PORTS = ("clk_core", "clk_apb")
 LAGS_PS = (0, 3000)
 OPEN_CLOCK = "open"
@@ -263,7 +263,8 @@ def simulate(args, out_dir, cycles):
 def region_label(region):
     if region == "clk_core":
         return "trunk"
-    return re.sub(r".*g_channel\[(\d+)\].*", r"gate \1", region)
+    region = re.sub(r".*g_channel\[(\d+)\].*", r"gate \1", region)
+    return re.sub(r".*u_gate_(\w+).*", r"\1", region)
 
 
 def check(args, out_dir, report, failures):

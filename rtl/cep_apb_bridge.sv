@@ -17,7 +17,8 @@ module cep_apb_bridge (
   output logic [9:0]  reg_address,
   output logic [31:0] reg_write_data,
   input  logic [31:0] reg_read_data,
-  input  logic        reg_error
+  input  logic        reg_error,
+  output logic        core_request     // synchronized request, ahead of the access cycle
 );
 
   localparam int READY_DELAY = 7;
@@ -195,6 +196,7 @@ module cep_apb_bridge (
     end
   end
 
+  assign core_request = request_core;
   assign reg_read = access_q && !write_q;
   assign reg_write = access_q && write_q;
 

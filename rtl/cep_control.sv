@@ -1,6 +1,7 @@
 // Control unit: reset synchronizers, APB bridge, registers, counters and channel sequences.
 module cep_control (
   input  logic        clk_core,
+  input  logic        counter_clk,
   input  logic        clk_apb,
   input  logic        rst_core_n,
   input  logic        rst_apb_n,
@@ -40,7 +41,9 @@ module cep_control (
   input  logic [7:0]  far_loss,
   input  logic [79:0] fill_level,
   input  logic [4:0]  free_slots,
-  input  logic [4:0]  queued_packets
+  input  logic [4:0]  queued_packets,
+  output logic        counter_activity,   // keeps the counters' clock running
+  output logic        register_access
 );
 
   logic        apb_rst_n;
@@ -51,6 +54,8 @@ module cep_control (
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
   logic        reg_error;
+  logic        core_request;
+  logic        counter_busy;
 
   // RESETS
   cep_reset_sync u_core_reset_sync (
@@ -93,12 +98,14 @@ module cep_control (
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
     .reg_read_data  (reg_read_data),
-    .reg_error      (reg_error)
+    .reg_error      (reg_error),
+    .core_request   (core_request)
   );
 
   // REGISTERS
   cep_registers u_registers (
     .clk               (clk_core),
+    .counter_clk       (counter_clk),
     .rst_n             (control_rst_n),
     .reg_read          (reg_read),
     .reg_write         (reg_write),
@@ -132,7 +139,14 @@ module cep_control (
     .far_loss          (far_loss),
     .fill_level        (fill_level),
     .free_slots        (free_slots),
-    .queued_packets    (queued_packets)
+    .queued_packets    (queued_packets),
+    .counter_busy      (counter_busy)
   );
+
+  // COUNTER CLOCK
+  // Every register access passes the counters' select, so the synchronized request opens their
+  // clock one cycle ahead of the access.
+  assign counter_activity = core_request | counter_busy;
+  assign register_access = reg_read | reg_write;
 
 endmodule

@@ -9,7 +9,8 @@ module cep_counters #(
   input  logic                     clear,            // write to the addressed counter
   input  logic [2:0]               access_channel,
   input  logic [3:0]               access_type,
-  output logic [31:0]              read_data
+  output logic [31:0]              read_data,
+  output logic                     busy              // a carry or an increment in flight
 );
 
   localparam int TYPES = 10;
@@ -230,5 +231,7 @@ module cep_counters #(
   assign read_sum = (selected_value | read_mask) + 32'(selected_carry);
 
   assign read_data = (read_sum & ~read_mask) | (selected_value & read_mask);
+
+  assign busy = any_carry || fetch_valid || sum_valid;
 
 endmodule

@@ -23,7 +23,8 @@ module cep_egress (
   output logic [7:0]   tx_packet,
   output logic [7:0]   tx_drop,
   output logic [4:0]   free_slots,
-  output logic [4:0]   queued_packets
+  output logic [4:0]   queued_packets,
+  output logic         busy
 );
 
   // CONTROL REGISTERS
@@ -52,6 +53,8 @@ module cep_egress (
   logic [4:0]  release_slot;
   logic        queue_push;
   logic [4:0]  queue_slot;
+  logic        writer_busy;
+  logic        reader_busy;
 
   cep_egress_writer u_writer (
     .clk           (clk),
@@ -77,7 +80,8 @@ module cep_egress (
     .queue_slot    (queue_slot),
     .tx_packet     (tx_packet),
     .tx_drop       (tx_drop),
-    .free_slots    (free_slots)
+    .free_slots    (free_slots),
+    .busy          (writer_busy)
   );
 
   cep_sram_egress u_sram (
@@ -109,7 +113,10 @@ module cep_egress (
     .pkt_tx_eop     (pkt_tx_eop),
     .pkt_tx_nbytes  (pkt_tx_nbytes),
     .pkt_tx_chan    (pkt_tx_chan),
-    .queued_packets (queued_packets)
+    .queued_packets (queued_packets),
+    .busy           (reader_busy)
   );
+
+  assign busy = writer_busy | reader_busy;
 
 endmodule

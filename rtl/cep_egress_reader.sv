@@ -16,7 +16,8 @@ module cep_egress_reader (
   output logic        pkt_tx_eop,
   output logic [2:0]  pkt_tx_nbytes,
   output logic [2:0]  pkt_tx_chan,
-  output logic [4:0]  queued_packets
+  output logic [4:0]  queued_packets,
+  output logic        busy             // a packet queued, in the read pipeline or on the port
 );
 
   localparam int SLOTS = 20;
@@ -339,5 +340,8 @@ module cep_egress_reader (
 
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push & !queue_empty & (queue_write == queue_read)));
   assert property (@(posedge clk) disable iff (!rst_n) !(macro_valid & (fifo_level == 2'(FIFO_DEPTH)) & !fifo_pop));
+
+  assign busy = (queued_packets != 5'd0) | (credit_used != 2'd0) | read_enable | macro_valid
+              | (fifo_level != 2'd0) | skid_valid | pkt_tx_valid | release_valid;
 
 endmodule

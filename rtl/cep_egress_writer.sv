@@ -23,7 +23,8 @@ module cep_egress_writer (
   output logic [4:0]   queue_slot,
   output logic [7:0]   tx_packet,
   output logic [7:0]   tx_drop,
-  output logic [4:0]   free_slots
+  output logic [4:0]   free_slots,
+  output logic         busy            // a slot, a write or an event still in progress
 );
 
   localparam int SLOTS = 20;
@@ -403,5 +404,7 @@ module cep_egress_writer (
       tx_drop <= grant & {8{drop}};
     end
   end
+
+  assign busy = (|request) | write_enable | queue_push | (|tx_packet) | (|tx_drop);
 
 endmodule

@@ -1,6 +1,7 @@
 // Register file, event counters and channel sequencers in the core clock domain.
 module cep_registers (
   input  logic        clk,
+  input  logic        counter_clk,
   input  logic        rst_n,
   input  logic        reg_read,
   input  logic        reg_write,
@@ -34,7 +35,8 @@ module cep_registers (
   input  logic [7:0]  far_loss,
   input  logic [79:0] fill_level,
   input  logic [4:0]  free_slots,
-  input  logic [4:0]  queued_packets
+  input  logic [4:0]  queued_packets,
+  output logic        counter_busy
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4345_5001;
@@ -205,14 +207,15 @@ module cep_registers (
   assign counter_clear = reg_write && counter_page && counter_word;
 
   cep_counters u_counters (
-    .clk            (clk),
+    .clk            (counter_clk),
     .rst_n          (rst_n),
     .event_pulse    (counter_pulse),
     .access         (reg_read || reg_write),
     .clear          (counter_clear),
     .access_channel (3'(page - 4'd1)),
     .access_type    (counter_index),
-    .read_data      (counter_read_data)
+    .read_data      (counter_read_data),
+    .busy           (counter_busy)
   );
 
   // GLOBAL READ

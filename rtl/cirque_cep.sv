@@ -46,6 +46,15 @@ module cirque_cep #(
   logic         egress_rst_n;
   logic         ingress_rst_n;
 
+  // shared unit clocks
+  logic         egress_clk;
+  logic         egress_busy;
+  logic         egress_clock_en;
+  logic         counter_clk;
+  logic         counter_activity;
+  logic         counter_clock_en;
+  logic         register_access;
+
   // channel control
   logic [7:0]   chan_clock_en;
   logic [7:0]   chan_clear;
@@ -113,6 +122,7 @@ module cirque_cep #(
   // CONTROL
   cep_control u_control (
     .clk_core          (clk_core),
+    .counter_clk       (counter_clk),
     .clk_apb           (clk_apb),
     .rst_core_n        (rst_core_n),
     .rst_apb_n         (rst_apb_n),
@@ -152,7 +162,9 @@ module cirque_cep #(
     .far_loss          (far_loss),
     .fill_level        (fill_level),
     .free_slots        (free_slots),
-    .queued_packets    (queued_packets)
+    .queued_packets    (queued_packets),
+    .counter_activity  (counter_activity),
+    .register_access   (register_access)
   );
 
   // CHANNELS
@@ -254,6 +266,41 @@ module cirque_cep #(
     );
   end
 
+  // SHARED UNIT CLOCKS
+  // The egress buffer runs while any channel's clock runs and until its queued packets have
+  // left. The counters also run for every register access and while a carry is pending.
+  cep_gate_enable u_egress_enable (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .activity ((|chan_clock_en) | egress_busy),
+    .enable   (egress_clock_en)
+  );
+
+  cep_clock_gate u_gate_egress (
+    .clk         (clk_core),
+    .enable      (egress_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (egress_clk)
+  );
+
+  cep_gate_enable u_counter_enable (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .activity ((|chan_clock_en) | egress_clock_en | counter_activity),
+    .enable   (counter_clock_en)
+  );
+
+  cep_clock_gate u_gate_counters (
+    .clk         (clk_core),
+    .enable      (counter_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  // a unit whose clock is stopped has no input waiting
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) egress_clock_en || ((pz_valid == '0) && !pkt_tx_valid));
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) counter_clock_en || (!register_access && ({tx_packet, tx_drop, rx_good, rx_late, rx_early, rx_duplicate, rx_malformed, rx_lflag, play_missing, pbit_error} == '0)));
+
   // SHARED UNIT RESETS
   cep_reset_stage u_egress_reset (
     .clk       (clk_core),
@@ -271,7 +318,7 @@ module cirque_cep #(
 
   // EGRESS
   cep_egress u_egress (
-    .clk            (clk_core),
+    .clk            (egress_clk),
     .rst_n          (egress_rst_n),
     .chan_active    (chan_active),
     .chan_mode      (chan_mode),
@@ -294,7 +341,8 @@ module cirque_cep #(
     .tx_packet      (tx_packet),
     .tx_drop        (tx_drop),
     .free_slots     (free_slots),
-    .queued_packets (queued_packets)
+    .queued_packets (queued_packets),
+    .busy           (egress_busy)
   );
 
   // INGRESS
