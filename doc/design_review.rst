@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second pass over the plan and the requirements added
-rows S1 to S6, and the first routed layout and its sign-off run added S7 to S9. Every case below failed on the plan as first written, and the
+rows S1 to S6, the first routed layout and its sign-off run added S7 to S9,
+and the level-1 gates of the shared units added S10 to S12. Every case below failed on the plan as first written, and the
 plan was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
@@ -178,3 +179,29 @@ flow step that covers the case.
      - serious
      - Timing repair runs without gate cloning in every stage.
      - structure, equivalence and crossings checks on the final netlist
+   * - S10
+     - With every channel disabled, the egress buffer and the counters stayed
+       on the ungated trunk: the trunk, 502 flops outside any gate and 329 leaf
+       gates kept switching, and idle power read 24.60% of the eight-DS3 load
+       (run ``route-pipelined``).
+     - serious
+     - Level-1 gates for the egress buffer and the counters, each enable held
+       for 8 cycles after the unit's last activity.
+     - idle-power check on the final netlist; two assertions that a stopped
+       unit has no input waiting, in every bench run
+   * - S11
+     - A shared gate closed through reset gave its unit no clock edge there.
+       In the two-state bench the egress registers never took their reset
+       values, EGRESS read 0 at reset and 9 of 15 runs failed.
+     - moderate
+     - The shared gates are open during reset and for the hold after it.
+     - ``registers``: reset values
+   * - S12
+     - A register access reaches the counters' select in the cycle after the
+       bridge's synchronized request. An enable taken from the access itself
+       would open the counters' clock one cycle late, and a counter clear
+       would be lost.
+     - moderate
+     - The counters' enable takes the synchronized request, one cycle ahead
+       of the access.
+     - ``registers``: counters count and clear; assertion on every access

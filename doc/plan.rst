@@ -289,12 +289,26 @@ Clocks, resets and gating
   synchronizer itself, so that requests are answered from the third edge after
   ``rst_core_n`` rises, as the interface note states.
 - Level 1: one ``sg13g2_slgcp_1`` per channel, fed by an enable flop in
-  ``cep_control`` on the ungated trunk. The branch clocks the channel's line
-  slice and jitter-buffer channel, the SRAM included. Level 2: leaf gates
-  inferred by synthesis per register bank with an enable. Every gate has its
-  test enable on ``scan_en``.
-- The serializers, the egress buffer, the ingress and the control unit run on
-  the ungated trunk and gate their banks on their own activity.
+  ``cep_control``. The flop stands beside its gate and is clocked from the
+  ungated trunk at the balanced arrival of every other register, because in
+  shift ``scan_en`` makes every scan flop a port register. With the enable
+  flops on the root net (0.10 ns at the fast corner) the port-register skew
+  read 1.18 ns against 0.6 ns in the partial sign-off run of
+  ``route-gated-balance``. The branch clocks the channel's line
+  slice and jitter-buffer channel, the SRAM included. Two more level-1 gates
+  clock the egress buffer (writer, SRAM and reader) and the event counters.
+  Their enable flops are held open for 8 cycles after the unit's last
+  activity: any channel clock running, a packet queued, in the read pipeline
+  or on ``pkt_tx``, and for the counters also a synchronized register request
+  or a pending carry. The request comes one cycle ahead of the access it
+  starts, so the counters' clock is running when the access reaches them.
+  Both gates are open during reset and for the hold after it. Level 2: leaf
+  gates inferred by synthesis per register bank with an enable. Every gate
+  has its test enable on ``scan_en``.
+- The serializers, the ingress, the registers, the channel sequencers and the
+  bridge run on the ungated trunk and gate their banks on their own activity.
+  The serializers must answer requests on a disabled channel, and the
+  ingress must take and discard words while every channel is disabled.
 - Clock tree. The tree builder builds each gated net on its own and does not
   balance a branch behind a gate against the trunk, so after the tree a flow
   stage adds delay from the top down: a clock net whose latest flop arrives
@@ -359,7 +373,7 @@ From west to east:
   the south edge at x 312 to 997 um, mirrored so that its pins face north to
   the writer and reader.
 - Centre band: control under the APB pins, and the clock root by the south
-  pins at x 1,000 to 1,200 um, where the eight level-1 gates and their enable
+  pins at x 1,000 to 1,200 um, where the ten level-1 gates and their enable
   flops are placed by script before global placement.
 - Jitter-buffer block: two columns of four SRAMs at x 1,965 to 2,749 and
   2,819 to 3,603 um, with a 70 um gap between the columns. In each column the

@@ -20,21 +20,20 @@ foreach inst [$block getInsts] {
 puts "Jitter-buffer clock pins set aside: [dict size $jitter_sram_pins]"
 
 # CLOCK ROOT
-# The level-1 gates and their enable flops stay on the port's net at the clock root. Everything
-# else on that net moves behind one trunk buffer beside them, so that the tree builder takes the
-# gates straight off the root instead of clustering them with the trunk's leaves. Each channel
-# branch then starts about one buffer below the port, and its length balances the trunk's.
+# The level-1 gates stay on the port's net at the clock root. Everything else on that net moves
+# behind one trunk buffer beside them, so that the tree builder takes the gates straight off the
+# root instead of clustering them with the trunk's leaves. Each gated branch then starts about
+# one buffer below the port, and its length balances the trunk's. The gates' enable flops stand
+# beside the gates but are clocked from the trunk and balanced with every other register: in
+# shift, scan_en reaches every scan flop, and with the enable flops on the root (0.10 ns at the
+# fast corner) the port-register skew read 1.18 ns against 0.6 (run route-gated-balance, partial
+# sign-off). The enable path to the gate loses that lead, which its short wire can spare.
 set root_net [[$block findBTerm clk_core] getNet]
 set root_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
   if {![string match $LEVEL1_GATE_PATTERN [$inst getName]]} continue
   dict set root_cells [$inst getName] 1
-  foreach pin [[[$inst findITerm GATE] getNet] getITerms] {
-    if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isSequential]} {
-      dict set root_cells [[$pin getInst] getName] 1
-    }
-  }
 }
 set trunk_pins {}
 set root_x 0
@@ -53,7 +52,7 @@ set dbu [$block getDbUnitsPerMicron]
 insert_buffer -buffer_cell sg13g2_buf_16 -net clk_core -load_pins $trunk_pins \
   -location [list [expr {$root_x / double($dbu) + 10.0}] [expr {$root_y / double($dbu)}]] \
   -buffer_name clock_trunk -net_name clk_core_trunk
-puts "Clock root: [dict size $root_cells] gates and enable flops, [llength $trunk_pins] trunk sinks behind clock_trunk"
+puts "Clock root: [dict size $root_cells] gates, [llength $trunk_pins] trunk sinks behind clock_trunk"
 
 # CLOCK NETS
 # The tree builder takes a net on one of its own buffer types as built already (CTS-0105), which

@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # LEVEL-1 CLOCK GATES
-# The channel gates stand by the clock root, each with the flop that drives its enable right
-# beside it on the ungated trunk, so that the enable is launched and checked on nearly the same
-# clock. They are placed on legal sites and fixed before global placement.
+# The level-1 gates stand by the clock root, each with the flop that drives its enable right
+# beside it, so that the enable path to the gate is short. They are placed on legal sites and
+# fixed before global placement.
 set names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
