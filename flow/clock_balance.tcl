@@ -62,7 +62,8 @@ proc latest_below {net arrivals} {
 }
 
 # Adds delay ahead of each net that is early by a step or more, then visits its children.
-proc add_delay {net target added} {
+# Stopped tells that the net lies behind a level-1 gate, so that it stops in idle.
+proc add_delay {net target added {stopped 0}} {
   global latest_below balance_step balance_buffer balance_delay_cell balance_driver delay_estimates inserted
   lassign [clock_children $net] children registers
   foreach child $children {
@@ -71,17 +72,21 @@ proc add_delay {net target added} {
     if {$latest < 0} continue
     set early [expr {$target - $latest - $added}]
     set child_added $added
+    set driver [$input_pin getInst]
+    set gate [expr {[[$driver getMaster] getName] eq $::CLOCK_GATE_MASTER}]
+    set child_stopped [expr {$stopped || ($gate && [string match $::LEVEL1_GATE_PATTERN [$driver getName]])}]
     if {$early >= $balance_step} {
-      set driver [$input_pin getInst]
       set driver_name [string map {\\ {}} [$driver getName]]
       lassign [$driver getLocation] x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       set remaining $early
-      if {[[$driver getMaster] getName] eq $::CLOCK_GATE_MASTER} {
-        # Behind a clock gate the chain goes after the gate, on its output, so that it stops with
-        # the gate: a chain ahead of a gate would switch in idle. The first cell drives the
-        # gate's former loads and is a strong buffer; the rest stack between it and the gate.
+      if {$gate && !$stopped} {
+        # Below a gate on the ungated trunk the chain goes after the gate, on its output, so
+        # that it stops with the gate: a chain ahead of it would switch in idle. The first cell
+        # drives the gate's former loads and is a strong buffer; the rest stack between it and
+        # the gate. A leaf gate behind a level-1 gate takes its chain ahead instead, which stops
+        # with the level-1 gate and leaves the leaf gate's enable the same clock as its flops.
         set loads [lmap pin [$child_net getITerms] {
           if {[$pin getIoType] eq "OUTPUT"} continue
           set pin
@@ -124,7 +129,7 @@ proc add_delay {net target added} {
       puts [format "  %s: latest %.3f ns, %.3f ns added %s" [$child_net getName] [expr {$latest * 1e9}] \
         [expr {($early - $remaining) * 1e9}] $where]
     }
-    add_delay $child_net $target $child_added
+    add_delay $child_net $target $child_added $child_stopped
   }
 }
 
