@@ -297,7 +297,9 @@ if {[dict size $retried]} {
     set new_lead [measured_lead $macro $flops]
     puts [format "%s: tap %s lead %.3f ns, tap %s lead %.3f ns" $macro $old_tap [expr {$old_lead * 1e9}] \
       $new_tap [expr {$new_lead * 1e9}]]
-    if {abs($new_lead - $skew_target) < abs($old_lead - $skew_target)} {
+    # a lead above the window is trimmed below, so it wins over one under the window
+    set trimmable [expr {$old_lead < $skew_low && $new_lead > $skew_high}]
+    if {$trimmable || abs($new_lead - $skew_target) < abs($old_lead - $skew_target)} {
       dict set useful_skew $macro [list $new_tap $flops]
     } else {
       $buffer_input disconnect
@@ -307,6 +309,34 @@ if {[dict size $retried]} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+# LEAD TRIM
+# Taps lie about 0.6 ns apart on a branch, so the window often falls between two of them. An
+# SRAM whose lead is still above the window takes buffers between its tap and its clock
+# buffer, each worth about 0.1 ns at the slow corner, down to the target.
+set trim_step 0.1e-9
+set trimmed 0
+dict for {macro entry} $useful_skew {
+  lassign $entry tap flops
+  set excess [expr {[measured_lead $macro $flops] - $skew_target}]
+  if {$excess + $skew_target <= $skew_high} continue
+  set clock_buffer [[[[[$block findInst $macro] findITerm A_CLK] getNet] getFirstOutput] getInst]
+  set buffer_name [string map {\\ {}} [$clock_buffer getName]]
+  lassign [$clock_buffer getLocation] x y
+  while {$excess >= $trim_step / 2} {
+    set input_net [get_full_name [get_nets -of_objects [get_pins $buffer_name/A]]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $input_net -load_pins [get_pins $buffer_name/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name jitter_trim -net_name jitter_trim_net
+    set excess [expr {$excess - $trim_step}]
+    incr trimmed
+  }
+}
+puts "SRAM lead trim: $trimmed buffers"
+if {$trimmed} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 dict for {macro entry} $useful_skew {
   lassign $entry tap flops
   set lead [measured_lead $macro $flops]

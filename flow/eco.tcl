@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/$stage.odb
 set_propagated_clock [all_clocks]
@@ -13,14 +14,14 @@ file mkdir $reports
 # every corner. The extraction runs in a session of its own (flow/extract.tcl), since it
 # rewrites the wires of the database it reads and the router then rejects them.
 set ::env(EXTRACT_DB) $::env(BUILD_DIR)/$stage.odb
-set ::env(EXTRACT_SPEF) $::env(BUILD_DIR)/9_eco_input.spef
-exec openroad -no_init -exit $::env(PROJECT_ROOT)/flow/extract.tcl > $::env(BUILD_DIR)/9_eco_extract.log 2>@ stderr
-read_spef -corner slow $::env(BUILD_DIR)/9_eco_input.spef
-read_spef -corner fast $::env(BUILD_DIR)/9_eco_input.spef
+set ::env(EXTRACT_SPEF) $::env(BUILD_DIR)/${output}_input.spef
+exec openroad -no_init -exit $::env(PROJECT_ROOT)/flow/extract.tcl > $::env(BUILD_DIR)/${output}_extract.log 2>@ stderr
+read_spef -corner slow $::env(BUILD_DIR)/${output}_input.spef
+read_spef -corner fast $::env(BUILD_DIR)/${output}_input.spef
 
-report_worst_slack -max -digits 3 > $reports/9_eco.rpt
-report_tns -digits 3 >> $reports/9_eco.rpt
-report_worst_slack -min -digits 3 >> $reports/9_eco.rpt
+report_worst_slack -max -digits 3 > $reports/$output.rpt
+report_tns -digits 3 >> $reports/$output.rpt
+report_worst_slack -min -digits 3 >> $reports/$output.rpt
 
 # CLONED DRIVERS
 # The clock stage can leave a clone of a clock buffer or gate (clone_N_NAME) with its clock
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
 # wires included.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-tee -variable rule_report -file $reports/9_eco_rules.rpt {
+tee -variable rule_report -file $reports/${output}_rules.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 set rule_violations [regexp -all {VIOLATED} $rule_report]
@@ -54,8 +55,8 @@ puts "Design rule violations before the ECO: $rule_violations"
 if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9 && $rule_violations == 0
     && ![dict size $reconnected]} {
   puts "Nothing to fix: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
-  save_stage 9_eco
-  write_def $::env(BUILD_DIR)/9_eco.def
+  save_stage $output
+  write_def $::env(BUILD_DIR)/$output.def
   exit
 }
 
@@ -88,8 +89,8 @@ if {![dict size $changed]} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  save_stage 9_eco
-  write_def $::env(BUILD_DIR)/9_eco.def
+  save_stage $output
+  write_def $::env(BUILD_DIR)/$output.def
   exit
 }
 
@@ -118,10 +119,10 @@ dict for {name inst} $changed {
   }
 }
 puts "Nets to reroute: [dict size $rerouted]"
-global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 set route_arguments [list \
-  -output_drc $reports/9_eco_drc.rpt \
+  -output_drc $reports/${output}_drc.rpt \
   -verbose 1]
 detailed_route {*}$route_arguments
 set antenna_rounds 0
@@ -138,5 +139,5 @@ global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "nets left unrouted after the ECO" }
 
-save_stage 9_eco
-write_def $::env(BUILD_DIR)/9_eco.def
+save_stage $output
+write_def $::env(BUILD_DIR)/$output.def
