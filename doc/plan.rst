@@ -445,14 +445,19 @@ data and enable flops therefore sit on the same branch as the SRAM, and hold
 repair adds delay on those nets only.
 
 Idle power. Idle means every channel disabled with both clocks running. The
-eight level-1 gates then stop the line slices and jitter-buffer channels,
-which hold about three quarters of the flops. What still switches is the clock
-trunk up to the level-1 gates and the leaf gates of the shared units, the
-flops of the shared units that are not behind a leaf gate (under 10% of their
-4,900 flops), and the serializers' request pipelines. The SRAMs take no clock
-edge while their branch is stopped. We therefore expect the idle standard-cell
-power at 5 to 10% of the eight-DS3 load. The ratio and the share of gated
-flops are measured on the final netlist.
+eight channel gates then stop the line slices and jitter-buffer channels,
+which hold about three quarters of the flops, and the egress and counter gates
+stop those units once their last packet has left and no carry is pending.
+What still switches is the clock trunk up to the level-1 gates, the ingress,
+the registers, the sequencers, the bridge and the serializers' request
+pipelines, with the leaf gates of those units. The SRAMs take no clock edge
+while their branch is stopped. Run ``route-pipelined``, with only the channel
+gates, measured 24.60%: the trunk's buffers (3.84 mW), 502 flops outside any
+gate (2.14 mW) and 329 leaf gates (0.52 mW) kept switching, most of them in
+the egress buffer and the counters. Synthesis of the current RTL leaves 465
+flops and 329 leaf gates on the trunk without the shared gates, and 209 flops
+and 80 leaf gates with them. The ratio and the share of gated flops are
+measured on the final netlist.
 
 Instances per unit, from the trial synthesis (43 candidates, area script):
 

@@ -310,7 +310,8 @@ class Checker:
         return None
 
     def next_scan_cell(self, net, sink):
-        # next scan flop or lockup latch behind repair buffers, and whether scan_out is reached
+        # next scan flop or lockup latch behind repair buffers and hold delay cells, and whether
+        # scan_out is reached
         lockup = self.settings["LOCKUP_MASTER"]
         found, reached, queue, seen = None, False, [net], set()
         while queue:
@@ -328,7 +329,7 @@ class Checker:
                 master = inst.getMaster().getName()
                 if pin == "SCD" or (pin == "D" and master == lockup):
                     found = inst
-                elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")) or (
+                elif master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")) or (
                         pin == "A" and inst.getName().startswith("scan_out_gate_")):
                     for output in inst.getITerms():
                         if output.isOutputSignal() and output.getNet() is not None:
