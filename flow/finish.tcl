@@ -8,6 +8,21 @@ set reports $::env(BUILD_DIR)/reports
 set final $::env(BUILD_DIR)/final
 file mkdir $reports $final
 
+# NAMES
+# A net that shares its name with an instance stops every Verilog reader of the netlist (the
+# clock stage named buffers and their output nets alike), so such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _1 }
+  $net rename $new_name
+  incr renamed
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # FINAL DATABASE AND VIEWS
 global_connect
 save_stage 10_final
