@@ -1,0 +1,128 @@
+Shared-unit gates, balanced enables and trimmed SRAM leads
+===========================================================
+
+Two runs of the base outline from a clean build, both with the RTL of commit
+``5f040c5``, which adds level-1 clock gates for the egress buffer and the
+counters (design review rows S10 to S12).
+
+- ``route-shared-gates`` (flow of commit ``2e540e0``, 6 threads): the gates'
+  enable flops are clocked from the balanced trunk instead of the root, and a
+  leaf gate behind a level-1 gate takes its balance chain ahead of it.
+- ``route-lead-trim`` (commit ``a9530bc``, 8 threads): the same placement and
+  tree, with the SRAM clock leads trimmed into their window, a second ECO
+  round, and nets renamed apart from instances in the final stage. The full
+  ``signoff run`` of this layout is recorded in ``runs/signoff.csv``.
+
+Synthesis and placement
+-----------------------
+
+Synthesis of the new RTL leaves 209 flops and 80 leaf gates on the ungated
+trunk, against 465 and 329 before. Placement reads setup -0.001 ns and hold
+-0.382 ns (7_summary report); the CI floorplan check passed on the legalized
+database, and ``signoff --early`` passed sdc, constrained and exceptions.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   Clock root: 10 gates, 277 trunk sinks behind clock_trunk       (769 in route-gated-balance)
+   Balance round 1: 1080 cells
+   Balance round 2: 498 cells
+   clk_core after balance: arrivals 2.494 to 3.679 ns, quantiles 0.02 3.092, 0.5 3.564, 0.98 3.649 ns
+   SRAM lead trim: 15 buffers
+
+With leaf gates behind a level-1 gate taking their chains ahead, 29 chains
+went after a gate and 1,107 ahead. The enable of the gate over channel 6's
+unread-word and fill registers still missed by 3.19 ns before repair: its
+data path runs 8.7 ns through the jitter-buffer channel's logic, which the
+placer spreads over the whole pin channel (x 1,965 to 3,732 um) and which the
+path crosses thirteen times. The chain change therefore did not remove it.
+
+In ``route-shared-gates`` five SRAMs could choose only between leads near
+0.3 ns and near 0.95 ns, since a branch's taps lie about 0.6 ns apart; three of
+eight were in the 0.5 to 0.8 ns window. ``route-lead-trim`` takes the tap above
+the window and puts buffers between it and the SRAM's clock buffer:
+
+.. code-block:: text
+
+   g_channel[0] 0.672  g_channel[1] 0.676  g_channel[2] 0.647  g_channel[3] 0.655
+   g_channel[4] 0.630  g_channel[5] 0.623  g_channel[6] 0.600  g_channel[7] 0.587 ns
+
+After the tree's repair: setup -0.002 ns, hold -0.207 ns (8_summary report),
+with 1,878 hold buffers.
+
+Routing and ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (``route-lead-trim``)
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Notes
+   * - global route, before repair
+     - -0.159
+     - -0.910
+     - -0.567
+     - overflow 0
+   * - global route, after repair
+     - -0.066
+     - -0.066
+     - -0.049
+     -
+   * - detailed route
+     -
+     -
+     -
+     - 23,309 violations in the first pass, then 0; 1 antenna net left
+   * - ECO round 1 input (extracted)
+     - -1.629
+     - -3.432
+     - -0.325
+     - 173 rule violations; 252 hold buffers, 315 cells changed
+   * - ECO round 2 input (extracted)
+     - -0.046
+     - -0.084
+     - -0.332
+     - 72 rule violations; 14 hold buffers, 26 cells changed; 0 router and
+       0 antenna violations after it
+   * - final (flow's own extraction)
+     - -0.253
+     - -1.974
+     - -0.008
+     - 46% utilization, 3,707,371 um2 at routing
+
+The first ECO round took setup from -1.629 to -0.046 ns; ``route-shared-gates``
+had only that round and ended at -0.448 ns (TNS -0.715 ns) by the flow's own
+extraction. The worst endpoints before the ECO are gate enables and state
+registers of the jitter-buffer channels 4, 5 and 7, all on the spread logic
+described above.
+
+Final netlist names
+-------------------
+
+Sign-off's netlist of ``route-shared-gates`` did not read in Yosys:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clock_fanout14266' because a signal with the same name was already created
+
+The fanout split and the SRAM clock buffers name their cells and their output
+nets alike. The final stage now renames such nets (27 in both runs), and the
+netlist of ``route-lead-trim`` reads in Yosys and Icarus.
+
+What this run did not settle
+----------------------------
+
+- Sign-off's results for ``route-lead-trim`` are in the sign-off record of
+  that run; the preview of ``route-shared-gates`` (groups other than the
+  decks) already showed the port-register skew (0.92 ns in func against 0.5,
+  1.37 ns in shift against 0.6, from registers that the top-down balance
+  leaves early because a later register shares their leaf net), clock-pin slew
+  at the typical corner (356 ps against 150), and slew on the ``scan_mode`` net
+  to the ``scan_out`` gates (3.34 ns against 1.5).
+- No placement region or slot-bus register was tried for the jitter-buffer
+  channels.
