@@ -72,7 +72,9 @@ signoff: final power-sources
 # reset, the scan shift through every chain, idle power and gated flops, the final floorplan
 # (utilization, pin sides and windows, macros, chains) and the clock report (skew, insertion
 # delay, port registers, SRAM lead).
-POWER_SPEF = $(flow_work)/10_final.spef
+# Idle power reads sign-off's extraction at its power corner (typical), so the full sign-off
+# run comes first, as in the signoff target.
+POWER_SPEF = build/signoff/full/parasitics/typ_1p20V_25C.spef
 SCAN_CHAINS = $(flow_work)/scan_chains.tsv
 NETLIST = $(flow_work)/final/cirque_cep.v
 POWER_NETLIST = $(NETLIST)

@@ -456,8 +456,9 @@ gates, measured 24.60%: the trunk's buffers (3.84 mW), 502 flops outside any
 gate (2.14 mW) and 329 leaf gates (0.52 mW) kept switching, most of them in
 the egress buffer and the counters. Synthesis of the current RTL leaves 465
 flops and 329 leaf gates on the trunk without the shared gates, and 209 flops
-and 80 leaf gates with them. The ratio and the share of gated flops are
-measured on the final netlist.
+and 80 leaf gates with them. On the final netlist of run ``route-lead-trim``
+the idle standard-cell power is 10.34% of the load (3.157 of 30.520 mW), and
+98.35% of the flops are behind a gate.
 
 Instances per unit, from the trial synthesis (43 candidates, area script):
 

@@ -114,7 +114,8 @@ proc interface_flops {macro} {
   return [dict keys $flops]
 }
 
-# The level-1 gate above a clock pin, through buffers and leaf gates; empty on the trunk.
+# The level-1 gate above a clock pin, through buffers, the balance stage's delay cells and leaf
+# gates; empty on the trunk.
 proc level1_gate {pin} {
   set net [$pin getNet]
   while {$net ne "NULL"} {
@@ -122,7 +123,7 @@ proc level1_gate {pin} {
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$cell findITerm A] getNet]
     } elseif {$master eq $::CLOCK_GATE_MASTER} {
       if {[string match $::LEVEL1_GATE_PATTERN [$cell getName]]} { return [$cell getName] }

@@ -99,3 +99,21 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna
      - 4010 x 2007, 46%
+   * - ``route-shared-gates``
+     - shared-unit gates (commit ``5f040c5``, frozen)
+     - final views (extracted), one ECO round; sign-off groups but the decks
+     - -0.448 final (before ECO -1.434, global route +0.043)
+     - -0.715 final (before ECO -3.930, global route 0.000)
+     - -0.094 final (before ECO -0.356, global route +0.041)
+     - 0
+     - 0 (router), 0 antenna
+     - 4010 x 2007, 46%
+   * - ``route-lead-trim``
+     - as ``route-shared-gates``
+     - final views, two ECO rounds, full ``signoff run`` (recorded)
+     - -0.941 sign-off (final -0.253, before ECO -1.629, global route -0.066)
+     - -47.16 sign-off (final -1.974, before ECO -3.432, global route -0.066)
+     - -0.051 sign-off (final -0.008, before ECO -0.325, global route -0.049)
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC in its record
+     - 4010 x 2007, 46.1%
