@@ -114,6 +114,38 @@ The fanout split and the SRAM clock buffers name their cells and their output
 nets alike. The final stage now renames such nets (27 in both runs), and the
 netlist of ``route-lead-trim`` reads in Yosys and Icarus.
 
+Own checks on ``route-lead-trim``
+---------------------------------
+
+All passed: four-state (400 cycles after reset, no unknown control output),
+gated flops, the final floorplan check (utilization 0.461, chains 1,587 to
+1,588 traced from ``scan_in`` to ``scan_out``), idle power, and the scan shift
+through every chain with each level-1 gate's region on some chain:
+
+.. code-block:: text
+
+   chain  flops  clk_apb    trunk   gate 0   gate 1   gate 2   gate 3   gate 4   gate 5   gate 6   gate 7  counters   egress     open
+       3   1588        0      258        0       83       62       18        0        1       24       16     1126        0        0
+       7   1587       69      156        0        0       19      255        0        0      525      563        0        0        0
+   clk_apb 3000 ps behind clk_core, 3272 cycles, 213 s:
+     chain 7: latency 1587 expected, 1587 measured, 0 of 1686 bits wrong at scan_out, 0 of 3174 flop states wrong
+   idle_power_mw 3.157   load_power_mw 30.520   idle_ratio_pct 10.34   gated_flop_pct 98.35
+
+The chain trace had missed on ``route-gated-balance`` because hold repair puts
+delay cells on scan paths, which the trace did not pass; the clock report had
+the same gap on channels 0 to 3. The clock report, extracted:
+
+.. code-block:: text
+
+   clock    corner  sinks    min_ns    max_ns   mean_ns   skew_ns
+   clk_core slow   12634     1.971     4.215     3.337     2.244
+   clk_core fast   12634     0.876     1.759     1.460     0.883
+   PORT REGISTERS (limit 300 ps from the mean)
+   clk_core slow     213     2.329     4.088     3.239     0.909  over
+   g_channel\[3\].u_jb/u_sram.u_macro          76 slow      2.749     3.604     0.855  outside plan
+
+The other seven SRAM leads read 0.641 to 0.756 ns at the slow corner.
+
 What this run did not settle
 ----------------------------
 
