@@ -9,7 +9,7 @@ and played out bit by bit on the line neighbor's request. It is one flat block
 with nine SRAM macros (eight 1024x64 jitter buffers, one 512x32 egress buffer),
 to be closed in a base outline and again in a narrower one.
 
-![Routed base outline, run route-gated-balance](runs/base_route.png)
+![Routed base outline, run route-lead-trim](runs/base_route.png)
 
 The documents in `doc/` are the plan (the specification, with its floorplan
 and clocking), the interface note (what is seen at the ports and registers),
@@ -19,16 +19,23 @@ that decided something.
 
 ## Status
 
-The block is **not signed off**, and the RTL is **not frozen**. Figures below
-come from commit `bc3c11c` (run `route-gated-balance`, rebuilt from a clean
-checkout) unless a row names another run. The base outline is placed, its
-clock tree balanced, routed with no router or antenna violations and taken
-through a scripted ECO round on the routed database and streamed to GDS. After
-the ECO and extraction the flow's own report reads setup -0.327 ns (TNS
--1.280 ns) at the slow corner and hold +0.003 ns at the fast corner
-(10_summary report). The full `signoff run` of this layout was started and is
-not recorded here. No full `signoff run` of the current layout has been recorded, so there
-is no signoff/pending list yet: its rows come from that run.
+The block is **not signed off**. The RTL is **frozen at commit `5f040c5`**
+(level-1 clock gates for the egress buffer and the counters); from then on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. Figures below come from commit `a9530bc`, run `route-lead-trim`
+(rebuilt to GDS from that commit's scripts), and from its full `signoff run`,
+unless a row names another run. Every miss of that run stands in
+`signoff/pending` with its figure and is the next work. The run is not yet
+recorded in `runs/signoff.csv`: every group had reported except two of the
+DRC decks (the extra NWell and latch-up rules), which had run 2.5 hours
+without ending when this was written.
+
+The base outline is placed, its clock tree balanced (all eight SRAM leads in
+their window at the clock stage, seven after extraction), routed with no router or antenna violations, taken through
+two scripted ECO rounds on the routed database and streamed to GDS. Sign-off
+passes function (bench, coverage, mutants, gate simulation), equivalence,
+structure, crossings, the layout checks, IR drop and LVS, and misses setup, hold, clock
+skew at the port registers, clock-pin slew and some design rules.
 
 The block is one level: there are no partitions, so the flat timing that
 `signoff` reports is the level's own timing.
@@ -39,72 +46,72 @@ The block is one level: there are no partitions, so the flat timing that
 | Ingress stream peak | 100% | 100% | bench `burst` |
 | Eight-DS3 stream load | at most 15% | 12.11% | bench `workload` |
 | Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | every bench run |
-| Bench, coverage, mutants | pass | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 (one control survivor: a sequencer's `clock_enable` is never reset) | `make test` on a clean clone of `82e4834` |
-| Constraints before routing | pass | sdc 21, constrained 19, exceptions 3 items pass | `signoff --early` on the legalized placement, same CI run |
-| Instances | about 32,000 | 54,590 cells after synthesis (43 candidates); 75,023 placed cells after the tree | trial synthesis record, `route-gated-balance` |
-| Setup after placement, slow corner | met | +0.009 ns | `route-gated-balance` |
-| Setup and hold at global route | met | +0.072 ns, TNS 0, hold +0.024 ns | `route-gated-balance` |
-| Setup and hold, routed and extracted | clean | open: -0.327 ns setup (TNS -1.280), +0.003 ns hold after the ECO (before it: -1.010, -0.268), flow's own extraction, not sign-off's | `route-gated-balance` |
-| Routing | no violation | overflow 0; 0 router and 0 antenna violations after routing and after the ECO | `route-gated-balance` |
-| Clock skew, clk_core | balanced | 96% of flops between 2.988 and 3.518 ns, slow corner, estimated parasitics | `route-gated-balance` |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 5 of 8 in the window; 0.251, 0.363 and 0.933 ns outside | `route-gated-balance` |
-| Base utilization | 46% | 46% (3,711,348 um2 of cells and macros) | `route-gated-balance` |
-| Scan | eight equal chains | 1,586 to 1,587 flops each | `route-balanced` |
-| Idle power ratio | at most 15% | open: 24.60% (FAIL) | own check on the `route-pipelined` netlist |
-| Gated flops | at least 85% | 96.36% (12,212 of 12,673) | own check on the `route-pipelined` netlist |
-| Static IR drop | at most 2% per rail (block share) | open | |
-| Narrow outline at 55% | placed, then signed off | placed at +0.033 ns, 54.0% on the earlier outline; not redone on the current one | `place-narrow` |
+| Bench, coverage, mutants | pass | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 (three survivors, listed below) | sign-off of `route-lead-trim` |
+| Gate simulation, equivalence, structure, crossings | pass | pass: 22 of 22, 6 of 6, 7 of 7, 11 of 11 | sign-off of `route-lead-trim` |
+| Instances | about 32,000 | 54,606 cells after synthesis (43 candidates); 76,115 in the final netlist, fill left out | `route-lead-trim` |
+| Setup, slow corner, extracted | met | open: -0.941 ns, 133 of 27,115 endpoints (flow's own extraction -0.253 ns) | sign-off of `route-lead-trim` |
+| Hold, every corner, extracted | met | open: -0.051 ns fast, -0.039 ns slow, -0.038 ns typical; 6 to 11 endpoints | sign-off of `route-lead-trim` |
+| Skew at port registers | 0.5 ns func, 0.6 ns shift | open: 0.974 ns func, 1.356 ns shift (slow corner) | sign-off of `route-lead-trim` |
+| Clock skew and insertion, clk_core | balanced | slow 1.971 to 4.215 ns (mean 3.337), fast 0.876 to 1.759 ns (mean 1.460), extracted | own clock report on `route-lead-trim` |
+| Clock-pin slew, typical | at most 150 ps | open: 329 ps, 37 of 12,703 pins | sign-off of `route-lead-trim` |
+| Slew, capacitance, fanout | clean | open: 224 slew and 21 capacitance misses at the slow corner | sign-off of `route-lead-trim` |
+| Routing, antennas | no violation | overflow 0; 0 router and 0 antenna violations after the ECO; sign-off routing and antenna pass | `route-lead-trim` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 7 of 8 after extraction: 0.641 to 0.756 ns, channel 3 at 0.855 ns (8 of 8 at the clock stage) | own clock report on `route-lead-trim` |
+| Base utilization | 46% | 46.1% of the core in cells and macros (final floorplan check) | `route-lead-trim` |
+| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | own checks on `route-lead-trim` |
+| Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | own check on `route-lead-trim` |
+| Idle power ratio | at most 15% | 10.34% (3.157 of 30.520 mW) at the typical corner with sign-off's extraction; the flow's extraction gives the same | own check on `route-lead-trim` |
+| Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `route-lead-trim` |
+| Static IR drop | at most 2% per rail (block share) | 0.16% VDD, 0.14% VSS, fed at the chip's TopMetal2 crossings | sign-off of `route-lead-trim` |
+| DRC, LVS | clean | DRC open: seven decks ended with no marker in their reports, two were still running after 2.5 hours; LVS 11 of 11 | sign-off of `route-lead-trim` |
+| Narrow outline at 55% | placed, then signed off | placed at +0.033 ns, 54.0% on an earlier outline; not redone | `place-narrow` |
 | Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved with the edge | `place-narrow`, pin comparison |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
 run `route-pipelined`; the narrow core keeps the height at 3,354.2 um width
-(55%). The plan's floorplan section gives the derivation.
+(55%). The plan's floorplan section gives the derivation. The frozen RTL's
+final layout fills 46.1% of that core (run `route-lead-trim`), inside the
+check's 46% +- 0.5% band, so the outline stands.
 
 What is closed: the specification, the reference model and its tests, the
-Murphi models of the slot protocol, the whole RTL at full size, the testbench
-with all its runs, the flow through placement with its own checks, and
-routing of the base outline to no router or antenna violations.
+Murphi models of the slot protocol, the whole RTL at full size (frozen), the
+testbench with all its runs and coverage in CI, the flow to GDS with its own
+checks and the ECO stage, the supply feed points, idle power and clock
+gating, scan, routing, IR drop and LVS of the base outline.
 
-What is open, in order:
+What is open, in order (every sign-off miss and the SRAM lead stand in
+`signoff/pending`):
 
-- the netlist of `route-gated-balance` does not compile: the balance stage
-  gave its cells and nets the same names (`clock_balance14234` is both), so
-  Icarus and sign-off's netlist checks (rtl, structure, crossings, equiv,
-  power, ir) stop on it. The stage now names its nets `clock_balance_net`;
-  the flow has not been rerun with that. In the partial `signoff run` of this
-  layout, lock, design, size, bench, coverage, mutants, antenna, grid,
-  placement, macros, corners, constrained, exceptions, sdc and routing
-  passed; slack (32 of 39), clocks (8 of 16, port skew in shift mode 1.18 ns
-  against 0.6), electrical (6 of 19) and parasitics failed. The own final
-  floorplan check passed every item but the chain trace (chains 1,586 to
-  1,587 flops, utilization 0.461), and gated flops read 96.34% on this
-  netlist;
-
-- the final stage, GDS and the full `signoff run` of the base outline, with a
-  pending row for every miss;
-- timing after extraction: the routed design misses setup by 0.327 ns after
-  the ECO (1.010 ns before it, at a clock gate's enable in channel 7's jitter
-  buffer);
-- idle power: 24.60% of the eight-DS3 load, against at most 15%. The clock
-  trunk's buffers (3.84 mW), 502 flops outside any gate (2.14 mW) and 329
-  gates (0.52 mW) stay switching when every channel is disabled. This calls
-  for a clock gate over the shared units, an RTL change, before the RTL is
-  frozen; balance chains now sit behind the gates, so they no longer add to it;
-- three SRAM clock leads outside 0.5 to 0.8 ns;
-- the own checks on the final netlist (four-state, scan shift, idle power,
-  gated flops, final floorplan, clock report); their bad cases run in CI;
+- setup: the jitter-buffer channels' slot-state, port and playout logic is
+  spread by placement over its whole pin channel (about 1.8 mm), and the
+  worst paths cross it up to thirteen times; a placement region per channel
+  or a register on the slot bus is the next step;
+- skew at the port registers: the balance stage moves a leaf net by its
+  latest register, so by its logic a register that shares a net with a
+  later one stays early
+  (serializer outputs at 2.456 ns against a mean of 3.43 ns); in shift,
+  `scan_en` makes every scan flop a port register;
+- channel 3's SRAM lead, 0.855 ns after extraction against 0.8, which the
+  clock stage trims on estimated parasitics;
+- hold misses of 0.04 to 0.05 ns at sign-off's corners, clock-pin slew at the
+  typical corner, and design rules: the `scan_mode` net into the `scan_out`
+  gates (2.85 ns slew; both modes hold `scan_mode` constant, and no repair
+  has buffered it) and
+  the SRAM data pins' own limits;
 - the narrow outline, and the hand-off views.
 
-Known weaknesses, found by reasoning or by the checks and not yet mended:
-the source of two clock-stage clones with an open clock input
-(`route-balanced`; the ECO stage connects them); the RTL does not compile in
-Icarus (an unpacked localparam array, a variable part-select), so the
-four-state check runs on the netlist only; `pkt_tx_data` has no reset and is
-judged only while `pkt_tx_valid` is high; the control mutant that leaves a
-sequencer's `clock_enable` unreset survives the bench. The block has 54,590
-cells where the requirements estimated about 32,000; no accepted setting of
-`FRAMER_CANDIDATES` brings it near that (trial synthesis record).
+Known weaknesses, found by reasoning or by the checks and not yet mended: the
+mutants that survive the bench are the counters' hold count compare
+(`cep_gate_enable`), the register request inverted in the counters' activity,
+and a sequencer's `clock_enable` left without a reset; all three change only
+when a clock stops or runs longer, which no port shows, so the bench cannot catch
+them; the RTL does not compile in Icarus (an unpacked localparam array, a
+variable part-select), so the four-state check runs on the netlist only;
+`pkt_tx_data` has no reset and is judged only while `pkt_tx_valid` is high.
+The block has 54,606 cells where the requirements estimated about 32,000; no
+accepted setting of `FRAMER_CANDIDATES` brings it near that (trial synthesis
+record).
 
 ## Tools
 
