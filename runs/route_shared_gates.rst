@@ -10,8 +10,8 @@ counters (design review rows S10 to S12).
   leaf gate behind a level-1 gate takes its balance chain ahead of it.
 - ``route-lead-trim`` (commit ``a9530bc``, 8 threads): the same placement and
   tree, with the SRAM clock leads trimmed into their window, a second ECO
-  round, and nets renamed apart from instances in the final stage. The full
-  ``signoff run`` of this layout is recorded in ``runs/signoff.csv``.
+  round, and nets renamed apart from instances in the final stage, followed
+  by a full ``signoff run`` with ``--record``.
 
 Synthesis and placement
 -----------------------
@@ -114,6 +114,40 @@ The fanout split and the SRAM clock buffers name their cells and their output
 nets alike. The final stage now renames such nets (27 in both runs), and the
 netlist of ``route-lead-trim`` reads in Yosys and Icarus.
 
+Sign-off of ``route-lead-trim``
+-------------------------------
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   6 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 224 pins over; worst scan_out_gate_6/B 2.848 ns (at most 1.5)
+         fail capacitance/func/slow_1p08V_125C: 21 pins over; worst g_channel[2].u_jb/u_sram.u_macro/A_DOUT[40] 85.59 fF (at most 64)
+   FAIL  slack        32 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.94073 ns (at least 0), g_channel[5].u_jb/active_q_reg/Q to
+              g_channel[5].u_jb/u_slot_state.g_row[0].bits[2]_reg/D; 133 of 27115 endpoints miss, by 47.16 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.050625 ns (at least 0), line_rx_valid[0] to g_channel[0].u_slice/line_valid_reg/D
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  clocks       10 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/clk_core: 0.97379 ns (at most 0.5), g_channel[3].u_serializer/line_tx_data_reg/CLK at 2.456, mean 3.43
+         fail port_skew/shift/slow_1p08V_125C/clk_core: 1.3561 ns (at most 0.6), g_channel[7].u_jb/u_playout.running_reg/CLK at 2.074, mean 3.43
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+
+Lock, design, size, antenna, coverage, grid, placement, macros, corners,
+exceptions and sdc passed too. IR drop read 0.16% on VDD and 0.14% on VSS
+(``Percentage drop`` in the ir logs), fed at the chip's TopMetal2 crossings.
+Of the DRC decks, seven ended with no marker in their reports; the extra
+NWell and latch-up decks were still running after 2.5 hours when this record
+was written, so the run's verdict and its line in ``runs/signoff.csv`` had not
+been written.
+
 Own checks on ``route-lead-trim``
 ---------------------------------
 
@@ -149,9 +183,8 @@ The other seven SRAM leads read 0.641 to 0.756 ns at the slow corner.
 What this run did not settle
 ----------------------------
 
-- Sign-off's results for ``route-lead-trim`` are in the sign-off record of
-  that run; the preview of ``route-shared-gates`` (groups other than the
-  decks) already showed the port-register skew (0.92 ns in func against 0.5,
+- The preview of ``route-shared-gates`` (groups other than the decks) had
+  already shown the port-register skew (0.92 ns in func against 0.5,
   1.37 ns in shift against 0.6, from registers that the top-down balance
   leaves early because a later register shares their leaf net), clock-pin slew
   at the typical corner (356 ps against 150), and slew on the ``scan_mode`` net
