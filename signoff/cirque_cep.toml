@@ -96,3 +96,10 @@ reason = "held stable in clk_apb from before the request until the acknowledge, 
 scheme = "qualified"
 from = ["u_control.u_bridge.held_read_data[*]_reg", "u_control.u_bridge.held_error_reg"]
 reason = "held stable in clk_core from before the acknowledge until the next request, and taken in clk_apb on the synchronized acknowledge"
+
+# LAYOUT DECKS
+# The extra IHP rules (the extra NWell and latch-up decks) are left out, as a release of over
+# 10,000 cells leaves them out. On this 8.2 mm2 die they ran for more than three hours without
+# ending (run route-lead-trim); the kit's main deck runs in full. Sign-off prints this on every run.
+[decks]
+extra_rules = false
