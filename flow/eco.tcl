@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
 set ::clock_tree_built 1
@@ -10,14 +11,15 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # PARASITICS
-# The same rules and cut resistances as sign-off's extraction, which gives one nominal set for
-# every corner. The extraction runs in a session of its own (flow/extract.tcl), since it
-# rewrites the wires of the database it reads and the router then rejects them.
+# As sign-off extracts: the same rules and cut resistances, with the capacitance scaled for
+# the slow and fast corners (flow/extract.tcl). Read at nominal, the slow corner's setup was
+# 0.7 ns better than sign-off's (run route-lead-trim: -0.253 against -0.941 ns). The
+# extraction runs in a session of its own, since it rewrites the wires of the database it
+# reads and the router then rejects them.
 set ::env(EXTRACT_DB) $::env(BUILD_DIR)/$stage.odb
 set ::env(EXTRACT_SPEF) $::env(BUILD_DIR)/${output}_input.spef
 exec openroad -no_init -exit $::env(PROJECT_ROOT)/flow/extract.tcl > $::env(BUILD_DIR)/${output}_extract.log 2>@ stderr
-read_spef -corner slow $::env(BUILD_DIR)/${output}_input.spef
-read_spef -corner fast $::env(BUILD_DIR)/${output}_input.spef
+read_corner_spefs $::env(EXTRACT_SPEF)
 
 report_worst_slack -max -digits 3 > $reports/$output.rpt
 report_tns -digits 3 >> $reports/$output.rpt
@@ -47,9 +49,13 @@ foreach inst [$block getInsts] {
 # wires included.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+# scan_mode is held by case analysis, which hides its net from the design-rule checks and from
+# repair; it is lifted for both (see flow/resize.tcl).
+unset_case_analysis [get_ports scan_mode]
 tee -variable rule_report -file $reports/${output}_rules.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+set_case_analysis 0 [get_ports scan_mode]
 set rule_violations [regexp -all {VIOLATED} $rule_report]
 puts "Design rule violations before the ECO: $rule_violations"
 if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9 && $rule_violations == 0
@@ -72,7 +78,19 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+# Nets that repair makes or changes have no extracted parasitics. With global routing as the
+# estimate's source, each is estimated from its incremental route as it changes, while the
+# extraction, read again, stands for every other net. Read from the extraction alone, a new
+# net had no wire at all: the second round of run route-lead-trim put sg13g2_buf_1 cells on
+# nets of up to 291 fF, whose slew then read 1.8 ns.
+estimate_parasitics -global_routing
+read_corner_spefs $::env(EXTRACT_SPEF)
+# Margins cover the step from the routing estimate to the routed wire (SRAM A_DIN pins read
+# 1.0 ns against 0.476 at the typical corner, and A_DOUT pins 85.6 fF against 64, after the
+# last round of run route-lead-trim).
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_pin_swap
 

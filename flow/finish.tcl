@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "9_route"}]
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/$stage.odb
@@ -36,12 +37,18 @@ exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/flow/stream.py $final/cirque_cep.de
   $final/cirque_cep.png >@ stdout 2>@ stderr
 
 # EXTRACTED TIMING
-# The platform's rules give one nominal corner, read at both library corners.
+# As sign-off extracts (see flow/extract.tcl): the kit's nominal rules and cut resistances,
+# with the capacitance scaled for the slow and fast corners.
+foreach {layer ohms} $CUT_RESISTANCES {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/10_final.spef
-read_spef -corner slow $::env(BUILD_DIR)/10_final.spef
-read_spef -corner fast $::env(BUILD_DIR)/10_final.spef
+foreach {corner scale} $CORNER_CAPACITANCE_SCALES {
+  scale_spef_capacitance $::env(BUILD_DIR)/10_final.spef [corner_spef $::env(BUILD_DIR)/10_final.spef $corner] $scale
+}
+read_corner_spefs $::env(BUILD_DIR)/10_final.spef
 
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/10_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/10_hold_fast.rpt

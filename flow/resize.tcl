@@ -15,6 +15,20 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
 # moved hundreds of microns by the legalizer, so repair works on legal positions.
 detailed_placement
 
+# PORT BUFFERS
+# Sign-off asks for a buffer between each switching port and the logic: an input that meets a
+# register or gate directly, or a port register that drives its output pin, has none. scan_mode
+# is held by case analysis in both modes, and buffer_ports skips such inputs, so the case is
+# lifted while the buffers go in and while design rules are repaired: the scan_mode net reaches
+# the scan-out gates and the reset bypasses across the whole die, and unbuffered its slew read
+# 2.85 ns at the slow corner after routing (sign-off of run route-lead-trim).
+proc lift_scan_mode {} { unset_case_analysis [get_ports scan_mode] }
+proc hold_scan_mode {} { set_case_analysis 0 [get_ports scan_mode] }
+lift_scan_mode
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+hold_scan_mode
+detailed_placement
+
 # Removes the strings of rebuffer cells that repair_timing leaves behind. With an empty list
 # remove_buffers would strip every buffer, so it is called only with names, whose escaped
 # brackets become wildcards that get_cells can match.
@@ -46,7 +60,9 @@ foreach round {1 2 3} {
     remove_rebuffer_strings
   }
   estimate_parasitics -placement
+  lift_scan_mode
   repair_design
+  hold_scan_mode
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -skip_gate_cloning
   detailed_placement
 }
