@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_eco2
+FINISH_STAGE ?= 9_eco3
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
@@ -65,7 +65,7 @@ backend-global-route: $(backend_work)/8_cts.odb
 # A round of design-rule and timing repair on the routed database, against parasitics
 # extracted as sign-off extracts them, written as 9_eco.odb.
 $(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 	$(call backend_run,eco,9_eco)
@@ -73,12 +73,20 @@ $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 # A second round on the first one's database, against a fresh extraction: the first round's
 # repairs were judged on global-route estimates of the nets they rerouted.
 $(backend_work)/9_eco2.stamp: backend-force $(backend_work)/9_eco.odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco2.odb: $(backend_work)/9_eco2.stamp
 	ECO_STAGE=9_eco ECO_OUTPUT=9_eco2 $(call backend_run,eco,9_eco2)
 
-backend-eco: $(backend_work)/9_eco2.odb
+# A third round only sizes for setup: the second round's new nets are measured as routed, and
+# no new net is left unmeasured but those of hold and design-rule buffers.
+$(backend_work)/9_eco3.stamp: backend-force $(backend_work)/9_eco2.odb
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/9_eco2.odb,OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco3.odb: $(backend_work)/9_eco3.stamp
+	ECO_STAGE=9_eco2 ECO_OUTPUT=9_eco3 ECO_SIZE_ONLY=1 $(call backend_run,eco,9_eco3)
+
+backend-eco: $(backend_work)/9_eco3.odb
 
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb

@@ -8,12 +8,13 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # PARASITICS
-# A routed stage is read with its extracted parasitics where they were written.
+# A routed stage is read with its extracted parasitics where they were written, each corner's
+# copy scaled as sign-off scales it (flow/parasitics.tcl).
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set spef $::env(BUILD_DIR)/$stage.spef
 if {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set parasitics "extracted ($stage.spef)"
+  read_corner_spefs $spef
+  set parasitics "extracted ($stage.spef, capacitance scaled for each corner)"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

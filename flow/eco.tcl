@@ -2,6 +2,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/$stage.odb
 set_propagated_clock [all_clocks]
@@ -78,20 +79,33 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
 }
 remove_fillers
 global_route -start_incremental
-# Nets that repair makes or changes have no extracted parasitics. With global routing as the
-# estimate's source, each is estimated from its incremental route as it changes, while the
-# extraction, read again, stands for every other net. Read from the extraction alone, a new
-# net had no wire at all: the second round of run route-lead-trim put sg13g2_buf_1 cells on
-# nets of up to 291 fF, whose slew then read 1.8 ns.
-estimate_parasitics -global_routing
-read_corner_spefs $::env(EXTRACT_SPEF)
-# Margins cover the step from the routing estimate to the routed wire (SRAM A_DIN pins read
-# 1.0 ns against 0.476 at the typical corner, and A_DOUT pins 85.6 fF against 64, after the
-# last round of run route-lead-trim).
+
+# CLOCK
+source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
+clock_eco_report "Clock before the ECO"
+puts "Clock ECO: [clock_eco_drivers] tree buffers resized, [clock_eco_slew] buffers for slew, [clock_eco_skew] cells for skew"
+clock_eco_report "Clock after the clock ECO"
+
+# Nets that repair makes or changes have no extracted parasitics, so their drivers are sized
+# for pin loads alone: the second round of run route-lead-trim put sg13g2_buf_1 cells on nets
+# of up to 291 fF, whose slew then read 1.8 ns. The ECO leaves that cell out, repairs with
+# margins, and a later round measures each new net as routed. (Estimating the changed nets from
+# placement re-estimated every net, and from global routing stopped on RSZ-0074.)
+set_dont_use sg13g2_buf_1
+# Margins cover the step from no wire to the routed wire (SRAM A_DIN pins read 1.0 ns against
+# 0.476 at the typical corner, and A_DOUT pins 85.6 fF against 64, after the last round of run
+# route-lead-trim).
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning
+if {$size_only} {
+  # The last round only sizes and swaps on the paths it finds, so that it leaves no new net
+  # unmeasured but its hold buffers, which drive one close load each.
+  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning \
+    -sequence sizeup
+} else {
+  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_pin_swap
 
 set changed {}

@@ -1,0 +1,188 @@
+# CLOCK ECO
+# Two fixes on the routed clock tree, sourced by flow/eco.tcl with the extraction read:
+#
+# Clock-pin slew. Sign-off holds every register's clock pin to 150 ps at the typical corner.
+# Some leaf nets of the tree reach a far register over a long wire (run route-lead-trim: 329 ps
+# at g_channel[5].u_slice/active_q_reg). The loads of such a net whose slow-corner slew is over
+# clock_eco_slew get a buffer of their own, placed among them.
+#
+# Port skew. Sign-off holds every register on a port path within 0.5 ns (func) or 0.6 ns
+# (shift) of the mean arrival; in shift, scan_en reaches every scan flop, so that is every
+# register of the clock. The balance stage moves whole nets by their latest register, and
+# leaves early registers that share a net with a late one (run route-lead-trim: 2.07 ns
+# against a mean of 3.43 at the slow corner). Each register earlier than the mean by more than
+# clock_eco_window gets delay cells ahead of its own clock pin, up to the mean.
+#
+# Weak drivers. Before both, a buffer of the tree whose output slew is over
+# clock_eco_driver_slew at the slow corner takes the strong buffer's master: a balance buffer
+# (sg13g2_buf_2) that had come to drive 228 fF read 0.73 ns there and made a channel's branch
+# 0.6 ns late (run route-lead-trim, g_channel[4].u_jb/read_valid_reg at 4.37 ns, mean 3.43).
+#
+# All are measured at the slow corner; the tree's cells scale alike at the fast corner.
+
+set clock_eco_slew 0.14e-9          ;# slow-corner clock-pin slew; typical reads about 0.93 of it
+set clock_eco_driver_slew 0.25e-9   ;# slow-corner output slew of a tree buffer
+set clock_eco_window 0.30e-9        ;# earliest arrival left alone, below the mean
+set clock_eco_driver sg13g2_buf_8
+set clock_eco_buffer sg13g2_buf_2
+set clock_eco_delay_cell sg13g2_dlygate4sd3_1
+set clock_eco_verbose 0
+# slow-corner delay of each cell driving one register close by (first estimates; the second
+# pass measures what the first added)
+set clock_eco_delays [dict create sg13g2_buf_2 0.11e-9 sg13g2_dlygate4sd3_1 0.58e-9]
+
+proc clock_eco_location {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs 0.0
+  set ys 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set n [llength $insts]
+  return [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]]
+}
+
+# Registers' clock pins by clock, each with its slow-corner arrival (seconds).
+proc clock_eco_arrivals {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} { dict set found $clock $pin [dict get $corners slow] }
+    }
+  }
+  return $found
+}
+
+# Buffers of the clock trees below the clock ports, through clock gates and delay cells.
+proc clock_eco_tree_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach port {clk_core clk_apb} { lappend nets [[$block findBTerm $port] getNet] }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT"} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && [$master getName] ne $::CLOCK_GATE_MASTER} continue
+      if {[string match sg13g2_buf_* [$master getName]]} { lappend found $inst }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# Gives each slow tree buffer the strong buffer's master.
+proc clock_eco_drivers {} {
+  global clock_eco_driver_slew clock_eco_driver
+  set strong [[ord::get_db] findMaster $clock_eco_driver]
+  set resized 0
+  foreach inst [clock_eco_tree_buffers] {
+    set name [[$inst getMaster] getName]
+    if {$name in {sg13g2_buf_8 sg13g2_buf_16}} continue
+    set output [get_pins [string map {\\ {}} [$inst getName]]/X]
+    set slew [get_property $output slew_max]
+    if {$slew * 1e-9 <= $clock_eco_driver_slew} continue
+    puts [format "  clock driver: %s %s, slew %.3f ns" [$inst getName] $name $slew]
+    $inst swapMaster $strong
+    incr resized
+  }
+  return $resized
+}
+
+# Splits the far loads off each clock net whose register pins are over the slew bound.
+proc clock_eco_slew {} {
+  global clock_eco_slew clock_eco_driver
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew * 1e-9 <= $clock_eco_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} { error "clock ECO: no pin [get_full_name $pin] in the database" }
+    dict lappend nets [[$iterm getNet] getName] [list $pin [$iterm getInst]]
+  }
+  set inserted 0
+  dict for {net_name loads} $nets {
+    set pins [lmap load $loads { lindex $load 0 }]
+    set location [clock_eco_location [lmap load $loads { lindex $load 1 }]]
+    puts [format "  clock slew: %s, %d loads over, buffer at %.1f %.1f" $net_name [llength $loads] {*}$location]
+    insert_buffer -buffer_cell $clock_eco_driver -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins $pins -location $location -buffer_name clock_eco -net_name clock_eco_net
+    incr inserted
+  }
+  return $inserted
+}
+
+# Adds delay ahead of each early register's clock pin, toward the clock's mean arrival.
+proc clock_eco_skew {} {
+  global clock_eco_window clock_eco_buffer clock_eco_delay_cell clock_eco_delays
+  set block [ord::get_db_block]
+  set inserted 0
+  dict for {clock pins} [clock_eco_arrivals] {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early 0
+    set late 0
+    dict for {pin arrival} $pins {
+      set need [expr {$mean - $arrival}]
+      if {$arrival - $mean > $clock_eco_window} { incr late }
+      if {$need <= $clock_eco_window} continue
+      incr early
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} { error "clock ECO: no pin [get_full_name $pin] in the database" }
+      set location [clock_eco_location [list [$iterm getInst]]]
+      # the chain ends at the mean or just short of it
+      while {1} {
+        if {$need >= [dict get $clock_eco_delays $clock_eco_delay_cell]} {
+          set cell $clock_eco_delay_cell
+        } elseif {$need >= 0.5 * [dict get $clock_eco_delays $clock_eco_buffer]} {
+          set cell $clock_eco_buffer
+        } else {
+          break
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name clock_eco -net_name clock_eco_net
+        set need [expr {$need - [dict get $clock_eco_delays $cell]}]
+        incr inserted
+      }
+    }
+    puts [format "  clock skew: %s, %d registers, mean %.3f ns; %d earlier than the window, %d later" \
+      $clock [llength $times] [expr {$mean * 1e9}] $early $late]
+  }
+  return $inserted
+}
+
+proc clock_eco_report {label} {
+  dict for {clock pins} [clock_eco_arrivals] {
+    set times [lsort -real [dict values $pins]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%s: %s %d registers, slow arrivals %.3f to %.3f ns, mean %.3f ns" $label $clock \
+      [llength $times] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] [expr {$mean * 1e9}]]
+    set counts {}
+    foreach bound {0.3 0.5 0.6} {
+      set low 0
+      set high 0
+      foreach time $times {
+        if {$time < $mean - $bound * 1e-9} { incr low }
+        if {$time > $mean + $bound * 1e-9} { incr high }
+      }
+      lappend counts "$low early and $high late by $bound ns"
+    }
+    puts "  [join $counts {; }]"
+    if {$::clock_eco_verbose} {
+      set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $pins] 0 39]
+      foreach {pin time} $latest { puts [format "  late %.3f %s" [expr {$time * 1e9}] [get_full_name $pin]] }
+    }
+  }
+}
