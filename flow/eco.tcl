@@ -3,6 +3,9 @@ source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
 set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
+# Each round reroutes the nets it touches, which moves a repaired path by some tens of ps, so
+# the ECO repairs setup with a margin of its own.
+set eco_setup_margin [expr {max($SETUP_SLACK_MARGIN, 0.05)}]
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/$stage.odb
 set_propagated_clock [all_clocks]
@@ -101,10 +104,10 @@ set_case_analysis 0 [get_ports scan_mode]
 if {$size_only} {
   # The last round only sizes and swaps on the paths it finds, so that it leaves no new net
   # unmeasured but its hold buffers, which drive one close load each.
-  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning \
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100 -skip_gate_cloning \
     -sequence sizeup
 } else {
-  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap -repair_tns 100 -skip_gate_cloning
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_pin_swap
 
