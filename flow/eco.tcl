@@ -83,6 +83,33 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
 remove_fillers
 global_route -start_incremental
 
+# TIED OUTPUTS
+# An output that the design holds constant (pkt_tx_nbytes[1]) is driven by a tie cell, which
+# buffer_ports leaves alone and repair does not buffer. A tie cell far from its port drives the
+# whole wire with its weak output (5.4 ns of slew at placement in run eco-clock), so it is
+# moved beside the port and legalized with the changed cells.
+set moved_ties {}
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found} continue
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    if {abs($x - $px) + abs($y - $py) < 20 * $dbu} continue
+    set nx [expr {min(max($px, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set ny [expr {min(max($py, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $nx $ny
+    dict set moved_ties [$inst getName] $inst
+    puts "Tie cell [$inst getName] moved beside port [$bterm getName]"
+  }
+}
+
 # CLOCK
 source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
 clock_eco_report "Clock before the ECO"
@@ -119,7 +146,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "New or resized cells: [dict size $changed]"
-set changed [dict merge $changed $reconnected]
+set changed [dict merge $changed $reconnected $moved_ties]
 if {![dict size $changed]} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
