@@ -6,6 +6,19 @@ set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)
 # Each round reroutes the nets it touches, which moves a repaired path by some tens of ps, so
 # the ECO repairs setup with a margin of its own.
 set eco_setup_margin [expr {max($SETUP_SLACK_MARGIN, 0.05)}]
+
+# Writes the round's database and DEF, then a marker that the round ended. OpenROAD 26Q2 was
+# seen to stop with signal 11 in GlobalRouter::endIncremental as the script ended, after the
+# database and DEF were written (a trial round on the database of run route-lead-trim); the
+# flow accepts such an exit only when the marker was written.
+proc finish_round {output} {
+  save_stage $output
+  write_def $::env(BUILD_DIR)/$output.def
+  set marker [open $::env(BUILD_DIR)/$output.complete w]
+  puts $marker "round $output written"
+  close $marker
+  exit
+}
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/$stage.odb
 set_propagated_clock [all_clocks]
@@ -65,9 +78,7 @@ puts "Design rule violations before the ECO: $rule_violations"
 if {$setup_slack >= $SETUP_SLACK_MARGIN * 1e-9 && $hold_slack >= $HOLD_SLACK_MARGIN * 1e-9 && $rule_violations == 0
     && ![dict size $reconnected]} {
   puts "Nothing to fix: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
-  save_stage $output
-  write_def $::env(BUILD_DIR)/$output.def
-  exit
+  finish_round $output
 }
 
 # REPAIR
@@ -151,22 +162,37 @@ if {![dict size $changed]} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  save_stage $output
-  write_def $::env(BUILD_DIR)/$output.def
-  exit
+  finish_round $output
 }
 
 # PLACEMENT
-# Unchanged cells are locked while the new and resized ones are legalized among them.
+# Unchanged cells are locked while the new and resized ones are legalized among them. Where a
+# crowded spot leaves no room (run eco-clock: 17 of 4,123 clock cells, DPL-0036), the
+# legalizer runs again with every cell free, and each unchanged cell that it moved joins the
+# changed ones, so that its nets are routed again too.
 set locked {}
+set places {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set places [$inst getName] [$inst getLocation]
   }
 }
-detailed_placement
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $locked { $inst setPlacementStatus PLACED }
+if {!$legal} {
+  puts "Legalization with unchanged cells locked failed ($message); legalizing with every cell free"
+  detailed_placement
+  set moved 0
+  foreach inst $locked {
+    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+      dict set changed [$inst getName] $inst
+      incr moved
+    }
+  }
+  puts "Unchanged cells moved: $moved"
+}
 global_connect
 
 # REROUTE
@@ -201,5 +227,4 @@ global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "nets left unrouted after the ECO" }
 
-save_stage $output
-write_def $::env(BUILD_DIR)/$output.def
+finish_round $output
