@@ -38,14 +38,15 @@ define backend_run
 	FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(1).tcl > $(backend_work)/$(2).log 2>&1 || { tail -20 $(backend_work)/$(2).log; exit 1; }
 endef
 
-# An ECO round as backend_run, but a crash of OpenROAD after the round wrote its outputs and
-# its marker (see flow/eco.tcl) is reported and accepted; any other failure stops the flow.
+# An ECO round into log $(1), with the environment settings $(2), as backend_run; but a crash
+# of OpenROAD after the round wrote its outputs and its marker (see flow/eco.tcl) is reported
+# and accepted. Any other failure stops the flow.
 define backend_run_eco
-	rm -f $(backend_work)/$(2).complete
-	FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(backend_work)/$(2).log 2>&1 || \
-	  if [ -f $(backend_work)/$(2).complete ] && grep -q '^Signal 11 received' $(backend_work)/$(2).log; then \
-	    echo "$(2): OpenROAD crashed on exit after writing the round (signal 11); outputs kept"; \
-	  else tail -20 $(backend_work)/$(2).log; exit 1; fi
+	rm -f $(backend_work)/$(1).complete
+	$(2) FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(backend_work)/$(1).log 2>&1 || \
+	  if [ -f $(backend_work)/$(1).complete ] && grep -q '^Signal 11 received' $(backend_work)/$(1).log; then \
+	    echo "$(1): OpenROAD crashed on exit after writing the round (signal 11); outputs kept"; \
+	  else tail -20 $(backend_work)/$(1).log; exit 1; fi
 endef
 
 # STAGES
@@ -78,7 +79,7 @@ $(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
 	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
-	$(call backend_run_eco,eco,9_eco)
+	$(call backend_run_eco,9_eco,)
 
 # A second round on the first one's database, against a fresh extraction: the first round's
 # repairs were judged on global-route estimates of the nets they rerouted.
@@ -86,7 +87,7 @@ $(backend_work)/9_eco2.stamp: backend-force $(backend_work)/9_eco.odb
 	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco2.odb: $(backend_work)/9_eco2.stamp
-	ECO_STAGE=9_eco ECO_OUTPUT=9_eco2 $(call backend_run_eco,eco,9_eco2)
+	$(call backend_run_eco,9_eco2,ECO_STAGE=9_eco ECO_OUTPUT=9_eco2)
 
 # A third round only sizes for setup: the second round's new nets are measured as routed, and
 # no new net is left unmeasured but those of hold and design-rule buffers.
@@ -94,7 +95,7 @@ $(backend_work)/9_eco3.stamp: backend-force $(backend_work)/9_eco2.odb
 	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/9_eco2.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco3.odb: $(backend_work)/9_eco3.stamp
-	ECO_STAGE=9_eco2 ECO_OUTPUT=9_eco3 ECO_SIZE_ONLY=1 $(call backend_run_eco,eco,9_eco3)
+	$(call backend_run_eco,9_eco3,ECO_STAGE=9_eco2 ECO_OUTPUT=9_eco3 ECO_SIZE_ONLY=1)
 
 backend-eco: $(backend_work)/9_eco3.odb
 
