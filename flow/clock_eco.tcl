@@ -124,16 +124,23 @@ proc clock_eco_slew {} {
   return $inserted
 }
 
-# Adds delay ahead of each early register's clock pin, toward the clock's mean arrival.
+# Adds delay ahead of the early registers, toward the clock's mean arrival. The early
+# registers of one leaf net are taken in groups whose needs lie within clock_eco_group of the
+# least in the group, and each group shares one chain, placed among its registers, that adds
+# that least need. A chain for each register crowded the pin channels: the legalizer put the
+# cells of one chain up to 190 um apart, and their wires made the register 2.9 ns late (first
+# round of run eco-clock, u_ingress/sb_data[60]_reg).
+set clock_eco_group 0.15e-9
+
 proc clock_eco_skew {} {
-  global clock_eco_window clock_eco_buffer clock_eco_delay_cell clock_eco_delays
-  set block [ord::get_db_block]
+  global clock_eco_window clock_eco_group
   set inserted 0
   dict for {clock pins} [clock_eco_arrivals] {
     set times [dict values $pins]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set early 0
     set late 0
+    set by_net {}
     dict for {pin arrival} $pins {
       set need [expr {$mean - $arrival}]
       if {$arrival - $mean > $clock_eco_window} { incr late }
@@ -141,24 +148,57 @@ proc clock_eco_skew {} {
       incr early
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} { error "clock ECO: no pin [get_full_name $pin] in the database" }
-      set location [clock_eco_location [list [$iterm getInst]]]
-      # the chain ends at the mean or just short of it
-      while {1} {
-        if {$need >= [dict get $clock_eco_delays $clock_eco_delay_cell]} {
-          set cell $clock_eco_delay_cell
-        } elseif {$need >= 0.5 * [dict get $clock_eco_delays $clock_eco_buffer]} {
-          set cell $clock_eco_buffer
-        } else {
-          break
+      dict lappend by_net [[$iterm getNet] getName] [list $need $pin [$iterm getInst]]
+    }
+    set groups 0
+    dict for {net_name members} $by_net {
+      set members [lsort -real -index 0 $members]
+      while {[llength $members]} {
+        set least [lindex $members 0 0]
+        set group {}
+        set rest {}
+        foreach member $members {
+          if {[lindex $member 0] - $least <= $clock_eco_group} { lappend group $member } else { lappend rest $member }
         }
-        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-          -buffer_name clock_eco -net_name clock_eco_net
-        set need [expr {$need - [dict get $clock_eco_delays $cell]}]
-        incr inserted
+        set members $rest
+        incr inserted [clock_eco_chain $least [lmap member $group { lindex $member 1 }] \
+          [clock_eco_location [lmap member $group { lindex $member 2 }]]]
+        incr groups
       }
     }
-    puts [format "  clock skew: %s, %d registers, mean %.3f ns; %d earlier than the window, %d later" \
-      $clock [llength $times] [expr {$mean * 1e9}] $early $late]
+    puts [format "  clock skew: %s, %d registers, mean %.3f ns; %d earlier than the window in %d groups, %d later" \
+      $clock [llength $times] [expr {$mean * 1e9}] $early $groups $late]
+  }
+  return $inserted
+}
+
+# Puts a chain of delay cells adding about need (seconds) ahead of the clock pins, all at
+# location: the first cell drives the pins, and each later one goes ahead of the one before.
+proc clock_eco_chain {need pins location} {
+  global clock_eco_buffer clock_eco_delay_cell clock_eco_delays
+  set inserted 0
+  set loads $pins
+  while {1} {
+    if {$need >= [dict get $clock_eco_delays $clock_eco_delay_cell]} {
+      set cell $clock_eco_delay_cell
+    } elseif {$need >= 0.5 * [dict get $clock_eco_delays $clock_eco_buffer]} {
+      set cell $clock_eco_buffer
+    } else {
+      break
+    }
+    if {[llength $loads] > 1} {
+      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
+        -load_pins $loads -location $location -buffer_name clock_eco -net_name clock_eco_net
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name clock_eco -net_name clock_eco_net
+    }
+    # the new cell now drives the loads; the next one goes ahead of its input
+    set driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "clock ECO: the chain ahead of [get_full_name [lindex $loads 0]] has no driver" }
+    set loads [list [get_pins [[$driver getInst] getName]/A]]
+    set need [expr {$need - [dict get $clock_eco_delays $cell]}]
+    incr inserted
   }
   return $inserted
 }
