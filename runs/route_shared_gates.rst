@@ -144,9 +144,23 @@ Lock, design, size, antenna, coverage, grid, placement, macros, corners,
 exceptions and sdc passed too. IR drop read 0.16% on VDD and 0.14% on VSS
 (``Percentage drop`` in the ir logs), fed at the chip's TopMetal2 crossings.
 Of the DRC decks, seven ended with no marker in their reports; the extra
-NWell and latch-up decks were still running after 2.5 hours when this record
-was written, so the run's verdict and its line in ``runs/signoff.csv`` had not
-been written.
+NWell and latch-up decks were still running after 2.5 hours, and that run was
+stopped without a verdict. The run was then repeated on the same layout with
+the configuration of commit ``66bc2bf``, which leaves out the kit's extra
+rules as a release of over 10,000 cells does. It took 44 minutes on 12 jobs,
+reported the same figures for every group above, and wrote its line in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 19 items passed
+         fail port_buffers: 133 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], ...
+   PASS  drc          3 of 3 items passed, 1870 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   SIGNOFF FAIL cirque_cep-base (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The port-buffer item is new in this version of sign-off; it is listed in
+``signoff/pending``. The others failed as in the first run.
 
 Own checks on ``route-lead-trim``
 ---------------------------------

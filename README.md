@@ -24,11 +24,14 @@ The block is **not signed off**. The RTL is **frozen at commit `5f040c5`**
 RTL change needs a reason from a report, a review or a failing test, named in
 its commit. Figures below come from commit `a9530bc`, run `route-lead-trim`
 (rebuilt to GDS from that commit's scripts), and from its full `signoff run`,
-unless a row names another run. Every miss of that run stands in
-`signoff/pending` with its figure and is the next work. The run is not yet
-recorded in `runs/signoff.csv`: every group had reported except two of the
-DRC decks (the extra NWell and latch-up rules), which had run 2.5 hours
-without ending when this was written.
+unless a row names another run. The full sign-off run is recorded in
+`runs/signoff.csv` (configuration of commit `66bc2bf`, whose flow scripts are
+those of `a9530bc`); its verdict is SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure and is the next work. That run leaves out
+the kit's extra DRC rules (the extra NWell and latch-up decks), as a release
+of over 10,000 cells does: on this 8.2 mm2 die they ran for more than three
+hours without ending, and sign-off prints that they were not run. The kit's
+main deck ran in full and found nothing.
 
 The base outline is placed, its clock tree balanced (all eight SRAM leads in
 their window at the clock stage, seven after extraction), routed with no router or antenna violations, taken through
@@ -63,7 +66,8 @@ The block is one level: there are no partitions, so the flat timing that
 | Idle power ratio | at most 15% | 10.34% (3.157 of 30.520 mW) at the typical corner with sign-off's extraction; the flow's extraction gives the same | own check on `route-lead-trim` |
 | Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `route-lead-trim` |
 | Static IR drop | at most 2% per rail (block share) | 0.16% VDD, 0.14% VSS, fed at the chip's TopMetal2 crossings | sign-off of `route-lead-trim` |
-| DRC, LVS | clean | DRC open: seven decks ended with no marker in their reports, two were still running after 2.5 hours; LVS 11 of 11 | sign-off of `route-lead-trim` |
+| DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `route-lead-trim` |
+| Port buffers | a buffer at each switching port | open: 133 ports meet logic with no buffer (sign-off 1.6d checks this) | sign-off of `route-lead-trim` |
 | Narrow outline at 55% | placed, then signed off | placed at +0.033 ns, 54.0% on an earlier outline; not redone | `place-narrow` |
 | Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved with the edge | `place-narrow`, pin comparison |
 
