@@ -479,3 +479,55 @@ Instances per unit, from the trial synthesis (43 candidates, area script):
      - 1,500
    * - ingress
      - 500
+
+Closure on the routed layout
+----------------------------
+
+The full sign-off run of ``route-lead-trim`` showed four gaps between the
+flow and sign-off. Each is closed in the flow as below; the figures that the
+changes gave are in the record of run ``eco-clock``.
+
+- Parasitics. Sign-off extracts with the kit's rules, which are nominal, and
+  reads every capacitance times 1.12 at the slow corner and times 0.88 at the
+  fast corner. The flow read one nominal extraction at both corners, so its
+  final setup was 0.7 ns better than sign-off's (-0.253 against -0.941 ns).
+  The ECO rounds and the final report now extract as sign-off does (the same
+  rules and cut resistances) and read a scaled copy at each corner. Read with
+  sign-off's own extraction of that layout, the flow's timer gives sign-off's
+  -0.941 ns to the picosecond.
+- Port buffers. Sign-off asks for a buffer between each switching port and
+  the logic, and 133 ports had none: inputs met their first register or gate
+  directly, and port registers drove their pins. The placement stage now puts
+  an ``sg13g2_buf_4`` at each port. ``scan_mode`` is held constant by case
+  analysis in both modes, which hides its net from buffering and from
+  design-rule repair; the case is lifted while the buffers go in and while
+  design rules are repaired, since the net reaches the scan-out gates and the
+  reset bypasses across the die and read 2.85 ns of slew unbuffered. The
+  constant output ``pkt_tx_nbytes[1]`` keeps its tie cell, which the ECO
+  moves beside its pin.
+- Repair of new nets. A net that the ECO makes has no extracted parasitics,
+  so repair sized its driver for pin loads alone and left ``sg13g2_buf_1``
+  cells on nets of up to 291 fF (slew 1.8 ns after routing). The ECO leaves
+  that cell out, repairs design rules with 20% slew and capacitance margins
+  and setup with 0.05 ns, and runs three rounds: each measures what the one
+  before it routed, and the third only sizes cells for setup. Estimating the
+  new nets instead failed: from placement, every net was estimated again,
+  extracted ones too; from global routing, the estimator stopped (RSZ-0074).
+- Clock on the routed layout. Each ECO round first mends the clock tree as
+  extracted, at the slow corner, in the order below (``flow/clock_eco.tcl``):
+
+  - A tree buffer whose output slew is over 0.25 ns takes ``sg13g2_buf_8``. A
+    balance buffer that had come to drive 228 fF made a channel's branch
+    0.6 ns late, and three such buffers held 457 registers more than 0.6 ns
+    after the mean.
+  - A leaf net whose register pins see more than 0.14 ns of slew hands those
+    registers to a buffer placed among them; sign-off holds clock pins to
+    150 ps at the typical corner, about 0.93 of the slow figure.
+  - Registers earlier than the mean by more than 0.3 ns get delay, up to the
+    mean: the early ones of a leaf net are grouped by need (within 0.15 ns),
+    and each group shares a chain of delay cells placed among its registers.
+    In shift, ``scan_en`` reaches every scan flop, so every register is a
+    port register there and sign-off holds all of them within 0.6 ns of the
+    mean; in func, the 211 port registers within 0.5 ns. A chain for each
+    register was tried first: in the crowded pin channels the legalizer put
+    a chain's cells up to 190 um apart, and one register arrived 2.9 ns late.
