@@ -458,7 +458,8 @@ the egress buffer and the counters. Synthesis of the current RTL leaves 465
 flops and 329 leaf gates on the trunk without the shared gates, and 209 flops
 and 80 leaf gates with them. On the final netlist of run ``route-lead-trim``
 the idle standard-cell power is 10.34% of the load (3.157 of 30.520 mW), and
-98.35% of the flops are behind a gate.
+on that of run ``eco-clock``, with its port buffers and clock ECO cells,
+10.71% (3.639 of 33.981 mW); 98.35% of the flops are behind a gate.
 
 Instances per unit, from the trial synthesis (43 candidates, area script):
 

@@ -117,3 +117,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC in its record
      - 4010 x 2007, 46.1%
+   * - ``eco-clock``
+     - as ``route-shared-gates``
+     - port buffers, sign-off's corner extraction, three ECO rounds with a clock pass; full ``signoff run`` (recorded)
+     - +0.042 sign-off (final +0.042, before ECO -2.807, global route 0.000)
+     - 0.000 sign-off (final 0.000, before ECO -29.837)
+     - +0.021 sign-off (final +0.021, before ECO -0.297, global route -0.128)
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC in its record
+     - 4010 x 2007, 46.6%
