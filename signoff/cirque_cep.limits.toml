@@ -106,3 +106,10 @@ min = 100
 [[goal]]
 figure = "bench_stream_load_pct"
 max = 15
+
+# OUTLINE
+# The base outline frozen with the RTL, sized at 46% utilization and 2:1: die 4,033.1 x 2,029.9 um.
+# The narrow outline gives up an east strip, so it stays under the same bound.
+[[goal]]
+figure = "die_area_um2"
+max = 8187000
