@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clean
+.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clean
 
 all: place
 
@@ -20,12 +20,19 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --only lock,design,bench --out build/signoff/bench
 
 # CI: sources, bench, coverage and mutants, the bad cases of the own checks that need no
-# layout, then the flow through global placement with its database, floorplan and early
-# checks, each also shown to fail on a bad case
-test: model-test
+# layout, and beside them the flow through global placement with its database, floorplan and
+# early checks, each also shown to fail on a bad case. Both halves run to the end, and the
+# target fails if either did.
+test:
+	status=0; \
+	$(MAKE) test-function & function=$$!; \
+	$(MAKE) ci-flow || status=1; \
+	wait $$function || status=1; \
+	exit $$status
+
+test-function: model-test
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) check-four-state-cases check-gated-flops-cases check-idle-power-cases
-	$(MAKE) ci-flow
 
 ci-flow: FLOW_CHECK_DB = $(flow_work)/6_legal.odb
 ci-flow: flow-legal
