@@ -60,7 +60,7 @@ $(backend_work)/$(1).odb: $(backend_work)/$(1).stamp
 	$$(call backend_run,$(2),$(1))
 endef
 
-$(eval $(call backend_stage,8_cts,cts,$(backend_work)/7_place.odb flow/clock_balance.tcl))
+$(eval $(call backend_stage,8_cts,cts,$(backend_work)/7_place.odb flow/clock_balance.tcl flow/sram_lead.tcl))
 $(eval $(call backend_stage,9_route,route,$(backend_work)/8_cts.odb))
 $(eval $(call backend_stage,10_final,finish,$(backend_work)/$(FINISH_STAGE).odb flow/stream.py flow/parasitics.tcl))
 
@@ -76,7 +76,7 @@ backend-global-route: $(backend_work)/8_cts.odb
 # A round of design-rule and timing repair on the routed database, against parasitics
 # extracted as sign-off extracts them, written as 9_eco.odb.
 $(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 	$(call backend_run_eco,9_eco,)
@@ -84,7 +84,7 @@ $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 # A second round on the first one's database, against a fresh extraction: the first round's
 # repairs were judged on global-route estimates of the nets they rerouted.
 $(backend_work)/9_eco2.stamp: backend-force $(backend_work)/9_eco.odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco2.odb: $(backend_work)/9_eco2.stamp
 	$(call backend_run_eco,9_eco2,ECO_STAGE=9_eco ECO_OUTPUT=9_eco2)
@@ -92,7 +92,7 @@ $(backend_work)/9_eco2.odb: $(backend_work)/9_eco2.stamp
 # A third round only sizes for setup: the second round's new nets are measured as routed, and
 # no new net is left unmeasured but those of hold and design-rule buffers.
 $(backend_work)/9_eco3.stamp: backend-force $(backend_work)/9_eco2.odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl $(backend_common) $(backend_work)/9_eco2.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco2.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco3.odb: $(backend_work)/9_eco3.stamp
 	$(call backend_run_eco,9_eco3,ECO_STAGE=9_eco2 ECO_OUTPUT=9_eco3 ECO_SIZE_ONLY=1)

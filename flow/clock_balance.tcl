@@ -156,6 +156,8 @@ proc balance_clock {port} {
 # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder leaves a few nets
 # above it. Their loads are put behind buffers of at most 8 each, ordered by position, so
 # that every load of such a net gains the same stage.
+# The new nets are named apart from their buffers: a net that shares its buffer's name is read
+# from SPEF as that instance's pins (STA-1652), and its parasitics are lost.
 proc split_clock_fanout {net} {
   lassign [clock_children $net] children registers
   set loads {}
@@ -174,7 +176,7 @@ proc split_clock_fanout {net} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]) / $dbu}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]) / $dbu}]
       insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [get_pins [lmap load $group { lindex $load 2 }]] \
-        -location [list $x $y] -buffer_name clock_fanout -net_name clock_fanout
+        -location [list $x $y] -buffer_name clock_fanout -net_name clock_fanout_net
     }
     set split 1
   }

@@ -100,8 +100,11 @@ proc clock_eco_drivers {} {
   return $resized
 }
 
-# Splits the far loads off each clock net whose register pins are over the slew bound.
-proc clock_eco_slew {} {
+# Splits the far loads off each clock net whose register pins are over the slew bound. With
+# size_only set, the net's buffer takes the largest master instead, since a split made in the
+# last round is judged on no wire at all (run eco-clock: 4 such pins read 198.5 ps at the
+# typical corner against 150).
+proc clock_eco_slew {{size_only 0}} {
   global clock_eco_slew clock_eco_driver
   set block [ord::get_db_block]
   set nets {}
@@ -113,6 +116,21 @@ proc clock_eco_slew {} {
     dict lappend nets [[$iterm getNet] getName] [list $pin [$iterm getInst]]
   }
   set inserted 0
+  if {$size_only} {
+    set largest [[ord::get_db] findMaster sg13g2_buf_16]
+    dict for {net_name loads} $nets {
+      set driver [[$block findNet $net_name] getFirstOutput]
+      set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} {
+        puts [format "  clock slew: %s, %d loads over, driver %s left as it is" $net_name [llength $loads] $master]
+        continue
+      }
+      puts [format "  clock slew: %s, %d loads over, driver %s sized up" $net_name [llength $loads] $master]
+      [$driver getInst] swapMaster $largest
+      incr inserted
+    }
+    return $inserted
+  }
   dict for {net_name loads} $nets {
     set pins [lmap load $loads { lindex $load 0 }]
     set location [clock_eco_location [lmap load $loads { lindex $load 1 }]]
@@ -127,7 +145,9 @@ proc clock_eco_slew {} {
 # Adds delay ahead of the early registers, toward the clock's mean arrival. The early
 # registers of one leaf net are taken in groups whose needs lie within clock_eco_group of the
 # least in the group, and each group shares one chain, placed among its registers, that adds
-# that least need. A chain for each register crowded the pin channels: the legalizer put the
+# that least need less half the window. The routed chain is slower than its estimate, and
+# chains aimed at the mean made the latest registers of run eco-clock (u_ingress/sb_data[32]_reg,
+# 0.6 ns after the mean), which set its port skew. A chain for each register crowded the pin channels: the legalizer put the
 # cells of one chain up to 190 um apart, and their wires made the register 2.9 ns late (first
 # round of run eco-clock, u_ingress/sb_data[60]_reg).
 set clock_eco_group 0.15e-9
@@ -161,7 +181,7 @@ proc clock_eco_skew {} {
           if {[lindex $member 0] - $least <= $clock_eco_group} { lappend group $member } else { lappend rest $member }
         }
         set members $rest
-        incr inserted [clock_eco_chain $least [lmap member $group { lindex $member 1 }] \
+        incr inserted [clock_eco_chain [expr {$least - $clock_eco_window / 2}] [lmap member $group { lindex $member 1 }] \
           [clock_eco_location [lmap member $group { lindex $member 2 }]]]
         incr groups
       }
@@ -225,4 +245,49 @@ proc clock_eco_report {label} {
       foreach {pin time} $latest { puts [format "  late %.3f %s" [expr {$time * 1e9}] [get_full_name $pin]] }
     }
   }
+}
+
+# SRAM leads. The skew pass delays early interface flops of a jitter buffer like any other
+# register, which lengthens the SRAM's lead (run eco-clock: 0.906, 0.874 and 0.978 ns against
+# 0.5 to 0.8). An SRAM whose lead is over the window takes buffers ahead of its clock buffer,
+# about 0.1 ns each at the slow corner, down toward 0.65 ns. A lead under the window is only
+# reported, since it would need an earlier tap.
+source $::env(PROJECT_ROOT)/flow/sram_lead.tcl
+
+proc clock_eco_lead {macro flops} {
+  # arrivals at a vertex are read only after a timing update
+  sta::worst_slack_cmd max
+  set mean 0.0
+  foreach flop $flops {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $flop/CLK] vertices] 0] rise 1]
+    set mean [expr {$mean + [dict get $arrival clk_core slow]}]
+  }
+  set sram [::clock_arrival::at_vertex [lindex [[get_pins [string map {\\ {}} $macro]/A_CLK] vertices] 0] rise 1]
+  return [expr {$mean / [llength $flops] - [dict get $sram clk_core slow]}]
+}
+
+proc clock_eco_sram_leads {} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::JITTER_MASTER} continue
+    set macro [$inst getName]
+    set flops [branch_flops $macro]
+    if {![llength $flops]} { error "clock ECO: $macro has no interface flops on its branch" }
+    set lead [clock_eco_lead $macro $flops]
+    set steps [expr {$lead > 0.8e-9 ? round(($lead - 0.65e-9) / 0.1e-9) : 0}]
+    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "clock ECO: $macro/A_CLK has no driver" }
+    set driver_name [string map {\\ {}} [[$driver getInst] getName]]
+    set location [clock_eco_location [list [$driver getInst]]]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $driver_name/A] -location $location \
+        -buffer_name clock_eco -net_name clock_eco_net
+      set driver_name [string map {\\ {}} [[[[[$block findInst [string map {\\ {}} $driver_name]] findITerm A] getNet] getFirstOutput] getInst] getName]]
+    }
+    incr inserted $steps
+    puts [format "  SRAM lead: %s %.3f ns, %d buffers, now %.3f ns" $macro [expr {$lead * 1e9}] $steps \
+      [expr {[clock_eco_lead $macro $flops] * 1e9}]]
+  }
+  return $inserted
 }

@@ -98,43 +98,7 @@ foreach clock [lsort [dict keys $arrivals]] {
 if {!$port_rows} { lappend failures "no port register has a clock arrival" }
 
 # JITTER-BUFFER USEFUL SKEW
-# The lead is the mean arrival of the SRAM's interface flops less the arrival at its clock pin.
-proc interface_flops {macro} {
-  set registers {}
-  foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
-  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
-  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *BIST*]
-  set outputs [get_pins $macro/A_DOUT*]
-  set flops {}
-  foreach pin [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]] {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-    set name [get_full_name $cell]
-    if {![dict exists $registers $name] || ![llength [get_pins -quiet $name/CLK]]} continue
-    dict set flops $name 1
-  }
-  return [dict keys $flops]
-}
-
-# The level-1 gate above a clock pin, through buffers, the balance stage's delay cells and leaf
-# gates; empty on the trunk.
-proc level1_gate {pin} {
-  set net [$pin getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      set net [[$cell findITerm A] getNet]
-    } elseif {$master eq $::CLOCK_GATE_MASTER} {
-      if {[string match $::LEVEL1_GATE_PATTERN [$cell getName]]} { return [$cell getName] }
-      set net [[$cell findITerm CLK] getNet]
-    } else {
-      break
-    }
-  }
-  return ""
-}
+source $::env(PROJECT_ROOT)/flow/sram_lead.tcl
 
 line ""
 line "JITTER-BUFFER USEFUL SKEW (interface flops on the SRAM's own branch; planned lead 0.5 to 0.8 ns, slow)"
@@ -144,12 +108,7 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $JITTER_MASTER} continue
   $inst getName
 }]] {
-  set gate [level1_gate [[$block findInst $inst] findITerm A_CLK]]
-  set flops {}
-  foreach flop [interface_flops [string map {\\ {}} $inst]] {
-    set flop_gate [level1_gate [[sta::sta_to_db_inst [get_cells $flop]] findITerm CLK]]
-    if {$gate ne "" && $flop_gate eq $gate} { lappend flops $flop }
-  }
+  set flops [branch_flops $inst]
   set clock_pin [get_pins [string map {\\ {}} $inst]/A_CLK]
   set sram [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
   if {![llength $flops] || ![dict exists $sram clk_core]} {

@@ -135,21 +135,7 @@ proc slow_arrival {pin_name} {
   return [dict get $arrivals clk_core slow]
 }
 
-proc interface_flops {macro} {
-  set registers {}
-  foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
-  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
-  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *BIST*]
-  set outputs [get_pins $macro/A_DOUT*]
-  set flops {}
-  foreach pin [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]] {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-    set name [get_full_name $cell]
-    if {![dict exists $registers $name] || ![llength [get_pins -quiet $name/CLK]]} continue
-    dict set flops $name 1
-  }
-  return [dict keys $flops]
-}
+source $::env(PROJECT_ROOT)/flow/sram_lead.tcl
 
 # Buffered clock nets from a clock pin up to its level-1 gate, past any leaf gate and the
 # balance stage's delay cells, and the gate itself; no gate for a pin on the ungated trunk.
@@ -252,7 +238,7 @@ dict for {macro entry} $useful_skew {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [string map {\\ {}} [lindex $entry 0]] \
     -load_pins [get_pins [string map {\\ {}} $macro]/A_CLK] \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name jitter_clock -net_name jitter_clock
+    -buffer_name jitter_clock -net_name jitter_clock_net
 }
 
 # The estimate leaves out the tap's wire to the SRAM, which a weak tap driver on a long wire

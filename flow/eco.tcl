@@ -48,7 +48,8 @@ report_worst_slack -min -digits 3 >> $reports/$output.rpt
 # the same pin on the original, and the clone's nets are routed again below.
 set reconnected {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} continue
+  if {![regexp {^(.*/)?clone_[0-9]+_(.+)$} [$inst getName] -> path leaf]} continue
+  set original_name $path$leaf
   set original [$block findInst $original_name]
   if {$original eq "NULL"} { error "[$inst getName] has no original $original_name" }
   foreach pin [$inst getITerms] {
@@ -59,6 +60,14 @@ foreach inst [$block getInsts] {
     dict set reconnected [$inst getName] $inst
     puts "Connected [$inst getName]/[[$pin getMTerm] getName] to [$net getName]"
   }
+}
+
+# A clone's name puts its prefix ahead of the hierarchy (clone_1_g_channel[6].u_jb/_2808_), so
+# STA takes the prefix for a module and drops the clone's parasitics as read from SPEF
+# (STA-1648, STA-1650). The prefix is moved beside the leaf name, for the clone and its nets.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {![regexp {^(clone(?:net)?_[0-9]+_)(.*/)([^/]+)$} [$object getName] -> prefix path leaf]} continue
+  $object rename "$path$prefix$leaf"
 }
 
 # NOTHING TO FIX
@@ -124,7 +133,7 @@ foreach bterm [$block getBTerms] {
 # CLOCK
 source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
 clock_eco_report "Clock before the ECO"
-puts "Clock ECO: [clock_eco_drivers] tree buffers resized, [clock_eco_slew] buffers for slew, [clock_eco_skew] cells for skew"
+puts "Clock ECO: [clock_eco_drivers] tree buffers resized, [clock_eco_slew $size_only] buffers for slew, [clock_eco_skew] cells for skew, [clock_eco_sram_leads] for SRAM leads"
 clock_eco_report "Clock after the clock ECO"
 
 # Nets that repair makes or changes have no extracted parasitics, so their drivers are sized

@@ -64,4 +64,85 @@ foreach pair $pairs {
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_placement -skip_io -density $PLACE_DENSITY -timing_driven -routability_driven
 
+# SRAM READ DATA
+# Every SRAM data output drives one register, which global placement leaves up to 340 um from
+# its pin (run eco-clock: 7 outputs over their 64 fF load limit after routing). Each such load
+# is put just outside the halo in front of its pin, in two staggered rows, and legalization
+# takes it from there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($MACRO_HALO * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set outputs {}
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    set pin_box [$pin getBBox]
+    lappend outputs [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $pin]
+  }
+  set index 0
+  foreach output [lsort -integer -index 0 $outputs] {
+    lassign $output x y pin
+    set stagger [expr {$index % 2}]
+    incr index
+    if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+      set load_y [expr {[$box yMax] + $halo + $stagger * $row_height}]
+    } else {
+      set load_y [expr {[$box yMin] - $halo - (1 + $stagger) * $row_height}]
+    }
+    foreach load [[$pin getNet] getITerms] {
+      if {$load eq $pin} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $load_y
+      incr moved
+    }
+  }
+}
+puts "SRAM output loads placed in front of their pins: $moved"
+
+# TIE CELLS
+# The floorplan stage gives every tied pin a tie cell of its own (3,188 tie-high and 1,335
+# tie-low cells in run eco-clock, 0.4 point of utilization). Once placed, the ties of one
+# master within a 40 um square share one cell, up to Liberty's fanout limit of 8. Ties that
+# drive a port stay as they are.
+set tie_square [expr {round(40 * $dbu)}]
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set net ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} { set net [$pin getNet] }
+    }
+    if {$net eq "" || $net eq "NULL" || [$net getBTermCount] > 0} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares "[expr {$x / $tie_square}] [expr {$y / $tie_square}]" [list $inst $net]
+  }
+  set before 0
+  set removed 0
+  dict for {square ties} $squares {
+    incr before [llength $ties]
+    set keeper ""
+    foreach tie $ties {
+      lassign $tie inst net
+      set loads [lmap pin [$net getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+      if {$keeper ne "" && [llength $loads] + [lindex $keeper 2] <= 8} {
+        foreach pin $loads {
+          $pin disconnect
+          $pin connect [lindex $keeper 1]
+        }
+        lset keeper 2 [expr {[lindex $keeper 2] + [llength $loads]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      } else {
+        set keeper [list $inst $net [llength $loads]]
+      }
+    }
+  }
+  puts "$master_name: $before cells, $removed merged into a neighbour"
+}
+
 save_stage 5_global_place
