@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clean
+.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clean views
 
 all: place
 
@@ -41,6 +41,7 @@ ci-flow: flow-legal
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include checks/checks_sim.mk
 include checks/checks_power.mk
 -include model/model.mk
