@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=registers",
       "+test=disable",
-      "+test=fill"
+      "+test=fill",
+      "+test=gating"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2971,6 +2971,54 @@ module cirque_cep_tb;
     group_end("fill level with packets on time, L packets and AIS");
   endtask
 
+  // TEST: GATING
+  task automatic test_gating();
+    logic [31:0] data;
+
+    // quiet idle after reset
+    group_start();
+    wait_cycles(400);
+    apb_read(REG_ID, data);
+    check(data == CHIP_ID, $sformatf("ID %h after a quiet idle", data));
+    apb_read(REG_EGRESS, data);
+    check(data == 32'd20, $sformatf("EGRESS %h after a quiet idle", data));
+    apb_read(REG_SUMMARY, data);
+    check(data == 0, $sformatf("SUMMARY %h after a quiet idle", data));
+    for (int c = 0; c < CHANNELS; c++) expect_counter(c, TX_PACKETS, 0, "TX_PACKETS after a quiet idle");
+    wait_cycles(400);
+    group_end("gating quiet idle");
+
+    // counts taken before the clocks stop
+    group_start();
+    for (int c = 0; c < CHANNELS; c++) enable_channel(c, c % 2, 4, 8, c % 2 ? SOURCE_E3 : SOURCE_DS3, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) wait_packets(c, 3, 20000);
+    for (int c = 0; c < CHANNELS; c++) disable_channel(c);
+    wait_cycles(400);
+    apb_read(REG_EGRESS, data);
+    check(data == 32'd20, $sformatf("EGRESS %h with every channel stopped", data));
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_counter(c, TX_PACKETS, egress_packets[c], "TX_PACKETS after the clocks stopped");
+      expect_counter(c, TX_DROPS, egress_drops[c], "TX_DROPS after the clocks stopped");
+    end
+    wait_cycles(400);
+    group_end("gating counts across stopped clocks");
+
+    // core reset with every channel running
+    group_start();
+    for (int c = 0; c < CHANNELS; c++) enable_channel(c, c % 2, 4, 8, c % 2 ? SOURCE_E3 : SOURCE_DS3, 0, 0);
+    wait_cycles(2000);
+    reset_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      apb_read(channel_reg(c, CTRL), data);
+      check(data == CTRL_RESET, $sformatf("channel %0d CTRL %h after a core reset in traffic", c, data));
+      apb_read(channel_reg(c, STATUS), data);
+      check(data == 0, $sformatf("channel %0d STATUS %h after a core reset in traffic", c, data));
+      expect_counter(c, TX_PACKETS, 0, "TX_PACKETS after a core reset in traffic");
+    end
+    wait_cycles(400);
+    group_end("gating core reset with every channel running");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
@@ -3012,6 +3060,7 @@ module cirque_cep_tb;
       "registers": test_number = 8;
       "disable": test_number = 9;
       "fill": test_number = 10;
+      "gating": test_number = 11;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1;
@@ -3097,6 +3146,12 @@ module cirque_cep_tb;
   initial begin
     wait (test_number == 10);
     test_fill();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 11);
+    test_gating();
     test_done = 1;
   end
 
