@@ -305,6 +305,16 @@ Clocks, resets and gating
   Both gates are open during reset and for the hold after it. Level 2: leaf
   gates inferred by synthesis per register bank with an enable. Every gate
   has its test enable on ``scan_en``.
+- Gate enables. A channel's enable flop is cleared by the core reset and stays
+  low until software enables the channel. It rises with the first clear cycle
+  of the enable sequence and falls one cycle after the last clear cycle of the
+  disable sequence. The egress and counter enable flops take their activity
+  one cycle late, so a shared gate is open in the cycle after the last activity
+  and 8 more. The counters count the egress gate's enable as activity, so in a
+  quiet idle their gate closes 9 cycles after the egress gate. With every
+  channel disabled, no packet left on ``pkt_tx`` and no register access or
+  ``pkt_rx`` word, both shared gates close within 128 cycles, which covers a
+  full sweep of the 80 counters, its pipeline and the two holds.
 - The serializers, the ingress, the registers, the channel sequencers and the
   bridge run on the ungated trunk and gate their banks on their own activity.
   The serializers must answer requests on a disabled channel, and the
