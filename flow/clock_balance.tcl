@@ -191,6 +191,12 @@ foreach port {clk_core clk_apb} {
   puts "$port: [split_clock_fanout [[$block findBTerm $port] getNet]] clock nets split for fanout"
 }
 
+# New cells are legalized before each measurement. A chain's cells are all inserted at one
+# spot, and read there the balance saw no wire between them; legalization at the end of the
+# stage then spread them apart (run eco-clock: slow arrivals 2.49 to 3.68 ns at this stage,
+# 2.03 to 4.46 ns as routed and extracted).
+detailed_placement
+
 # Delay of each cell type in a chain, slow corner, first estimates refined by the rounds.
 set delay_estimates [dict create $balance_buffer 0.10e-9 $balance_delay_cell 0.55e-9 $balance_driver 0.08e-9]
 
@@ -202,6 +208,7 @@ foreach round {1 2} {
   }
   puts "Balance round $round: $total cells"
   if {$total == 0} break
+  detailed_placement
 }
 estimate_parasitics -placement
 foreach port {clk_core clk_apb} {

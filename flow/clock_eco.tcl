@@ -283,7 +283,6 @@ proc clock_eco_sram_leads {} {
     for {set step 0} {$step < $steps} {incr step} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $driver_name/A] -location $location \
         -buffer_name clock_eco -net_name clock_eco_net
-      set driver_name [string map {\\ {}} [[[[[$block findInst [string map {\\ {}} $driver_name]] findITerm A] getNet] getFirstOutput] getInst] getName]]
     }
     incr inserted $steps
     puts [format "  SRAM lead: %s %.3f ns, %d buffers, now %.3f ns" $macro [expr {$lead * 1e9}] $steps \

@@ -7,15 +7,38 @@ set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)
 # the ECO repairs setup with a margin of its own.
 set eco_setup_margin [expr {max($SETUP_SLACK_MARGIN, 0.05)}]
 
-# Writes the round's database and DEF, then a marker that the round ended. OpenROAD 26Q2 was
-# seen to stop with signal 11 in GlobalRouter::endIncremental as the script ended, after the
-# database and DEF were written (a trial round on the database of run route-lead-trim); the
-# flow accepts such an exit only when the marker was written.
+# Writes the round's database and DEF, reads both back, and only then writes a marker that the
+# round ended. OpenROAD 26Q2 was seen to stop with signal 11 in GlobalRouter::endIncremental as
+# the script ended, after the database and DEF were written (a trial round on the database of
+# run route-lead-trim). The flow accepts that crash, and only that one, when the marker exists
+# (flow/backend.mk); the read-back makes sure that the kept outputs are whole.
 proc finish_round {output} {
   save_stage $output
   write_def $::env(BUILD_DIR)/$output.def
+  set block [ord::get_db_block]
+  set written [odb::dbDatabase_create]
+  odb::read_db $written $::env(BUILD_DIR)/$output.odb
+  set cells [llength [$block getInsts]]
+  set nets [llength [$block getNets]]
+  set read_cells [llength [[[$written getChip] getBlock] getInsts]]
+  set read_nets [llength [[[$written getChip] getBlock] getNets]]
+  if {$read_cells != $cells || $read_nets != $nets} {
+    error "$output.odb reads back $read_cells cells and $read_nets nets, against $cells and $nets"
+  }
+  odb::dbDatabase_destroy $written
+  set def [open $::env(BUILD_DIR)/$output.def]
+  set components ""
+  set ended 0
+  while {[gets $def line] >= 0} {
+    regexp {^COMPONENTS (\d+) ;} $line -> components
+    if {[string trim $line] eq "END DESIGN"} { set ended 1 }
+  }
+  close $def
+  if {$components != $cells || !$ended} {
+    error "$output.def holds [expr {$components eq {} ? {no} : $components}] components against $cells, or no END DESIGN"
+  }
   set marker [open $::env(BUILD_DIR)/$output.complete w]
-  puts $marker "round $output written"
+  puts $marker "round $output written and read back: $cells cells, $nets nets"
   close $marker
   exit
 }
