@@ -29,6 +29,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latch are added by the flow after synthesis"
 
+# GATE BENCH
+# The design's bench sees the ports only. This one adds a probe on each instance of the kit's
+# gate cell, which stands in the RTL and in the mutated netlist alike, and judges when each
+# level-1 gate opens and closes. It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "cirque_cep_gate_tb"
+files = ["tb/cirque_cep_tb.sv", "tb/cirque_cep_gate_tb.sv"]
+plusargs = ["+test=gating", "+test=resets", "+test=registers", "+test=disable"]
+
 # STRUCTURE
 [[allow]]
 what = "latch"
