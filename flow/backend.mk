@@ -19,7 +19,7 @@ backend_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
 backend_work := $(patsubst $(CURDIR)/%,%,$(abspath $(BUILD_DIR)))
 
 export PROJECT_ROOT := $(CURDIR)
-export BUILD_DIR OUTLINE PYTHON_EXE FINISH_STAGE ECO_STAGE CLOCK_REPORT_STAGE SHIFT_STAGE
+export BUILD_DIR OUTLINE THREADS PYTHON_EXE FINISH_STAGE ECO_STAGE CLOCK_REPORT_STAGE SHIFT_STAGE
 
 .PHONY: backend-cts backend-global-route backend-route backend-finish backend-eco backend-clock-report backend-shift-hold \
   backend-force
@@ -61,7 +61,8 @@ $(backend_work)/$(1).odb: $(backend_work)/$(1).stamp
 endef
 
 $(eval $(call backend_stage,8_cts,cts,$(backend_work)/7_place.odb flow/clock_balance.tcl flow/sram_lead.tcl))
-$(eval $(call backend_stage,9_route,route,$(backend_work)/8_cts.odb flow/clock_eco.tcl flow/sram_lead.tcl))
+$(eval $(call backend_stage,8_clock,clock_route,$(backend_work)/8_cts.odb flow/clock_estimate.tcl flow/clock_eco.tcl flow/sram_lead.tcl))
+$(eval $(call backend_stage,9_route,route,$(backend_work)/8_clock.odb))
 $(eval $(call backend_stage,10_final,finish,$(backend_work)/$(FINISH_STAGE).odb flow/stream.py flow/parasitics.tcl))
 
 backend-cts: $(backend_work)/8_cts.odb
@@ -69,7 +70,7 @@ backend-route: $(backend_work)/9_route.odb
 backend-finish: $(backend_work)/10_final.odb
 
 # Global route alone, with its congestion and timing reports, for layer and placement trials.
-backend-global-route: $(backend_work)/8_cts.odb
+backend-global-route: $(backend_work)/8_clock.odb
 	GLOBAL_ROUTE_ONLY=1 $(call backend_run,route,9_global_route)
 
 # ECO

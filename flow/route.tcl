@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/8_cts.odb
+load_stage $::env(BUILD_DIR)/8_clock.odb
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -70,38 +70,6 @@ if {$overflow > 0} {
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/9_global_route.rpt
-report_tns -digits 3 >> $reports/9_global_route.rpt
-report_worst_slack -min -digits 3 >> $reports/9_global_route.rpt
-
-# CLOCK ON GLOBAL ROUTES
-# The clock stage balances on placement estimates, which leave out the detours of the routed
-# tree (run eco-clock: its first ECO round added 1,157 cells for skew). The ECO's clock pass
-# runs here first on the global routes, so that detailed routing starts from a tree balanced
-# as routed and the ECO mends only what routing and extraction change. A buffer cannot be
-# inserted while the estimates come from global routes (EST-0104), so they are written out,
-# the estimator is set to placement for the new nets, and the routes' figures are read back
-# over it from SPEF. The pass's cells are then legalized and the design routed again.
-set estimate $::env(BUILD_DIR)/9_global_route_estimate.spef
-estimate_parasitics -global_routing -spef_file $estimate
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $estimate]_$corner.spef
-}
-source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
-clock_eco_report "Clock at global route"
-puts "Clock pass: [clock_eco_drivers] tree buffers resized, [clock_eco_slew] buffers for slew, [clock_eco_skew] cells for skew, [clock_eco_sram_leads] for SRAM leads"
-detailed_placement
-global_connect
-tee -file $reports/9_congestion_clock.rpt -variable route_log {
-  global_route -allow_congestion -verbose -congestion_report_file $reports/9_congestion_markers.rpt
-}
-set overflow [route_overflow $route_log]
-if {$overflow > 0} {
-  error "global route after the clock pass left $overflow overflow, see $reports/9_congestion_markers.rpt"
-}
-estimate_parasitics -global_routing
-clock_eco_report "Clock after the clock pass"
-report_worst_slack -max -digits 3 >> $reports/9_global_route.rpt
 report_tns -digits 3 >> $reports/9_global_route.rpt
 report_worst_slack -min -digits 3 >> $reports/9_global_route.rpt
 
