@@ -53,9 +53,16 @@ $(views_dir)/cirque_cep_slow.spef $(views_dir)/cirque_cep_fast.spef: $(views_dir
 $(views_dir)/cirque_cep.lef: $(views_final)/cirque_cep.odb flow/views.tcl
 	$(call views_run,lef,VIEWS_STEP=lef)
 
-$(views_dir)/cirque_cep_%.lib: $(views_final)/cirque_cep.odb $(views_dir)/cirque_cep_%.spef flow/views.tcl $(flow_common)
-	$(call views_run,liberty_$*,VIEWS_STEP=liberty VIEWS_CORNER=$*)
-
 $(views_dir)/cirque_cep_%.sdc: $(views_final)/cirque_cep.odb $(views_dir)/cirque_cep_slow.spef $(views_dir)/cirque_cep_fast.spef \
   flow/views.tcl flow/load.tcl flow/settings.tcl constraints/%.sdc
 	$(call views_run,sdc_$*,VIEWS_STEP=sdc VIEWS_MODE=$*)
+
+# The model of a corner is measured at the slews of the constraints' drivers, found in a
+# session of their own (see flow/views.tcl).
+.SECONDARY: $(foreach corner,$(views_corners),$(views_logs)/port_slews_$(corner).tcl)
+$(views_logs)/port_slews_%.tcl: $(views_final)/cirque_cep.odb $(views_dir)/cirque_cep_%.spef $(views_dir)/cirque_cep_func.sdc flow/views.tcl
+	$(call views_run,slews_$*,VIEWS_STEP=slews VIEWS_CORNER=$*)
+
+$(views_dir)/cirque_cep_%.lib: $(views_final)/cirque_cep.odb $(views_dir)/cirque_cep_%.spef $(views_dir)/cirque_cep_func.sdc \
+  $(views_logs)/port_slews_%.tcl flow/views.tcl
+	$(call views_run,liberty_$*,VIEWS_STEP=liberty VIEWS_CORNER=$* VIEWS_SLEWS=$(views_logs)/port_slews_$*.tcl)

@@ -1,6 +1,6 @@
 # Hand-off views of an outline from its final database, one view for each run, named by
-# VIEWS_STEP: the abstract LEF, the Liberty model of a corner (VIEWS_CORNER) or the
-# constraints of a mode (VIEWS_MODE), written to VIEWS_OUTPUT.
+# VIEWS_STEP: the abstract LEF, the constraints of a mode (VIEWS_MODE), the driver slews of a
+# corner (VIEWS_CORNER) or the Liberty model of a corner, written to VIEWS_OUTPUT.
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set database $::env(VIEWS_DATABASE)
 set views $::env(VIEWS_DIR)
@@ -36,16 +36,38 @@ switch $step {
     write_abstract_lef $output
   }
 
-  liberty {
-    # TIMING MODEL
+  slews {
+    # DRIVER SLEWS
+    # The slew that each input's driver in the hand-off constraints gives at the pin, for the
+    # model to be measured at without the driver's own delay.
     set corner $::env(VIEWS_CORNER)
     read_libraries $corner
     read_db $database
     read_spef $views/cirque_cep_$corner.spef
-    read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-    set_propagated_clock [all_clocks]
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
+    read_sdc $views/cirque_cep_func.sdc
+    set out [open $output w]
+    foreach port [get_ports * -filter "direction == input"] {
+      foreach edge {rise fall} {
+        puts $out [format "set_input_transition -$edge %.4f \[get_ports {%s}\]" [get_property $port slew_max_$edge] [get_full_name $port]]
+      }
+    }
+    close $out
+  }
+
+  liberty {
+    # TIMING MODEL
+    # Made from the hand-off constraints, with each driver replaced by the slew it gives: a
+    # driver's delay in the model would be counted again by the chip's own driver. OpenSTA
+    # leaves the derates out of the model. A model written after the design has been timed in
+    # the same session comes out 0.08 ns late on every output, so nothing is timed before it.
+    set corner $::env(VIEWS_CORNER)
+    read_libraries $corner
+    read_db $database
+    read_spef $views/cirque_cep_$corner.spef
+    rename set_driving_cell {}
+    proc set_driving_cell {args} {}
+    read_sdc $views/cirque_cep_func.sdc
+    source $::env(VIEWS_SLEWS)
     write_timing_model -library_name cirque_cep_$corner -cell_name cirque_cep $output.raw
 
     # SUPPLY PINS
