@@ -80,10 +80,12 @@ puts "Clock nets for the tree builder: [llength $clock_nets]"
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most and
-# the root wires are buffered every 200 um. The root nets get no non-default rule, with which
-# timing repair after the tree can stop on ODB-0445. The gates' insertion delay is left out: with
-# it, latency balancing added some 600 delay buffers, and the slow-corner register arrivals spread
-# from 0.4 to 5 ns, against 0.9 to 2.5 ns without it.
+# the root wires are buffered every 400 um. The root nets get no non-default rule, with which
+# timing repair after the tree can stop on ODB-0445. The builder counts each gate's subtree when
+# it builds the net above the gate. Alone that spreads the registers a little further, but the
+# leaf gates of a branch then come out alike, and after the balance stage 96% of the clk_core
+# registers lay within 0.19 ns, against 0.58 ns with the insertion delay left out (clock-tree
+# trials t6 and t4 on the eco-clock placement).
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set buffer_distance [expr {[info exists ::env(CTS_BUFFER_DISTANCE)] ? $::env(CTS_BUFFER_DISTANCE) : 400}]
 clock_tree_synthesis \
@@ -95,8 +97,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers $buffer_distance \
   -apply_ndr none \
-  -repair_clock_nets \
-  -no_insertion_delay
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 
