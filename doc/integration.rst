@@ -108,3 +108,149 @@ For each outline the build writes the GDS, an abstract LEF, Liberty timing
 models at the slow, typical and fast corners (each written in a session with
 only that corner loaded), the constraints per mode and the final netlist. A
 ``make`` of the hand-off target rebuilds them from the repository.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+``make views OUTLINE=base`` (or ``OUTLINE=narrow``) writes the views of an
+outline from its final database into the outline's ``views`` folder under
+``build/flow`` and then reads each of them back. If the final database is missing, the final stage runs first.
+An existing final database is taken as it is, so after a change to the flow we
+run ``make final`` before ``make views``. The build runs up to four sessions at
+once, each on one thread, and takes about three and a half minutes on the base
+outline, of which the read-back takes one and a half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made from
+   * - Layout
+     - ``cirque_cep.gds``
+     - a copy of the final GDS
+   * - Abstract
+     - ``cirque_cep.lef``
+     - OpenROAD's abstract of the final database: the signal pins at the die
+       edge on Metal2 and Metal3, ``VDD`` and ``VSS`` on the TopMetal1 straps,
+       obstructions on Metal1 to TopMetal1 and nothing on TopMetal2
+   * - Timing models
+     - ``cirque_cep_slow.lib``, ``_typ``, ``_fast``
+     - OpenSTA's model of the extracted block in functional mode
+   * - Netlist
+     - ``cirque_cep.v``
+     - a copy of the final netlist, without fill cells
+   * - Parasitics
+     - ``cirque_cep_slow.spef``, ``_typ``, ``_fast``
+     - the final extraction, its capacitance scaled by 1.12 and 0.88 for the
+       slow and fast corners as sign-off scales it
+   * - Constraints
+     - ``cirque_cep_func.sdc``, ``cirque_cep_shift.sdc``
+     - the project's constraints of each mode, evaluated on the final layout
+
+The hand-off constraints stand alone. They hold the clocks, case analysis,
+derates, exceptions, drivers and loads, and every port delay as a number, and
+they call no file of the sign-off tools and use no variable. The project's
+budgets count from the clock arrival at a register near the mean of the tree.
+The hand-off delays count from the clock port instead, so each is the budget
+plus that register's clock arrival, late at the slow corner for ``-max`` delays
+and early at the fast corner for ``-min`` delays. They are meant for setup at
+the slow corner and hold at the fast one. At any other corner the port delays
+do not follow the block's clock latency, and hold on the input ports read at
+the slow corner comes out about 1.9 ns too pessimistic.
+
+The timing models are made from the hand-off constraints of the functional
+mode, with each input driver replaced by the slew it gives at the pin, since the
+chip's own driver adds its delay at the model's pin. They have three limits
+that the chip must allow for.
+
+- OpenSTA leaves the 5% derates out of the model. The clock-to-output arcs take
+  the chip's derates like any cell, but the setup and hold constraints of the
+  inputs do not, and read up to 0.26 ns more slack than the block does at the
+  slow corner (table below).
+- The model turns the resets' delay bound into a setup constraint counted from
+  the clock with its latency. On ``rst_core_n`` it reads 3.3 ns more slack than
+  the block at the slow corner, so the chip keeps the 10 ns bound from each
+  reset port itself.
+- A model pin carries its port net as one capacitance. The chip's driver sees
+  all of the long ``clk_apb`` port net, where in the block the net's resistance
+  shields part of it, and the APB ports read up to 32 ps off.
+
+What the read-back checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back fails on any miss and on any session that does not run to its
+end. ``make views-check`` runs it alone, and ``make views-check-cases`` shows
+it failing on an abstract without one pin, on constraints that source a
+missing file and on the slow model read at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Checked
+   * - Netlist
+     - OpenROAD
+     - links with the cell and SRAM LEFs, with 9 macros
+   * - Abstract
+     - OpenROAD
+     - a pin for each netlist port, of the same direction, on its side's layer
+       at the die edge, and no other; both supply pins only on TopMetal1;
+       obstructions on each layer from Metal1 to TopMetal1 and none on
+       TopMetal2; every pin where the final database has it
+   * - GDS
+     - KLayout
+     - one top cell, ``cirque_cep``, whose box is the abstract's size
+   * - Constraints
+     - OpenSTA
+     - read alone on the netlist without a warning, no sign-off code loaded,
+       ``check_setup`` clean; slack of 10 named ports in functional mode and 13
+       in scan shift within 10 ps of the project's constraints, setup at the
+       slow corner and hold at the fast one
+   * - Timing models
+     - OpenSTA
+     - slack of 9 named ports under the hand-off constraints within 40 ps of
+       the block, from its netlist and parasitics, at each corner, with the
+       derates unset on both sides
+
+On the base outline of run ``eco-clock`` the hand-off constraints come within
+0.6 ps of the project's. The table gives the worst gap in slack between the
+models and the block. The gap with the derates is shown but not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Line, fill and packet ports
+     - APB ports
+     - Input constraints with the derates
+   * - slow
+     - 0.5 ps
+     - 31.7 ps
+     - 260 ps
+   * - typical
+     - 0.4 ps
+     - 21.6 ps
+     - 164 ps
+   * - fast
+     - 0.5 ps
+     - 13.2 ps
+     - 110 ps
+
+The read-back does not check the GDS beyond its top cell and size (DRC and LVS
+are sign-off's), nor the parasitics against a fresh extraction. It compares the
+timing of named ports, not of every port, and the models' arcs to the
+remaining ports are not compared.
+
+Pins between the outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare-pins`` compares the final databases of both outlines and
+then their abstracts, and lists every pin's side, position and layer in each.
+It fails on any west, north or south pin that moves and on an east pin that
+changes its order or layer or does not move with the east edge. It waits for a
+narrow final database. ``make views-compare-pins-cases`` makes a narrow outline
+from the base by moving its east edge 200 um west, which must pass, and the same
+with two moved pins, two east pins exchanged and one on another layer, which
+must fail on each.
