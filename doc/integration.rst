@@ -202,6 +202,9 @@ missing file and on the slow model read at the fast corner.
    * - GDS
      - KLayout
      - one top cell, ``cirque_cep``, whose box is the abstract's size
+   * - Parasitics
+     - OpenSTA
+     - each corner read on the netlist without a warning
    * - Constraints
      - OpenSTA
      - read alone on the netlist without a warning, no sign-off code loaded,

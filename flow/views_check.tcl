@@ -145,7 +145,10 @@ switch $::env(VIEWS_CHECK) {
     read_verilog $::env(VIEWS_NETLIST)
     link_design $::env(VIEWS_TOP)
     if {[info exists ::env(VIEWS_SPEF)]} {
+      sta::redirect_string_begin
       read_spef $::env(VIEWS_SPEF)
+      set said [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {Warning|Error}]
+      judge [expr {![llength $said]}] "parasitics read without a warning: [llength $said] [lrange $said 0 2]"
     }
 
     # CONSTRAINTS
