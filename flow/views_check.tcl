@@ -134,7 +134,11 @@ switch $::env(VIEWS_CHECK) {
     lassign [dict get $liberty_corners $corner] cells macros
     read_liberty $platform_dir/lib/sg13g2_stdcell_$cells.lib
     if {[info exists ::env(VIEWS_MODEL)]} {
-      read_liberty $::env(VIEWS_MODEL)
+      sta::redirect_string_begin
+      set failed [catch {read_liberty $::env(VIEWS_MODEL)} error]
+      set said [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {Warning|Error}]
+      if {$failed} { lappend said $error }
+      judge [expr {![llength $said]}] "model read without a warning: [llength $said] [lrange $said 0 2]"
     } else {
       foreach macro [list $JITTER_MASTER $EGRESS_MASTER] {
         read_liberty $sram_dir/lib/${macro}_$macros.lib
