@@ -6,7 +6,8 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second pass over the plan and the requirements added
 rows S1 to S6, the first routed layout and its sign-off run added S7 to S9,
-and the level-1 gates of the shared units added S10 to S12. Every case below failed on the plan as first written, and the
+the level-1 gates of the shared units added S10 to S12, and the closure of
+the base outline on the layout of run ``eco-clock`` added C1 to C5. Every case below failed on the plan as first written, and the
 plan was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
@@ -205,3 +206,52 @@ flow step that covers the case.
      - The counters' enable takes the synchronized request, one cycle ahead
        of the access.
      - ``registers``: counters count and clear; assertion on every access
+   * - C1
+     - The clock tree was balanced after the fact by about 3,500 delay cells
+       (1,614 at the clock-tree stage, 1,896 in three ECO passes). The ECO's
+       chains, aimed at the mean and slower as routed than estimated, made
+       the latest registers, so the port skew read 0.598 ns against 0.6 in
+       shift; the pass delayed SRAM interface flops and pushed three SRAM
+       leads out of their window; the cells took 0.5 point of utilization.
+     - serious
+     - The tree builder counts each gate's subtree; the balance stage
+       legalizes before it measures; a stage after the tree runs the clock
+       pass on global routes; the ECO aims chains 0.15 ns short of the mean,
+       trims SRAM leads over 0.8 ns and only sizes clock drivers in its last
+       round. Tie cells are shared, up to 8 loads each.
+     - clock-tree trials record; own clock report, sign-off skew and
+       utilization check of run ``clean-base``
+   * - C2
+     - Global placement left each SRAM read-data register up to 344 um from
+       its ``A_DOUT`` pin, and 7 pins drove more than 64 fF after routing.
+     - moderate
+     - After global placement each SRAM output's load is moved in front of
+       its pin, just outside the halo, and legalized there.
+     - sign-off capacitance check of run ``clean-base``
+   * - C3
+     - An ECO round accepted OpenROAD's crash on exit once a marker was
+       written, but the marker did not prove that the round's outputs were
+       whole.
+     - moderate
+     - The round reads its database and DEF back before it writes the
+       marker, and the flow keeps a crashed round only on that crash
+       (signal 11) with the marker present.
+     - every ECO round of run ``clean-base``
+   * - C4
+     - Three mutants survived the bench (the counters' hold compare, the
+       inverted register request in the counters' activity, a sequencer's
+       ``clock_enable`` without reset): each changes only when a clock gate
+       opens or closes, which no port shows.
+     - moderate
+     - The gate enables are specified in the plan, and a second bench reads
+       the ten level-1 gate cells' enables in the netlist. The RTL is
+       unchanged.
+     - gate bench runs ``gating``, ``resets``, ``registers``, ``disable``;
+       sign-off mutants 30 of 30
+   * - C5
+     - CI ran the function checks and then the flow through global
+       placement one after the other.
+     - minor
+     - The two halves run side by side and both run to the end.
+     - CI run time
+

@@ -319,17 +319,23 @@ Clocks, resets and gating
   bridge run on the ungated trunk and gate their banks on their own activity.
   The serializers must answer requests on a disabled channel, and the
   ingress must take and discard words while every channel is disabled.
-- Clock tree. The tree builder builds each gated net on its own and does not
-  balance a branch behind a gate against the trunk, so after the tree a flow
-  stage adds delay from the top down: a clock net whose latest flop arrives
+- Clock tree. The tree builder builds each gated net on its own and counts
+  the subtree below each gate when it builds the net above it. It does not
+  balance a branch behind a level-1 gate against the trunk, so a flow stage
+  then adds delay from the top down: a clock net whose latest flop arrives
   earlier than the target takes a chain of delay buffers ahead of its driver,
   which moves its whole subtree, and its children are judged with that delay
-  counted. The target is the 98th percentile of the flops' arrivals at the slow
-  corner, so that a few far flops do not delay every other one. Two rounds of
-  timing update correct the estimates. Clock nets with more than 8 loads are
-  split first, since Liberty's fanout limit holds on clock nets too. On the
-  frozen outline this held 96% of the clk_core flops between 2.84 and 3.37 ns
-  at the slow corner (run ``route-balanced``).
+  counted. The target is the 98th percentile of the flops' arrivals at the
+  slow corner, so that a few far flops do not delay every other one. Two
+  rounds correct the estimates, and the new cells are legalized before each
+  measurement. Clock nets with more than 8 loads are split first, since
+  Liberty's fanout limit holds on clock nets too.
+- Clock on global routes. Placement estimates leave out the detours of the
+  routed tree, so a stage after the tree global-routes the design and runs
+  the ECO's clock pass (below) on the routes' estimates. Detailed routing
+  then starts from a tree balanced as routed, and the ECO rounds mend only
+  what routing and extraction change. The trials behind both steps are in
+  the clock-tree trials record.
 
 Scan
 ----
@@ -533,12 +539,45 @@ changes gave are in the record of run ``eco-clock``.
     after the mean.
   - A leaf net whose register pins see more than 0.14 ns of slew hands those
     registers to a buffer placed among them; sign-off holds clock pins to
-    150 ps at the typical corner, about 0.93 of the slow figure.
-  - Registers earlier than the mean by more than 0.3 ns get delay, up to the
-    mean: the early ones of a leaf net are grouped by need (within 0.15 ns),
-    and each group shares a chain of delay cells placed among its registers.
+    150 ps at the typical corner, about 0.93 of the slow figure. In the last
+    round, whose new nets no later round measures, the net's buffer takes
+    ``sg13g2_buf_16`` instead. Splits made in the last round of
+    ``eco-clock`` left 4 clock pins at 198.5 ps.
+  - Registers earlier than the mean by more than 0.3 ns get delay, to 0.15 ns
+    short of the mean: the early ones of a leaf net are grouped by need
+    (within 0.15 ns), and each group shares a chain of delay cells placed
+    among its registers. Routed chains are slower than their estimate, and in
+    ``eco-clock`` chains aimed at the mean made the latest registers, which
+    set the port skew at 0.598 ns.
+  - A jitter-buffer SRAM whose lead is over 0.8 ns, because its interface
+    flops were delayed, takes buffers ahead of its clock buffer, about
+    0.1 ns each, down toward 0.65 ns. ``eco-clock`` ended with three leads
+    at 0.87 to 0.98 ns.
     In shift, ``scan_en`` reaches every scan flop, so every register is a
     port register there and sign-off holds all of them within 0.6 ns of the
     mean; in func, the 211 port registers within 0.5 ns. A chain for each
     register was tried first: in the crowded pin channels the legalizer put
     a chain's cells up to 190 um apart, and one register arrived 2.9 ns late.
+
+Two more faults of ``eco-clock`` are fixed at their cause in placement:
+
+- SRAM read data. Each SRAM data output drives one register, and global
+  placement left those registers up to 344 um from their pins, so 7 outputs
+  drove more than their 64 fF limit after routing. After global placement
+  each such register is moved in front of its pin, just outside the halo,
+  in two staggered rows, and legalization settles it 54 to 62 um from the
+  pin. A buffer at the pin would have added a cell and a stage on the read
+  path and left the register's own wire as long as before.
+- Tie cells. The floorplan stage gives each tied pin its own tie cell
+  (4,521 of them, mostly the reset pins of flops without reset), which
+  took 0.4 point of the utilization. After global placement the ties of one
+  kind within a 40 um square share one cell, up to 8 loads, which leaves
+  1,043.
+
+The ECO accepts one fault of OpenROAD 26Q2: a crash with signal 11 in
+``GlobalRouter::endIncremental`` as a round's script exits. A round writes its
+database and DEF, reads both back (cell and net counts, the DEF's component
+count and its end), and only then writes its completion marker. The flow
+keeps a round that crashed only if the log shows that signal and the marker
+exists; any other failure stops it.
+
