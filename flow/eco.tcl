@@ -177,7 +177,8 @@ if {$size_only} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100 -skip_gate_cloning \
     -sequence sizeup
 } else {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100 -skip_gate_cloning
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100 -skip_gate_cloning \
+    -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_pin_swap
 

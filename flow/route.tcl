@@ -73,10 +73,13 @@ report_worst_slack -max -digits 3 > $reports/9_global_route.rpt
 report_tns -digits 3 >> $reports/9_global_route.rpt
 report_worst_slack -min -digits 3 >> $reports/9_global_route.rpt
 
+# Setup repair keeps every buffer: removing one inside the incremental route corrupted the
+# router's edge usage on the narrow outline (GRT-0229, usage 65535), as removing the rebuffer
+# strings there did before.
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 global_connect
