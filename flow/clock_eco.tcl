@@ -152,17 +152,24 @@ proc clock_eco_slew {{size_only 0}} {
 # round of run eco-clock, u_ingress/sb_data[60]_reg).
 set clock_eco_group 0.15e-9
 
+# Where the latest register is more than clock_eco_late after the mean, the early registers are
+# brought up toward the latest less that bound instead, which lifts the mean: in shift every
+# register is a port register, held within 0.6 ns of the mean (first ECO round of run
+# clean-base: 0.563 ns after its clock pass).
+set clock_eco_late 0.45e-9
+
 proc clock_eco_skew {} {
-  global clock_eco_window clock_eco_group
+  global clock_eco_window clock_eco_group clock_eco_late
   set inserted 0
   dict for {clock pins} [clock_eco_arrivals] {
     set times [dict values $pins]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set target [expr {max($mean, [tcl::mathop::max {*}$times] - $clock_eco_late)}]
     set early 0
     set late 0
     set by_net {}
     dict for {pin arrival} $pins {
-      set need [expr {$mean - $arrival}]
+      set need [expr {$target - $arrival}]
       if {$arrival - $mean > $clock_eco_window} { incr late }
       if {$need <= $clock_eco_window} continue
       incr early
@@ -186,8 +193,8 @@ proc clock_eco_skew {} {
         incr groups
       }
     }
-    puts [format "  clock skew: %s, %d registers, mean %.3f ns; %d earlier than the window in %d groups, %d later" \
-      $clock [llength $times] [expr {$mean * 1e9}] $early $groups $late]
+    puts [format "  clock skew: %s, %d registers, mean %.3f ns, target %.3f ns; %d earlier than the window in %d groups, %d later" \
+      $clock [llength $times] [expr {$mean * 1e9}] [expr {$target * 1e9}] $early $groups $late]
   }
   return $inserted
 }
@@ -250,8 +257,9 @@ proc clock_eco_report {label} {
 # SRAM leads. The skew pass delays early interface flops of a jitter buffer like any other
 # register, which lengthens the SRAM's lead (run eco-clock: 0.906, 0.874 and 0.978 ns against
 # 0.5 to 0.8). An SRAM whose lead is over the window takes buffers ahead of its clock buffer,
-# about 0.1 ns each at the slow corner, down toward 0.65 ns. A lead under the window is only
-# reported, since it would need an earlier tap.
+# about 0.1 ns each at the slow corner, down toward 0.65 ns. An SRAM whose lead is under the
+# window, because routing made its clock late (first ECO round of run clean-base, channel 6 at
+# 0.462 ns), has its interface flops delayed instead, by a chain on each of their clock nets.
 source $::env(PROJECT_ROOT)/flow/sram_lead.tcl
 
 proc clock_eco_lead {macro flops} {
@@ -284,8 +292,20 @@ proc clock_eco_sram_leads {} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $driver_name/A] -location $location \
         -buffer_name clock_eco -net_name clock_eco_net
     }
-    incr inserted $steps
-    puts [format "  SRAM lead: %s %.3f ns, %d buffers, now %.3f ns" $macro [expr {$lead * 1e9}] $steps \
+    set added $steps
+    if {$lead < 0.5e-9} {
+      set by_net {}
+      foreach flop $flops {
+        set pin [get_pins $flop/CLK]
+        dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] [list $pin [sta::sta_to_db_inst [get_cells $flop]]]
+      }
+      dict for {net_name members} $by_net {
+        incr added [clock_eco_chain [expr {0.65e-9 - $lead}] [lmap member $members { lindex $member 0 }] \
+          [clock_eco_location [lmap member $members { lindex $member 1 }]]]
+      }
+    }
+    incr inserted $added
+    puts [format "  SRAM lead: %s %.3f ns, %d cells, now %.3f ns" $macro [expr {$lead * 1e9}] $added \
       [expr {[clock_eco_lead $macro $flops] * 1e9}]]
   }
   return $inserted
