@@ -21,7 +21,7 @@
 # All are measured at the slow corner; the tree's cells scale alike at the fast corner.
 
 set clock_eco_slew 0.14e-9          ;# slow-corner clock-pin slew; typical reads about 0.93 of it
-set clock_eco_driver_slew 0.25e-9   ;# slow-corner output slew of a tree buffer
+set clock_eco_driver_slew 0.16e-9   ;# slow-corner output slew of a tree buffer, near the clock pins' limit
 set clock_eco_window 0.30e-9        ;# earliest arrival left alone, below the mean
 set clock_eco_driver sg13g2_buf_8
 set clock_eco_buffer sg13g2_buf_2
@@ -152,24 +152,17 @@ proc clock_eco_slew {{size_only 0}} {
 # round of run eco-clock, u_ingress/sb_data[60]_reg).
 set clock_eco_group 0.15e-9
 
-# Where the latest register is more than clock_eco_late after the mean, the early registers are
-# brought up toward the latest less that bound instead, which lifts the mean: in shift every
-# register is a port register, held within 0.6 ns of the mean (first ECO round of run
-# clean-base: 0.563 ns after its clock pass).
-set clock_eco_late 0.45e-9
-
 proc clock_eco_skew {} {
-  global clock_eco_window clock_eco_group clock_eco_late
+  global clock_eco_window clock_eco_group
   set inserted 0
   dict for {clock pins} [clock_eco_arrivals] {
     set times [dict values $pins]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set target [expr {max($mean, [tcl::mathop::max {*}$times] - $clock_eco_late)}]
     set early 0
     set late 0
     set by_net {}
     dict for {pin arrival} $pins {
-      set need [expr {$target - $arrival}]
+      set need [expr {$mean - $arrival}]
       if {$arrival - $mean > $clock_eco_window} { incr late }
       if {$need <= $clock_eco_window} continue
       incr early
@@ -193,8 +186,8 @@ proc clock_eco_skew {} {
         incr groups
       }
     }
-    puts [format "  clock skew: %s, %d registers, mean %.3f ns, target %.3f ns; %d earlier than the window in %d groups, %d later" \
-      $clock [llength $times] [expr {$mean * 1e9}] [expr {$target * 1e9}] $early $groups $late]
+    puts [format "  clock skew: %s, %d registers, mean %.3f ns; %d earlier than the window in %d groups, %d later" \
+      $clock [llength $times] [expr {$mean * 1e9}] $early $groups $late]
   }
   return $inserted
 }
