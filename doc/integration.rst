@@ -8,6 +8,32 @@ outline gives the packet neighbor a strip of the east edge, and its east pins
 keep their order and layers. This note gives what the chip needs from the
 block and what the block assumes of the chip.
 
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Narrow
+   * - die (um)
+     - 4,033.08 x 2,029.86
+     - 3,376.92 x 2,029.86
+   * - core (um), from (11.52, 11.34)
+     - 4,009.92 x 2,007.18
+     - 3,353.76 x 2,007.18
+   * - pins, west / east / north / south
+     - 40 / 84 / 161 / 22
+     - 40 / 84 / 161 / 22
+
+West pins (line interface, in channel order from the south) and east pins
+(packet streams) are on Metal3; north pins (APB and ``fill_level``) and south
+pins (clocks, resets, scan) are on Metal2, all within x 2,515.6 um, so they
+have the same position in both outlines. The east pins keep their height and
+order and move 656.16 um west with the edge. ``make views-compare-pins``
+lists every pin of both outlines.
+
 Clocks and resets
 -----------------
 
@@ -89,8 +115,9 @@ drops of the chip grid and the block grid add. We split it as follows:
 - the chip grid keeps 1% per rail, up to those crossings.
 
 The block's IR-drop figure assumes TopMetal2 straps of each rail at a pitch of
-no more than the figure given with the sign-off sources, with a via stack at
-every crossing. A chip grid that is sparser than that must be checked again
+no more than 150 um, with a via stack at every crossing; the feed points are
+generated from the routed grid into the sign-off configuration. The block's
+TopMetal1 straps are 4 um wide at a 75.6 um pitch. A chip grid that is sparser than that must be checked again
 with its own crossings as sources.
 
 Scan

@@ -381,7 +381,13 @@ height and takes the width that gives 55% with the same cells.
 
 The eight jitter buffers take 2.11 mm2 (784.48 x 336.46 um each) and the
 egress buffer 0.15 mm2 (685.49 x 219.77 um). The narrow outline gives up a
-strip of 656 um on the east edge.
+strip of 656.16 um on the east edge (4,009.92 less 3,353.76 um of core
+width, as placed on the 0.48 um site grid). Everything that the floorplan
+script places from the east edge moves with it: the jitter-buffer block, the
+east band and the east pins. The egress buffer, the clock root with the
+level-1 gates, and the west, north and south pins are placed from the west
+edge and stay. In the narrow outline the gap between the clock root's east
+end (x 1,200 um) and the jitter-buffer block shrinks from 853 to 197 um.
 
 From west to east:
 
@@ -391,14 +397,16 @@ From west to east:
 - Centre band: control under the APB pins, and the clock root by the south
   pins at x 1,000 to 1,200 um, where the ten level-1 gates and their enable
   flops are placed by script before global placement.
-- Jitter-buffer block: two columns of four SRAMs at x 1,965 to 2,749 and
-  2,819 to 3,603 um, with a 70 um gap between the columns. In each column the
+- Jitter-buffer block: two columns of four SRAMs at x 2,052.9 to 2,837.4 and
+  2,907.3 to 3,691.8 um in the base outline, with a 70 um gap between the
+  columns. In the narrow outline the block keeps its distance to the east
+  edge and stands at x 1,396.7 to 2,181.2 and 2,251.1 to 3,035.6 um. In each column the
   lower SRAM of a pair is mirrored (pins up) and the upper one is not (pins
   down), so the two face a pin channel of 150 um. Pairs stand back to back
   with the 40 um halo between them. The pin channels hold the jitter-buffer
   channels' logic, the slot bus from the east and the byte links to the west.
-- East band: 346 um in the base outline, holding the ingress, the sequencer
-  and the ``pkt_tx`` output stage.
+- East band: 330 um in both outlines, holding the ingress, the sequencer and
+  the ``pkt_tx`` output stage.
 
 The pin channel width comes from the logic it holds. A jitter-buffer channel
 has about 33,000 um2 of cells after synthesis (the area of the unit less its

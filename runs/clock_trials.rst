@@ -68,8 +68,8 @@ Trials at the clock-tree stage
    * - ``t1``
      - child insertion delay on (no ``-no_insertion_delay``)
      - 1.75 to 4.11
-     - 1,061 + ...
-     - not finished; the builder added no delay buffer (CTS-0036 on 11 nets)
+     - 1,061 + 478
+     - 3.21 to 4.07, percentiles 3.60, 3.67, 3.75 (cells not yet legal)
    * - ``t2``
      - ``-balance_levels``
      - as ``t0``, to the picosecond
@@ -90,14 +90,23 @@ Trials at the clock-tree stage
      - as ``t0``
      - 1,045 + 601
      - 2.55 to 3.68, percentiles 2.99, 3.48, 3.58
+   * - ``t6``
+     - ``t4`` with child insertion delay on
+     - as ``t1``
+     - 1,058 + 673
+     - 3.11 to 4.19, percentiles 3.58, 3.67, 3.77 (legal)
 
-The tree builder's own options do not balance across the gates here: with
-child insertion delay it spreads the registers further and adds no delay
-buffer, and ``-balance_levels`` changes nothing. A coarser step saves 4% of
-the cells and widens the spread, so the step stays at 0.08 ns. Legalizing
-before each measurement (``t4``) costs 6% more cells but measures the chains
-where they will stand; before, the final legalization of the stage moved
-them after the last measurement. The flow takes ``t4``.
+The tree builder does not balance across the gates by itself: with child
+insertion delay it spreads the registers a little further and adds no delay
+buffer (CTS-0036 on 11 nets), and ``-balance_levels`` changes nothing. But
+with child insertion delay the leaf gates of a branch come out alike, so the
+balance stage that follows leaves 96% of the registers within 0.19 ns
+(``t6``) instead of 0.58 ns (``t4``), for about the same number of cells. A
+coarser step saves 4% of the cells and widens the spread, so the step stays
+at 0.08 ns. Legalizing before each measurement costs a few percent more
+cells but measures the chains where they will stand; before, the final
+legalization of the stage moved them after the last measurement. The flow
+takes ``t6``. Insertion at the slow corner rises by about 0.1 ns.
 
 Clock pass on global routes
 ---------------------------
@@ -113,7 +122,18 @@ also after reading them back from SPEF), so the routes and their estimates
 are made in a child session, as the ECO makes its extraction. This is stage
 ``8_clock`` of the flow.
 
+Two changes to the clock pass were tried on the final layout of
+``eco-clock`` (arrivals extracted, 3.170 to 4.091 ns, mean 3.493, 8
+registers more than 0.5 ns late):
+
+- Lifting the skew target to the latest arrival less 0.45 ns, so that the
+  early registers raise the mean: 1,035 cells in 485 groups moved the mean
+  by 0.03 ns only. Dropped.
+- Giving the strong master to every tree buffer over 0.16 ns of output slew
+  instead of 0.25 ns: 14 buffers, and the registers more than 0.5 ns late
+  fell from 8 to 1. Taken.
+
 Not tried: a tree built from one root across both gate levels, which the
-tree builder cannot do with gates in the tree, and moving the level-1 gates
-out of the clock root, which the port-register skew in shift forbids (every
-scan flop is a port register there, so every branch must meet the trunk).
+tree builder does not do with gates in the tree, and moving each level-1
+gate from the clock root toward its branch, which would change the enable
+paths to the gates and the trunk's balance and needs a run of its own.
