@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_eco3
+FINISH_STAGE ?= 9_eco4
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
@@ -38,12 +38,12 @@ define backend_run
 	FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(1).tcl > $(backend_work)/$(2).log 2>&1 || { tail -20 $(backend_work)/$(2).log; exit 1; }
 endef
 
-# An ECO round into log $(1), with the environment settings $(2), as backend_run; but a crash
-# of OpenROAD after the round wrote its outputs and its marker (see flow/eco.tcl) is reported
-# and accepted. Any other failure stops the flow.
+# An ECO round into log $(1), with the environment settings $(2) and the script $(3) (flow/eco.tcl
+# if not given), as backend_run; but a crash of OpenROAD after the round wrote its outputs and
+# its marker (see flow/eco.tcl) is reported and accepted. Any other failure stops the flow.
 define backend_run_eco
 	rm -f $(backend_work)/$(1).complete
-	$(2) FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(backend_work)/$(1).log 2>&1 || \
+	$(2) FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(or $(3),eco).tcl > $(backend_work)/$(1).log 2>&1 || \
 	  if [ -f $(backend_work)/$(1).complete ] && grep -q '^Signal 11 received' $(backend_work)/$(1).log; then \
 	    echo "$(1): OpenROAD crashed on exit after writing the round (signal 11); outputs kept"; \
 	  else tail -20 $(backend_work)/$(1).log; exit 1; fi
@@ -98,7 +98,15 @@ $(backend_work)/9_eco3.stamp: backend-force $(backend_work)/9_eco2.odb
 $(backend_work)/9_eco3.odb: $(backend_work)/9_eco3.stamp
 	$(call backend_run_eco,9_eco3,ECO_STAGE=9_eco2 ECO_OUTPUT=9_eco3 ECO_SIZE_ONLY=1)
 
-backend-eco: $(backend_work)/9_eco3.odb
+# A fourth round moves registers that are still late after the third ahead of one clock buffer,
+# and adds no cell (flow/eco_late.tcl).
+$(backend_work)/9_eco4.stamp: backend-force $(backend_work)/9_eco3.odb
+	$(call backend_stamp,flow/eco_late.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco3.odb,OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco4.odb: $(backend_work)/9_eco4.stamp
+	$(call backend_run_eco,9_eco4,ECO_STAGE=9_eco3 ECO_OUTPUT=9_eco4,eco_late)
+
+backend-eco: $(backend_work)/9_eco4.odb
 
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb
