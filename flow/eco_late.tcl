@@ -63,6 +63,16 @@ dict for {clock pins} [clock_eco_arrivals] {
   }
 }
 puts "Late registers moved: [dict size $moved]"
+
+# A buffer whose every load moved ahead of it drives nothing, and is taken out with its net.
+dict for {name net} $rerouted {
+  if {[$net getITermCount] > 1} continue
+  set driver [$net getFirstOutput]
+  puts "  removed [[$driver getInst] getName], which drove nothing"
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  dict unset rerouted $name
+}
 clock_eco_report "Clock after the late round"
 
 # REROUTE
