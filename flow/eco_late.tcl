@@ -81,12 +81,27 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 if {[dict size $moved]} {
+  remove_fillers
   global_route -start_incremental
   dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
-  detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+  set route_arguments [list -output_drc $reports/${output}_drc.rpt -verbose 1]
+  detailed_route {*}$route_arguments
+  # a moved clock pin lengthens its new net, which can break an antenna rule (first attempt
+  # of this round in run clean-base: clock_eco_net19259, ratio 260.65 on Metal3)
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route {*}$route_arguments
+    incr antenna_rounds
+  }
+  check_antennas -report_file $reports/${output}_antenna.rpt
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
   if {![design_is_routed]} { error "nets left unrouted after the late round" }
 }
 
