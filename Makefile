@@ -71,7 +71,7 @@ early: flow-place
 # an earlier one fails, and the target fails if any did.
 signoff: final power-sources
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --record --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

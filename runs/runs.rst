@@ -126,3 +126,30 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC in its record
      - 4010 x 2007, 46.6%
+   * - ``t0`` .. ``t6``
+     - as ``route-shared-gates``
+     - clock tree and balance on the placement of ``eco-clock``; clock-tree trials record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4010 x 2007
+   * - ``clean-base``
+     - as ``route-shared-gates``
+     - clean rebuild to GDS with a clock pass on global routes and four ECO rounds; full ``signoff run`` (not recorded)
+     - sign-off pass (final +0.052, before ECO -2.306, global route -0.102)
+     - sign-off pass (final 0.000, before ECO -37.815)
+     - sign-off pass (final +0.044, before ECO -0.436, global route -0.031)
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC in its record
+     - 4010 x 2007, 46.0%
+   * - ``clean-narrow``
+     - as ``route-shared-gates``
+     - narrow outline with the scripts of ``clean-base`` (6 threads from routing on): routed; ECO rounds unfinished at the end of the session
+     - -1.388 at the second ECO round's input (first -3.556, global route -0.043)
+     - -7.711 at the second ECO round's input
+     - -0.045 at the second ECO round's input
+     - 0
+     - 0 (router)
+     - 3354 x 2007
