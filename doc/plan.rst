@@ -567,6 +567,13 @@ changes gave are in the record of run ``eco-clock``.
     register was tried first: in the crowded pin channels the legalizer put
     a chain's cells up to 190 um apart, and one register arrived 2.9 ns late.
 
+A fourth round moves each register that is still more than 0.5 ns after
+the mean ahead of its clock buffer, onto the buffer's input net where that
+net has fewer than 8 loads, and adds no cell. In run ``clean-base`` it left
+three registers whose input net was full, and the moved pins of nine
+registers read too much slew on the longer net, so the round must judge a
+move before it keeps it.
+
 Two more faults of ``eco-clock`` are fixed at their cause in placement:
 
 - SRAM read data. Each SRAM data output drives one register, and global
