@@ -253,5 +253,5 @@ flow step that covers the case.
        placement one after the other.
      - minor
      - The two halves run side by side and both run to the end.
-     - CI run time
+     - CI on a clean clone: 4 min 1 s (commit ``5e27e8f``)
 
