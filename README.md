@@ -32,9 +32,9 @@ The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 Figures below come from run `clean-base`: the frozen RTL rebuilt from an
 empty build folder with the flow scripts of commit `5fd5d04`, to GDS,
-and its full `signoff run` with the configuration of the same commit,
-recorded in `runs/signoff.csv`; a row that names another run comes from that
-run. The record of the run is `runs/clean_base.rst`, and the trials that
+and its full `signoff run` with the configuration of the same commit (not
+written to `runs/signoff.csv`, which still holds run `eco-clock`); a row that
+names another run comes from that run. The record of the run is `runs/clean_base.rst`, and the trials that
 shaped its clock tree are in `runs/clock_trials.rst`.
 
 The sign-off runs leave out the kit's extra DRC rules (the extra NWell and
