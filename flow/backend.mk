@@ -77,7 +77,7 @@ backend-global-route: $(backend_work)/8_clock.odb
 # A round of design-rule and timing repair on the routed database, against parasitics
 # extracted as sign-off extracts them, written as 9_eco.odb.
 $(backend_work)/9_eco.stamp: backend-force $(backend_work)/$(ECO_STAGE).odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/$(ECO_STAGE).odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 	$(call backend_run_eco,9_eco,)
@@ -85,7 +85,7 @@ $(backend_work)/9_eco.odb: $(backend_work)/9_eco.stamp
 # A second round on the first one's database, against a fresh extraction: the first round's
 # repairs were judged on global-route estimates of the nets they rerouted.
 $(backend_work)/9_eco2.stamp: backend-force $(backend_work)/9_eco.odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco2.odb: $(backend_work)/9_eco2.stamp
 	$(call backend_run_eco,9_eco2,ECO_STAGE=9_eco ECO_OUTPUT=9_eco2)
@@ -93,15 +93,15 @@ $(backend_work)/9_eco2.odb: $(backend_work)/9_eco2.stamp
 # A third round only sizes for setup: the second round's new nets are measured as routed, and
 # no new net is left unmeasured but those of hold and design-rule buffers.
 $(backend_work)/9_eco3.stamp: backend-force $(backend_work)/9_eco2.odb
-	$(call backend_stamp,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco2.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco2.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco3.odb: $(backend_work)/9_eco3.stamp
 	$(call backend_run_eco,9_eco3,ECO_STAGE=9_eco2 ECO_OUTPUT=9_eco3 ECO_SIZE_ONLY=1)
 
-# A fourth round moves registers that are still late after the third ahead of one clock buffer,
-# and adds no cell (flow/eco_late.tcl).
+# A fourth round repairs design rules once more and moves registers that are still late after
+# the third up their clock tree, each edit judged before it is kept (flow/eco_late.tcl).
 $(backend_work)/9_eco4.stamp: backend-force $(backend_work)/9_eco3.odb
-	$(call backend_stamp,flow/eco_late.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco3.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco_late.tcl flow/antenna.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco3.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco4.odb: $(backend_work)/9_eco4.stamp
 	$(call backend_run_eco,9_eco4,ECO_STAGE=9_eco3 ECO_OUTPUT=9_eco4,eco_late)

@@ -135,6 +135,8 @@ if {!$macro_rows} { lappend failures "no jitter-buffer SRAM was measured" }
 # CLOCK NET FANOUT
 # The tree is walked from each clock port through buffers, inverters and clock gates. Liberty's
 # fanout limit of 8 holds on every net of it, so a net over it means the tree is not built.
+# Antenna diodes are no fanout, as sign-off counts them (run clean-base: the tree stage's
+# clkbuf_2_1_0_g_channel[5].channel_clk had 6 loads and 5 diodes).
 set clock_nets 0
 set crowded {}
 set pending [lmap port {clk_core clk_apb} { [$block findBTerm $port] getNet }]
@@ -145,9 +147,10 @@ while {[llength $pending]} {
   set loads 0
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
-    incr loads
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_antennanp"} continue
+    incr loads
     set output ""
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
       foreach term [$inst getITerms] {

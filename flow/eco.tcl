@@ -246,13 +246,8 @@ set route_arguments [list \
   -output_drc $reports/${output}_drc.rpt \
   -verbose 1]
 detailed_route {*}$route_arguments
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  global_connect
-  detailed_route {*}$route_arguments
-  incr antenna_rounds
-}
+source $::env(PROJECT_ROOT)/flow/antenna.tcl
+repair_routed_antennas $route_arguments
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
