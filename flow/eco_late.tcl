@@ -35,11 +35,32 @@ global_route -start_incremental
 # from g_channel[2].u_jb/fill_level[6]_reg to its north output buffer, 1.669 ns of slew against
 # 1.5). This round repairs design rules once more, against the third round's extraction.
 unset_case_analysis [get_ports scan_mode]
-tee -variable rule_report -file $reports/${output}_rules.rpt {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
+
+# A net that repair leaves over its limit gets a stronger buffer as driver (run clean-base-2:
+# fanout10838, sg13g2_buf_4, drove 280 fF and read 0.608 ns at two SRAMs' A_DIN[18], whose
+# limit is 0.595 ns, through all three rounds).
+foreach step {1 2} {
+  set upsized {}
+  tee -variable slew_report { report_check_types -max_slew -violators }
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set inst [[$net getFirstOutput] getInst]
+    if {[dict exists $upsized [$inst getName]]} continue
+    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size] || $size >= 16} continue
+    set stronger [expr {$size < 8 ? 8 : 16}]
+    puts "  slew: $name, driver [$inst getName] from sg13g2_buf_$size to sg13g2_buf_$stronger"
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+    dict set upsized [$inst getName] 1
+  }
+  if {![dict size $upsized]} break
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # LATE REGISTERS
@@ -53,7 +74,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # estimated from placement before and after the edit, and the change in each register's
 # arrival and clock-pin slew is added to its extracted figure.
 source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
-set late_bound 0.45e-9
+set late_bound 0.55e-9           ;# shift limit 0.6 ns, less 0.05 for the step from estimate to extraction
 set clock_pin_slew_bound 0.14      ;# ns at the slow corner, as the clock passes use
 clock_eco_report "Clock before the late round"
 
@@ -156,12 +177,150 @@ proc late_release_empty {buffers} {
   return $edits
 }
 
+# Slack around each register, as extracted: hold and setup of the paths that it launches (Q)
+# and of those that it captures (its other inputs), in ns.
+proc late_register_slacks {} {
+  set slacks {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set launch_hold 1e9
+    set launch_setup 1e9
+    set capture_hold 1e9
+    set capture_setup 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "CLK"} continue
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold eq "" || $setup eq ""} continue
+      if {[get_property $pin direction] eq "output"} {
+        set launch_hold [expr {min($launch_hold, $hold)}]
+        set launch_setup [expr {min($launch_setup, $setup)}]
+      } else {
+        set capture_hold [expr {min($capture_hold, $hold)}]
+        set capture_setup [expr {min($capture_setup, $setup)}]
+      }
+    }
+    dict set slacks $name [list $launch_hold $launch_setup $capture_hold $capture_setup]
+  }
+  return $slacks
+}
+
+# Registers whose arrival an edit moves by more than 2 ps, with the move in ns, and whether
+# every path through them keeps timing_floor of slack. An earlier clock takes the move off the
+# hold of the paths that the register launches and off the setup of those that it captures; a
+# later clock the other way round.
+set timing_floor 0.02
+proc late_timing_ok {before after} {
+  global register_slacks timing_floor
+  set moves {}
+  set ok 1
+  dict for {pin time} $after {
+    set move [expr {($time - [dict get $before $pin]) * 1e9}]
+    if {abs($move) <= 0.002} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $register_slacks $name]} continue
+    lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
+    if {$move < 0} {
+      set worst [expr {min($launch_hold + $move, $capture_setup + $move)}]
+    } else {
+      set worst [expr {min($capture_hold - $move, $launch_setup - $move)}]
+    }
+    if {$worst < $timing_floor} {
+      puts [format "    %s would move %.3f ns, leaving %.3f ns of slack" $name $move $worst]
+      set ok 0
+    }
+    dict set moves $name $move
+  }
+  return [list $ok $moves]
+}
+
+proc late_update_slacks {moves} {
+  global register_slacks
+  dict for {name move} $moves {
+    lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
+    dict set register_slacks $name [list [expr {$launch_hold + $move}] [expr {$launch_setup - $move}] \
+      [expr {$capture_hold - $move}] [expr {$capture_setup + $move}]]
+  }
+}
+
+# A trial is better when neither count rises, and the counts fall or, equal, the worst
+# deviation does.
+proc late_better {trial current} {
+  lassign $trial outside worst slewed slew_worst
+  lassign $current current_outside current_worst current_slewed current_slew_worst
+  if {$outside > $current_outside || $slewed > $current_slewed} { return 0 }
+  if {$slew_worst > max($current_slew_worst, $::clock_pin_slew_bound)} { return 0 }
+  if {$worst > max($current_worst, $::late_bound)} { return 0 }
+  if {$outside + $slewed < $current_outside + $current_slewed} { return 1 }
+  return [expr {$worst < $current_worst}]
+}
+
+# A slow net's loads over the slew bound are split off to a buffer of their own, placed among
+# them. Returns the buffer.
+proc late_split {net pins} {
+  global clock_eco_driver
+  set loads [lmap pin $pins { get_pins [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName] }]
+  insert_buffer -buffer_cell $clock_eco_driver -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
+    -load_pins $loads -location [clock_eco_location [lmap pin $pins { $pin getInst }]] \
+    -buffer_name clock_eco -net_name clock_eco_net
+  return [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+}
+
+proc late_unsplit {buffer net} {
+  set split_net [[$buffer findITerm X] getNet]
+  foreach pin [$split_net getITerms] {
+    if {[$pin getInst] eq $buffer} continue
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $split_net
+}
+
+# Slack is read before the first estimate replaces the extraction.
+set register_slacks [late_register_slacks]
 lassign [late_measure] extracted_arrivals extracted_slews
 estimate_parasitics -placement
 lassign [late_measure] base_arrivals base_slews
 set score [late_score $extracted_arrivals $extracted_slews]
 puts [format "Late round start: %d registers outside %.2f ns of the mean, worst %.3f ns; %d clock pins over %.2f ns, worst %.3f ns" \
   [lindex $score 0] [expr {$late_bound * 1e9}] [expr {[lindex $score 1] * 1e9}] [lindex $score 2] $clock_pin_slew_bound [lindex $score 3]]
+
+# Trial of an edit: applied by the script apply, measured on fresh estimates, taken back by
+# the script undo. Returns the predicted score, the register moves, and whether timing holds.
+proc late_trial {apply undo} {
+  global extracted_arrivals extracted_slews base_arrivals base_slews
+  uplevel 1 $apply
+  estimate_parasitics -placement
+  lassign [late_measure] now_arrivals now_slews
+  set arrivals [late_predict $extracted_arrivals $base_arrivals $now_arrivals]
+  set trial [late_score $arrivals [late_predict $extracted_slews $base_slews $now_slews]]
+  lassign [late_timing_ok $extracted_arrivals $arrivals] timing moves
+  uplevel 1 $undo
+  return [list $trial $moves $timing]
+}
+
+# Keeps an edit: applies it again and makes its estimates the new base.
+proc late_keep {apply moves trial} {
+  global extracted_arrivals extracted_slews base_arrivals base_slews score
+  uplevel 1 $apply
+  estimate_parasitics -placement
+  lassign [late_measure] now_arrivals now_slews
+  set extracted_arrivals [late_predict $extracted_arrivals $base_arrivals $now_arrivals]
+  set extracted_slews [late_predict $extracted_slews $base_slews $now_slews]
+  set base_arrivals $now_arrivals
+  set base_slews $now_slews
+  late_update_slacks $moves
+  set score $trial
+}
+
+proc late_format {trial} {
+  format "%d outside, worst %.3f ns; %d slewed, worst %.3f ns" [lindex $trial 0] [expr {[lindex $trial 1] * 1e9}] \
+    [lindex $trial 2] [lindex $trial 3]
+}
 
 # late registers by clock net
 set means [lindex $score 4]
@@ -175,11 +334,27 @@ dict for {pin arrival} $extracted_arrivals {
 set moved {}
 set rerouted {}
 set emptied {}
+set added {}
 dict for {net_name iterms} $late_nets {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![late_tree_buffer [$driver getInst]]} {
     puts "  late: $net_name, [llength $iterms] registers, driven by no tree buffer, left as it is"
+    continue
+  }
+  # Every edit here moves the registers earlier, by at least what brings the latest into the
+  # window; a net whose paths have less slack than that is left as it is.
+  set needed 0.0
+  set room 1e9
+  foreach iterm $iterms {
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set excess [expr {([dict get $extracted_arrivals $pin] - [dict get $means $::late_clock($pin)] - $late_bound) * 1e9}]
+    set needed [expr {max($needed, $excess)}]
+    lassign [dict get $register_slacks [get_full_name [get_cells -of_objects $pin]]] launch_hold launch_setup capture_hold capture_setup
+    set room [expr {min($room, $launch_hold, $capture_setup)}]
+  }
+  if {$room - $needed < $timing_floor} {
+    puts [format "  late: %s, %d registers, %.3f ns to move with %.3f ns of slack, left as it is" $net_name [llength $iterms] $needed $room]
     continue
   }
   set buffer [$driver getInst]
@@ -201,26 +376,44 @@ dict for {net_name iterms} $late_nets {
       lappend candidates [list "[$buffer getName] ahead of [$upper getName]" [list [list $input $parent $grandparent]] $upper]
     }
   }
+  # A register that a chain of the earlier rounds made late takes a shorter delay cell in the
+  # chain instead, since stepping past a whole delay cell moves it about 0.6 ns (run
+  # clean-base-2: g_channel[2].u_serializer/fifo_byte[0][0]_reg, 0.713 ns, which broke hold).
+  for {set cell $buffer} {$cell ne ""} {} {
+    set master [[$cell getMaster] getName]
+    if {[regexp {^sg13g2_dlygate4sd([23])_1$} $master -> delay]} {
+      for {set shorter [expr {$delay - 1}]} {$shorter >= 1} {incr shorter -1} {
+        lappend candidates [list "[$cell getName] as sg13g2_dlygate4sd${shorter}_1" swap \
+          [[ord::get_db] findMaster sg13g2_dlygate4sd${shorter}_1] $cell]
+      }
+      lappend candidates [list "[$cell getName] as sg13g2_buf_2" swap [[ord::get_db] findMaster sg13g2_buf_2] $cell]
+    }
+    set above [[[$cell findITerm A] getNet] getFirstOutput]
+    set cell [expr {$above ne "NULL" && [late_tree_buffer [$above getInst]] && $cell eq $buffer ? [$above getInst] : ""}]
+  }
   set best {}
   set best_score $score
   foreach candidate $candidates {
     lassign $candidate label edits freed
-    late_apply $edits
-    set released [late_release_empty [list $freed]]
-    estimate_parasitics -placement
-    lassign [late_measure] now_arrivals now_slews
-    set trial [late_score [late_predict $extracted_arrivals $base_arrivals $now_arrivals] \
-      [late_predict $extracted_slews $base_slews $now_slews]]
-    late_undo [concat $edits $released]
-    puts [format "  late: %s, %s: %d outside, worst %.3f ns; %d slewed, worst %.3f ns" $net_name $label \
-      [lindex $trial 0] [expr {[lindex $trial 1] * 1e9}] [lindex $trial 2] [lindex $trial 3]]
-    # fewer registers outside the window, no more slewed clock pins, and a worst slew no higher
-    # than before or under the bound
-    if {[lindex $trial 0] > [lindex $best_score 0]} continue
-    if {[lindex $trial 0] == [lindex $best_score 0] && [lindex $trial 1] >= [lindex $best_score 1]} continue
-    if {[lindex $trial 2] > [lindex $score 2]} continue
-    if {[lindex $trial 3] > max([lindex $score 3], $clock_pin_slew_bound)} continue
-    set best $candidate
+    if {$edits eq "swap"} {
+      lassign $candidate label kind swap_master swap_cell
+      set swap_original [$swap_cell getMaster]
+      lassign [late_trial { $swap_cell swapMaster $swap_master } { $swap_cell swapMaster $swap_original }] trial moves timing
+      puts "  late: $net_name, $label: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+      if {!$timing || ![late_better $trial $best_score]} continue
+      set best [list $candidate $moves]
+      set best_score $trial
+      continue
+    }
+    lassign [late_trial {
+      late_apply $edits
+      set released [late_release_empty [list $freed]]
+    } {
+      late_undo [concat $edits $released]
+    }] trial moves timing
+    puts "  late: $net_name, $label: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+    if {!$timing || ![late_better $trial $best_score]} continue
+    set best [list $candidate $moves]
     set best_score $trial
   }
   if {![llength $best]} {
@@ -228,9 +421,18 @@ dict for {net_name iterms} $late_nets {
     estimate_parasitics -placement
     continue
   }
-  lassign $best label edits freed
-  late_apply $edits
-  set released [late_release_empty [list $freed]]
+  lassign $best candidate moves
+  lassign $candidate label edits freed
+  if {$edits eq "swap"} {
+    lassign $candidate label kind swap_master swap_cell
+    late_keep { $swap_cell swapMaster $swap_master } $moves $best_score
+    puts "  late: $net_name, kept $label"
+    continue
+  }
+  late_keep {
+    late_apply $edits
+    set released [late_release_empty [list $freed]]
+  } $moves $best_score
   foreach edit [concat $edits $released] {
     lassign $edit pin from to
     dict set moved [[$pin getInst] getName] 1
@@ -239,14 +441,61 @@ dict for {net_name iterms} $late_nets {
     }
   }
   foreach edit $released { dict set emptied [[[lindex $edit 0] getInst] getName] 1 }
-  estimate_parasitics -placement
-  lassign [late_measure] now_arrivals now_slews
-  set extracted_arrivals [late_predict $extracted_arrivals $base_arrivals $now_arrivals]
-  set extracted_slews [late_predict $extracted_slews $base_slews $now_slews]
-  set base_arrivals $now_arrivals
-  set base_slews $now_slews
-  set score $best_score
   puts "  late: $net_name, kept $label"
+}
+
+# SLOW CLOCK PINS
+# The third round only sizes, so a net whose driver is already the largest buffer keeps its slow
+# pins (run clean-base-2: g_channel[5].u_jb/u_slot_state.open_accepted_reg at 0.252 ns, slow
+# corner, on an 8-load net of sg13g2_buf_16). The pins over the bound are split off to a buffer
+# placed among them, judged as the edits above.
+set slow_nets {}
+set relocated {}
+dict for {pin slew} $extracted_slews {
+  if {$slew <= $clock_pin_slew_bound} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_nets [[$iterm getNet] getName] $iterm
+}
+dict for {net_name iterms} $slow_nets {
+  set net [$block findNet $net_name]
+  # First the net's buffer is moved to the middle of its loads, which shortens the longest
+  # wire and adds no cell; then the slow pins are split off.
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [late_tree_buffer [$driver getInst]]} {
+    set mover [$driver getInst]
+    set old_place [$mover getLocation]
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} { lappend loads [$pin getInst] }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set new_place [lmap coordinate [clock_eco_location $loads] { expr {round($coordinate * $dbu)} }]
+    lassign [late_trial { $mover setLocation {*}$new_place } { $mover setLocation {*}$old_place }] trial moves timing
+    puts "  slew: $net_name, [$mover getName] moved among its loads: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+    if {$timing && [late_better $trial $score]} {
+      late_keep { $mover setLocation {*}$new_place } $moves $trial
+      dict set relocated [$mover getName] 1
+      puts "  slew: $net_name, kept the move of [$mover getName]"
+      continue
+    }
+  }
+  lassign [late_trial {
+    set split [late_split $net $iterms]
+  } {
+    late_unsplit $split $net
+  }] trial moves timing
+  puts "  slew: $net_name, [llength $iterms] pins split off: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+  if {!$timing || ![late_better $trial $score]} {
+    estimate_parasitics -placement
+    continue
+  }
+  late_keep {
+    set split [late_split $net $iterms]
+  } $moves $trial
+  dict set added [$split getName] 1
+  dict set rerouted $net_name 1
+  dict set rerouted [[[$split findITerm X] getNet] getName] 1
+  puts "  slew: $net_name, kept the split ([$split getName])"
 }
 puts [format "Late round end (predicted): %d registers outside %.2f ns of the mean, worst %.3f ns; %d clock pins over %.2f ns, worst %.3f ns" \
   [lindex $score 0] [expr {$late_bound * 1e9}] [expr {[lindex $score 1] * 1e9}] [lindex $score 2] $clock_pin_slew_bound [lindex $score 3]]
@@ -270,7 +519,8 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-puts "New or resized cells: [dict size $changed], cells moved on the clock tree: [dict size $moved]"
+dict for {name unused} $relocated { dict set changed $name [$block findInst $name] }
+puts "New, resized or moved cells: [dict size $changed], cells reconnected on the clock tree: [dict size $moved]"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
