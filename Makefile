@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clean views
+.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clock-check-case clean views
 
 all: place
 
@@ -95,6 +95,15 @@ final-check: final
 
 clock-check: final
 	$(MAKE) backend-clock-report CLOCK_REPORT_STAGE=10_final
+
+# The clock report's bad case: a leaf clock net of the final database given ten loads.
+clock-check-case: final
+	mkdir -p build/cases/clock
+	CHECK_DB=$(flow_work)/10_final.odb BAD_DB=build/cases/clock/10_final.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/crowd_clock_net.tcl > build/cases/clock/crowd.log 2>&1
+	! BUILD_DIR=$(CURDIR)/build/cases/clock CLOCK_REPORT_STAGE=10_final \
+	  $(OPENROAD) -no_init -exit flow/clock_report.tcl > build/cases/clock/clock.log 2>&1
+	grep -q "clock nets over the fanout limit" build/cases/clock/clock.log
 
 # The bad cases of the own checks, each of which must fail for its stated reason.
 own-check-cases:

@@ -567,12 +567,36 @@ changes gave are in the record of run ``eco-clock``.
     register was tried first: in the crowded pin channels the legalizer put
     a chain's cells up to 190 um apart, and one register arrived 2.9 ns late.
 
-A fourth round moves each register that is still more than 0.5 ns after
-the mean ahead of its clock buffer, onto the buffer's input net where that
-net has fewer than 8 loads, and adds no cell. In run ``clean-base`` it left
-three registers whose input net was full, and the moved pins of nine
-registers read too much slew on the longer net, so the round must judge a
-move before it keeps it.
+A fourth round (``flow/eco_late.tcl``) mends what the third leaves, against
+the third round's extraction:
+
+- Design rules. The third round's antenna repair reroutes nets after its
+  own design-rule repair, so a rerouted net can come out over a limit that
+  no round measured (run ``clean-base``: a 1,090 um net to the output buffer
+  of ``fill_level[26]`` at 1.669 ns against 1.5). The round repairs design
+  rules once more, and a net that repair leaves over its limit gets a
+  stronger buffer as driver (run ``clean-base-2``: two SRAMs' ``A_DIN[18]``
+  at 0.608 ns against 0.595 through all three rounds).
+- Late registers. A register more than 0.55 ns after the mean (the shift
+  limit of 0.6 ns, less the step from estimate to extraction) is moved up
+  its clock tree: onto the input net of its clock buffer, onto the net one
+  buffer higher, with its whole buffer onto that net, or through a shorter
+  delay cell in the chain that an earlier round put ahead of it.
+- Slow clock pins. The third round only sizes, so a net whose driver is
+  already ``sg13g2_buf_16`` keeps its slow pins. Its buffer is moved among
+  its loads, or the slow pins are split off to a buffer of their own.
+
+Each clock edit is judged before it is kept. Every net is estimated from
+placement before and after the edit, and the change in each register's
+arrival and clock-pin slew is added to its extracted figure. An edit is kept
+when fewer registers lie outside the window and fewer pins over the slew
+bound, and every register that it moves keeps 0.02 ns of hold and setup on
+the paths that it launches and captures, read from the extraction. The first
+version of the round judged no edit: in run ``clean-base`` its moved pins
+made 3 registers 0.633 ns late and 9 clock pins 337.5 ps slow, and in run
+``clean-base-2`` its edits, aimed at 0.45 ns, moved registers of the
+serializers' byte queues up to 0.7 ns earlier and broke hold on 19 paths
+(-0.223 ns).
 
 Two more faults of ``eco-clock`` are fixed at their cause in placement:
 
