@@ -103,6 +103,10 @@ proc late_loads {net} {
   return $loads
 }
 
+proc late_sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
 proc late_tree_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
@@ -260,7 +264,7 @@ proc late_better {trial current} {
 # them. Returns the buffer.
 proc late_split {net pins} {
   global clock_eco_driver
-  set loads [lmap pin $pins { get_pins [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName] }]
+  set loads [lmap pin $pins { late_sta_pin $pin }]
   insert_buffer -buffer_cell $clock_eco_driver -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
     -load_pins $loads -location [clock_eco_location [lmap pin $pins { $pin getInst }]] \
     -buffer_name clock_eco -net_name clock_eco_net
@@ -300,6 +304,8 @@ proc late_trial {apply undo} {
   set trial [late_score $arrivals [late_predict $extracted_slews $base_slews $now_slews]]
   lassign [late_timing_ok $extracted_arrivals $arrivals] timing moves
   uplevel 1 $undo
+  # estimated again, or the next insertion stops on the undone edit's estimates (EST-0104)
+  estimate_parasitics -placement
   return [list $trial $moves $timing]
 }
 
@@ -347,7 +353,7 @@ dict for {net_name iterms} $late_nets {
   set needed 0.0
   set room 1e9
   foreach iterm $iterms {
-    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set pin [late_sta_pin $iterm]
     set excess [expr {([dict get $extracted_arrivals $pin] - [dict get $means $::late_clock($pin)] - $late_bound) * 1e9}]
     set needed [expr {max($needed, $excess)}]
     lassign [dict get $register_slacks [get_full_name [get_cells -of_objects $pin]]] launch_hold launch_setup capture_hold capture_setup
@@ -476,26 +482,46 @@ dict for {net_name iterms} $slow_nets {
       late_keep { $mover setLocation {*}$new_place } $moves $trial
       dict set relocated [$mover getName] 1
       puts "  slew: $net_name, kept the move of [$mover getName]"
-      continue
+      set iterms [lmap pin $iterms { expr {[dict get $extracted_slews [late_sta_pin $pin]] > $clock_pin_slew_bound ? $pin : [continue]} }]
+      if {![llength $iterms]} continue
     }
   }
-  lassign [late_trial {
-    set split [late_split $net $iterms]
-  } {
-    late_unsplit $split $net
-  }] trial moves timing
-  puts "  slew: $net_name, [llength $iterms] pins split off: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
-  if {!$timing || ![late_better $trial $score]} {
+  # Splits: every slow pin; only the pins near the limit (0.18 ns here reads about 140 ps at
+  # the typical corner); every slow pin but those with little hold to spare, which the split's
+  # buffer delays by about 0.2 ns (run clean-base-2: u_packetizer.assembly[6]_reg, 0.113 ns).
+  set groups [list $iterms]
+  set near [lmap pin $iterms { expr {[dict get $extracted_slews [late_sta_pin $pin]] > 0.18 ? $pin : [continue]} }]
+  if {[llength $near] && [llength $near] < [llength $iterms]} { lappend groups $near }
+  set spare [lmap pin $iterms {
+    expr {[lindex [dict get $register_slacks [get_full_name [get_cells -of_objects [late_sta_pin $pin]]]] 2] > 0.25 ? $pin : [continue]}
+  }]
+  if {[llength $spare] && [llength $spare] < [llength $iterms] && $spare ne $near} { lappend groups $spare }
+  set best {}
+  set best_score $score
+  foreach group $groups {
+    set split_pins $group
+    lassign [late_trial {
+      set split [late_split $net $split_pins]
+    } {
+      late_unsplit $split $net
+    }] trial moves timing
+    puts "  slew: $net_name, [llength $split_pins] pins split off: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+    if {!$timing || ![late_better $trial $best_score]} continue
+    set best [list $group $moves]
+    set best_score $trial
+  }
+  if {![llength $best]} {
     estimate_parasitics -placement
     continue
   }
+  lassign $best split_pins moves
   late_keep {
-    set split [late_split $net $iterms]
-  } $moves $trial
+    set split [late_split $net $split_pins]
+  } $moves $best_score
   dict set added [$split getName] 1
   dict set rerouted $net_name 1
   dict set rerouted [[[$split findITerm X] getNet] getName] 1
-  puts "  slew: $net_name, kept the split ([$split getName])"
+  puts "  slew: $net_name, kept the split of [llength $split_pins] pins ([$split getName])"
 }
 puts [format "Late round end (predicted): %d registers outside %.2f ns of the mean, worst %.3f ns; %d clock pins over %.2f ns, worst %.3f ns" \
   [lindex $score 0] [expr {$late_bound * 1e9}] [expr {[lindex $score 1] * 1e9}] [lindex $score 2] $clock_pin_slew_bound [lindex $score 3]]
