@@ -478,7 +478,10 @@ dict for {net_name iterms} $slow_nets {
     set new_place [lmap coordinate [clock_eco_location $loads] { expr {round($coordinate * $dbu)} }]
     lassign [late_trial { $mover setLocation {*}$new_place } { $mover setLocation {*}$old_place }] trial moves timing
     puts "  slew: $net_name, [$mover getName] moved among its loads: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
-    if {$timing && [late_better $trial $score]} {
+    # kept only if it mends every slow pin of the net: a move that mends some leaves the split
+    # below with a worse net (run clean-base-2: clock_eco19702 moved, 0.252 ns to 0.249 at the
+    # worst pin, and its two other slow pins from 0.176 to 0.195 ns once split and routed)
+    if {$timing && [late_better $trial $score] && [lindex $trial 2] <= [lindex $score 2] - [llength $iterms]} {
       late_keep { $mover setLocation {*}$new_place } $moves $trial
       dict set relocated [$mover getName] 1
       puts "  slew: $net_name, kept the move of [$mover getName]"
