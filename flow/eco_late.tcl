@@ -75,6 +75,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # arrival and clock-pin slew is added to its extracted figure.
 source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
 set late_bound 0.55e-9           ;# shift limit 0.6 ns, less 0.05 for the step from estimate to extraction
+set port_late_bound 0.45e-9      ;# func limit 0.5 ns at the registers on port paths, less the same
 set clock_pin_slew_bound 0.14      ;# ns at the slow corner, as the clock passes use
 clock_eco_report "Clock before the late round"
 
@@ -117,16 +118,17 @@ proc late_tree_buffer {inst} {
 proc late_score {arrivals slews} {
   global late_bound clock_pin_slew_bound
   set by_clock {}
-  dict for {pin time} $arrivals { dict lappend by_clock $::late_clock($pin) $time }
+  dict for {pin time} $arrivals { dict lappend by_clock $::late_clock($pin) $pin $time }
   set outside 0
   set worst 0.0
   set means {}
-  dict for {clock times} $by_clock {
+  dict for {clock pairs} $by_clock {
+    set times [dict values $pairs]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $clock $mean
-    foreach time $times {
+    foreach {pin time} $pairs {
       set deviation [expr {abs($time - $mean)}]
-      if {$deviation > $late_bound} { incr outside }
+      if {$deviation > $::late_bound_of($pin)} { incr outside }
       set worst [expr {max($worst, $deviation)}]
     }
   }
@@ -287,6 +289,22 @@ proc late_unsplit {buffer net} {
 # Slack is read before the first estimate replaces the extraction.
 set register_slacks [late_register_slacks]
 lassign [late_measure] extracted_arrivals extracted_slews
+
+# Registers on port paths in func, which sign-off holds within 0.5 ns of the mean (run
+# clean-base-2: u_ingress/rx_data[8]_reg 0.506 ns after it, once no edit had moved it): those
+# that an input port feeds or that drive an output port, scan_en left out, as the own clock
+# report finds them.
+set port_cells {}
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_name $port }] $SCAN_ENABLE_PORT]
+foreach pin [concat [get_fanout -from [get_ports $inputs] -flat -endpoints_only] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  dict set port_cells [get_full_name $cell] 1
+}
+dict for {pin time} $extracted_arrivals {
+  set ::late_bound_of($pin) [expr {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]] ? $port_late_bound : $late_bound}]
+}
+puts "Registers on port paths: [dict size $port_cells]"
 estimate_parasitics -placement
 lassign [late_measure] base_arrivals base_slews
 set score [late_score $extracted_arrivals $extracted_slews]
@@ -332,7 +350,7 @@ proc late_format {trial} {
 set means [lindex $score 4]
 set late_nets {}
 dict for {pin arrival} $extracted_arrivals {
-  if {$arrival - [dict get $means $::late_clock($pin)] <= $late_bound} continue
+  if {$arrival - [dict get $means $::late_clock($pin)] <= $::late_bound_of($pin)} continue
   set iterm [sta::sta_to_db_pin $pin]
   dict lappend late_nets [[$iterm getNet] getName] $iterm
 }
@@ -354,7 +372,7 @@ dict for {net_name iterms} $late_nets {
   set room 1e9
   foreach iterm $iterms {
     set pin [late_sta_pin $iterm]
-    set excess [expr {([dict get $extracted_arrivals $pin] - [dict get $means $::late_clock($pin)] - $late_bound) * 1e9}]
+    set excess [expr {([dict get $extracted_arrivals $pin] - [dict get $means $::late_clock($pin)] - $::late_bound_of($pin)) * 1e9}]
     set needed [expr {max($needed, $excess)}]
     lassign [dict get $register_slacks [get_full_name [get_cells -of_objects $pin]]] launch_hold launch_setup capture_hold capture_setup
     set room [expr {min($room, $launch_hold, $capture_setup)}]
