@@ -288,11 +288,10 @@ must fail on each.
 Open items
 ----------
 
-The base outline is not signed off. Its last full sign-off run (run
-``clean-base``) misses port-register skew in shift (0.633 ns against 0.6 on
-3 registers), clock-pin slew on 9 pins (337.5 ps against 150 at the typical
-corner) and slew on the net that drives ``fill_level[26]`` (1.669 ns against
-1.5). Setup and hold pass in both modes at every corner. The narrow outline
-is routed but not signed off, so its views and the pin comparison on final
-databases are not yet built. The Liberty models leave out the derate on
-input constraints (see above). The README keeps the current list.
+The base outline is signed off (run ``clean-base-2``). Its port-register
+skew in func passes by 4 ps (0.496 ns against 0.5 at
+``u_ingress/rx_data[8]_reg``), so a chip that re-times the block with other
+parasitics should expect that register near the limit. The narrow outline is
+not signed off, so its views and the pin comparison on final databases are
+not yet built. The Liberty models leave out the derate on input constraints
+(see above). The README keeps the current list.

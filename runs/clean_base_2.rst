@@ -5,11 +5,12 @@ Run ``clean-base-2``: the base outline rebuilt by ``make signoff`` in an
 empty build folder from the frozen RTL of commit ``5f040c5``, 8 threads. The
 stages up to the third ECO round were made by the scripts of commit
 ``6310cdb``; their scripts have not changed since. The fourth ECO round
-(``flow/eco_late.tcl``) was changed twice after its first sign-off, and each
-time ``make signoff`` ran again from that round on, as the flow's content
-stamps decide: the round, the final stage, the supply feed points, the full
-``signoff run --record`` and the own checks. The figures below name the
-round's commit.
+(``flow/eco_late.tcl``) was changed after its first sign-off, and each time
+``make signoff`` ran again from that round on, as the flow's content stamps
+decide: the round, the final stage, the supply feed points, the full
+``signoff run --record`` and the own checks. Two of those runs were stopped
+once their sign-off showed a miss, to save the rest of their time. The
+figures below name the round's commit.
 
 What changed against run ``clean-base``:
 
@@ -139,4 +140,99 @@ Fixes in the late round
 Final sign-off
 --------------
 
-RESULT
+The second run (round of commit ``0cbe78d``) was stopped after its timing
+checks: clock-pin slew, slew and hold now passed, but one port register
+missed in func::
+
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.5058 ns (at most 0.5), u_ingress/rx_data[8]_reg/CLK at 4.013,
+        mean 3.507; 1 of 211 port registers over
+
+The round had aimed at 0.55 ns for every register, from the shift limit,
+while sign-off holds the 211 port registers of func to 0.5 ns. The round of
+commit ``bb035ae`` holds registers on port paths (294 as the round finds
+them, ``scan_en`` left out) to 0.45 ns. On this layout it kept one late edit
+(registers of ``clock_eco_net19690`` ahead of ``clock_eco19699``), the split
+of the two slowest pins of ``clock_eco_net19693`` and a move of
+``clock_eco19719`` among its loads; the other late registers sit behind
+chains or on hold-critical paths, and every edit for them broke hold or
+setup. No edit moved the ingress registers; ``u_ingress/rx_data[8]_reg`` reads
+4.003 ns in this run against 4.013 in the one before, a change that the
+round did not aim at.
+
+The full run, with the pending list emptied:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS cirque_cep-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clean-base``
+     - ``clean-base-2``, first sign-off
+     - ``clean-base-2``, final
+   * - setup, slow (ns)
+     - +0.052 (flow)
+     - +0.052
+     - +0.051
+   * - hold, worst corner (ns)
+     - +0.044 (flow)
+     - -0.223 (19 endpoints)
+     - +0.044 (fast)
+   * - port skew, func / shift, slow (ns)
+     - pass / 0.633
+     - 0.446 / 0.448
+     - 0.496 / 0.573
+   * - clock-pin slew, typical (ps)
+     - 337.5 (9 pins over)
+     - 193.2 (2 pins over)
+     - 134.0
+   * - worst data slew against its limit, slow (ns)
+     - 1.669 / 1.5
+     - 0.608 / 0.595
+     - 0.552 / 0.595
+   * - utilization
+     - 46.0%
+     - 46.07%
+     - 46.07%
+   * - cell area (um2)
+     - 1,442,600
+     - 1,445,792
+     - 1,446,113
+   * - power, eight-DS3 workload (mW)
+     - 
+     - 36.21
+     - 36.25
+   * - IR drop
+     - pass
+     - 0.35%
+     - 0.35%
+
+The port skew in func passes by 4 ps, on an ingress register that the round
+could not move without breaking hold, so a rebuild of this outline with
+other tools or settings can land on either side of the limit.
+
+The own checks on the same build, by the same ``make signoff``, all pass:
+four-state outputs (400 cycles, 0 unknown samples), the scan shift through
+all eight chains (1,587 to 1,588 flops), the idle ratio at 10.44% (3.592 of
+34.393 mW) with 98.35% of the flops gated, the final floorplan check at 46.1%
+utilization, and the clock report: clk_core 3.196 to 4.080 ns at the slow
+corner (mean 3.507) and 1.326 to 1.832 ns at the fast one, the eight SRAM
+leads 0.576 to 0.747 ns, and no clock net over 8 loads. The clock report's
+fanout count, which now leaves antenna diodes out, was seen to fail on its
+bad case (the script of ``make clock-check-case`` on a final database of the
+``clean-base`` build with a trial late round): a leaf clock net given more registers, 1 net over the
+limit.
+
+Not run on this build: the hand-off views and the pin comparison on final
+databases, which wait for the narrow outline, and the kit's extra DRC rules
+(as on every run of this size).

@@ -146,10 +146,37 @@ Area is the core; utilization counts cells and macros.
      - 4010 x 2007, 46.0%
    * - ``clean-narrow``
      - as ``route-shared-gates``
-     - narrow outline with the scripts of ``clean-base`` (6 threads from routing on): routed; ECO rounds unfinished at the end of the session
+     - narrow outline with the scripts of ``clean-base`` (6 threads from routing on): routed; second ECO round stopped on DPL-0036 in antenna repair (record)
      - -1.388 at the second ECO round's input (first -3.556, global route -0.043)
      - -7.711 at the second ECO round's input
      - -0.045 at the second ECO round's input
      - 0
      - 0 (router)
      - 3354 x 2007
+   * - ``clean-narrow`` trial
+     - as ``route-shared-gates``
+     - clock stage with gate buffers, corner-scaled estimates and a second pass: routing stopped on DPL-0036 in the legalization after repair (record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3354 x 2007
+   * - ``clean-base-2``
+     - as ``route-shared-gates``
+     - second clean rebuild; late round without a timing check: SIGNOFF FAIL on hold (19 endpoints), clock-pin slew (2 pins) and SRAM ``A_DIN`` slew (4 pins)
+     - sign-off pass (+0.052)
+     - sign-off pass (0.000)
+     - sign-off -0.223 (slow corner)
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 4010 x 2007, 46.1%
+   * - ``clean-base-2`` final
+     - as ``route-shared-gates``
+     - the same build, fourth ECO round of commit ``bb035ae`` run again; full ``signoff run --record``: SIGNOFF PASS; own checks pass
+     - sign-off pass (+0.051)
+     - sign-off pass (0.000)
+     - sign-off pass (+0.044)
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 4010 x 2007, 46.1%

@@ -9,7 +9,7 @@ and played out bit by bit on the line neighbor's request. It is one flat block
 with nine SRAM macros (eight 1024x64 jitter buffers, one 512x32 egress buffer),
 to be closed in a base outline and again in a narrower one.
 
-![Routed base outline, run clean-base](runs/base_route.png)
+![Routed base outline, run clean-base-2](runs/base_route.png)
 
 The documents in `doc/` are the plan (the specification, with its floorplan
 and clocking), the interface note (what is seen at the ports and registers),
@@ -19,23 +19,26 @@ that decided something.
 
 ## Status
 
-The block is **not signed off**. Its clean rebuild (run `clean-base`) ends
-in SIGNOFF FAIL on three items of 12,703 clock pins and one net: port-register
-skew 0.633 ns against 0.6 in shift (3 registers), clock-pin slew on 9 pins,
-and slew on one output net; its record check fails too, since the run was
-not written to `runs/signoff.csv` and its cell area moved. Setup and hold pass in both modes at every
-corner, and so do the SRAM output loads that the previous run missed,
-antennas, routing, IR drop, LVS and the rest (below). The narrow outline is
-routed but not yet through its ECO rounds, and it is not signed off.
+The base outline is **signed off**: its second clean rebuild (run
+`clean-base-2`) gives `SIGNOFF PASS cirque_cep-base: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`, with an empty pending
+list, and its figures are recorded in `runs/signoff.csv`. Setup and hold
+pass in both modes at every corner; port-register skew passes with little
+to spare (0.496 ns against 0.5 in func, 0.573 against 0.6 in shift). The
+narrow outline is **not signed off**: its ECO rounds stopped on crowding
+near channel 4's jitter buffer, and its clock tree reads up to 0.7 ns late
+once routed (`runs/clean_narrow.rst`); its hand-off views and the pin
+comparison on final databases wait for it.
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-Figures below come from run `clean-base`: the frozen RTL rebuilt from an
-empty build folder with the flow scripts of commit `5fd5d04`, to GDS,
-and its full `signoff run` with the configuration of the same commit (not
-written to `runs/signoff.csv`, which still holds run `eco-clock`); a row that
-names another run comes from that run. The record of the run is `runs/clean_base.rst`, and the trials that
-shaped its clock tree are in `runs/clock_trials.rst`.
+Figures below come from run `clean-base-2`: the frozen RTL rebuilt by
+`make signoff` from an empty build folder, 8 threads, with the flow scripts
+of commit `6310cdb` up to the third ECO round (unchanged since) and the
+fourth round of commit `bb035ae`, which `make signoff` ran again from that
+round on after each change to it; then the full `signoff run --record` and
+the own checks, with the configuration of commit `1d9f97c`. A row that names
+another run comes from that run. The record is `runs/clean_base_2.rst`.
 
 The sign-off runs leave out the kit's extra DRC rules (the extra NWell and
 latch-up decks), as a release of over 10,000 cells does: on this 8.2 mm2 die
@@ -49,8 +52,10 @@ built with each gate's subtree counted, balanced by a flow stage, and
 balanced again on global routes; it is routed with no router or antenna
 violation, taken through four scripted ECO rounds on the routed database
 (three that mend the clock tree as extracted and repair design rules and
-timing, the last of them by sizing only, and one that moves the last late
-registers ahead of a clock buffer) and streamed to GDS.
+timing, the last of them by sizing only, and one that repairs design rules
+again and moves, resizes or splits clock cells where an estimate before and
+after the edit shows that it helps without costing hold or setup) and
+streamed to GDS.
 
 The block is one level: there are no partitions, so the flat timing that
 `signoff` reports is the level's own timing.
@@ -61,31 +66,31 @@ The block is one level: there are no partitions, so the flat timing that
 | Ingress stream peak | 100% | 100% | bench `burst` |
 | Eight-DS3 stream load | at most 15% | 12.11% | bench `workload` |
 | Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | every bench run |
-| Bench, coverage, mutants | pass | pass: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (30 of 30 with the gate bench; 93.3% by the design's bench alone) | sign-off of `clean-base` |
-| Gate simulation, equivalence, structure, crossings | pass | pass: 24 of 24, 6 of 6, 7 of 7, 11 of 11 | sign-off of `clean-base` |
-| Instances | about 32,000 | 54,606 cells after synthesis (43 candidates); 73,705 in the final netlist with the 9 macros and fill left out | `clean-base` |
-| Setup and hold, every mode and corner, extracted | met | pass (slack 39 of 39); the flow's own extraction reads +0.052 ns setup and +0.044 ns hold | sign-off of `clean-base` |
-| Skew at port registers | 0.5 ns func, 0.6 ns shift | open: 0.633 ns in shift, 3 of 12,633 registers; func passes | sign-off of `clean-base` |
-| Clock-pin slew, typical | at most 150 ps | open: 337.5 ps, 9 of 12,703 pins | sign-off of `clean-base` |
-| Slew, capacitance, fanout | clean | open: slew 1.669 ns against 1.5 on one net of 6 pins; capacitance (the SRAM outputs included) and fanout pass | sign-off of `clean-base` |
-| Clock insertion, clk_core | balanced | slow 3.165 to 4.095 ns (mean 3.462), fast 1.309 to 1.679 ns (mean 1.448), extracted | own clock report on `clean-base` |
-| Routing, antennas | no violation | overflow 0; 0 router and 0 antenna violations after each ECO round; sign-off routing and antenna pass | `clean-base` |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.588 to 0.783 ns | own clock report on `clean-base` |
-| Base utilization | 46% | 46.0% of the core in cells and macros (final floorplan check) | `clean-base` |
-| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | own checks on `clean-base` |
-| Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | own check on `clean-base` |
-| Idle power ratio | at most 15% | 11.13% (3.824 of 34.363 mW) at the typical corner with sign-off's extraction | own check on `clean-base` |
-| Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `clean-base` |
-| Static IR drop | at most 2% per rail (block share) | pass | sign-off of `clean-base` |
-| DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `clean-base` |
-| Narrow outline at 55% | signed off | routed, ECO rounds running at the end of the session; not signed off | `clean-narrow` (not recorded) |
+| Bench, coverage, mutants | pass | pass: bench 16 of 16, lines 99.9%, branches 99.5%, mutants 2 of 2 (30 of 30 with the gate bench; 93.3% by the design's bench alone) | sign-off of `clean-base-2` |
+| Gate simulation, equivalence, structure, crossings | pass | pass: 24 of 24, 6 of 6, 7 of 7, 11 of 11 | sign-off of `clean-base-2` |
+| Instances | about 32,000 | 54,606 cells after synthesis (43 candidates); 73,970 placed in the final layout, macros and fill left out | sign-off of `clean-base-2` |
+| Setup and hold, every mode and corner, extracted | met | pass (slack 39 of 39): setup +0.051 ns (func, slow), hold +0.044 ns (fast) | sign-off of `clean-base-2` |
+| Skew at port registers | 0.5 ns func, 0.6 ns shift | pass: 0.496 ns func (`u_ingress/rx_data[8]_reg`), 0.573 ns shift, slow corner | sign-off of `clean-base-2` |
+| Clock-pin slew, typical | at most 150 ps | pass: 134.0 ps | sign-off of `clean-base-2` |
+| Slew, capacitance, fanout | clean | pass: worst slew 0.552 ns against 0.595 (an SRAM input, slow), capacitance and fanout with room | sign-off of `clean-base-2` |
+| Clock insertion, clk_core | balanced | slow 3.196 to 4.080 ns (mean 3.507), fast 1.326 to 1.832 ns (mean 1.467), extracted | own clock report on `clean-base-2` |
+| Routing, antennas | no violation | overflow 0; 0 router and 0 antenna violations after each ECO round; sign-off routing and antenna pass | `clean-base-2` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.576 to 0.747 ns | own clock report on `clean-base-2` |
+| Base utilization | 46% | 46.1% of the core in cells and macros | sign-off of `clean-base-2` |
+| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | own checks on `clean-base-2` |
+| Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | own check on `clean-base-2` |
+| Idle power ratio | at most 15% | 10.44% (3.592 of 34.393 mW) at the typical corner with sign-off's extraction | own check on `clean-base-2` |
+| Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `clean-base-2` |
+| Static IR drop | at most 2% per rail (block share) | pass: 0.35% | sign-off of `clean-base-2` |
+| DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `clean-base-2` |
+| Narrow outline at 55% | signed off | not signed off: routed in `clean-narrow`, second ECO round stopped; a clock-stage trial stopped in routing | `clean-narrow` |
 | Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved with the edge | `place-narrow`, pin comparison |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
 run `route-pipelined`; the narrow core keeps the height at 3,353.8 um width
 (55%). The plan's floorplan section gives the derivation. The final layout
-of `clean-base` fills 46.0% of the base core; `eco-clock` filled 46.6%, and
+of `clean-base-2` fills 46.1% of the base core; `eco-clock` filled 46.6%, and
 the shared tie cells and the smaller clock ECO took the difference.
 
 What is closed: the specification, the reference model and its tests, the
@@ -93,30 +98,24 @@ Murphi models of the slot protocol, the whole RTL at full size (frozen), the
 design's bench and the gate bench, with coverage and mutants in CI, the flow
 to GDS with its own checks and four ECO rounds, the supply feed points, idle
 power and clock gating, scan, routing, the hand-off views and their
-read-back (`make views`, tried on the `eco-clock` layout), and for the base
-outline setup, hold, port buffers, SRAM output loads, IR drop, DRC and LVS at
-sign-off.
+read-back (`make views`, tried on the `eco-clock` layout), and the base
+outline's sign-off.
 
-What is open, in order (every sign-off miss stands in `signoff/pending`):
+What is open:
 
-- port-register skew in shift, 0.633 ns on 3 registers: the ECO's fourth
-  round moves a late register ahead of its clock buffer, and could not move
-  these three, whose buffer's input net was full;
-- clock-pin slew on 9 pins, made by the same round, which moves a pin onto a
-  longer net and does not check the new slew; the next step splits late
-  registers off with a strong buffer and judges the new net before keeping
-  it;
-- slew on one output net (`fill_level[26]`, 1,100 um from its register, with
-  an antenna diode), which the ECO rounds did not repair;
-- the own clock report finds 3 clock nets over the fanout limit of 8: two
-  left by the clock-tree stage (11 and 9 loads) and one that the fourth
-  round filled to 8 and its antenna repair gave a diode (sign-off counts a
-  diode as capacitance, not fanout, and passes fanout);
-- the run was not written to `runs/signoff.csv` (`make signoff` now passes
-  `--record`);
-- the narrow outline: placed, clock tree and routing done, ECO rounds and
-  sign-off not finished; its views and the pin comparison on final
-  databases wait for it.
+- the narrow outline: placed and routed (run `clean-narrow`), but its second
+  ECO round stopped when antenna repair could not place three diodes, and
+  once routed its clock tree reads up to 0.7 ns late, mostly because the
+  global-route estimate under-reads clock wire (Metal5 at 0.086 fF/um
+  against about 0.2 extracted) and channel 4's level-1 gate drives 1,376 um
+  unbuffered. A trial with a buffer beside slow gates, corner-scaled
+  estimates and a second clock pass stopped in routing on crowding near
+  channel 4's jitter buffer and the ingress stage, which the narrow
+  floorplan must leave room for;
+- the narrow outline's views, its idle ratio and gated share, and the pin
+  comparison on both final databases and abstracts;
+- the base outline's port-register skew passes by 4 ps in func; the late
+  round could not move the ingress registers further without breaking hold.
 
 Known weaknesses, found by reasoning or by the checks and not yet mended:
 the three mutants that survived the design's bench (the counters' hold
