@@ -155,11 +155,12 @@ for `make model` only, Rumur.
 | `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
 | `make check` | floorplan and scan check of the placed design |
 | `make early` | `signoff --early` on the placed database |
-| `make route`, `make final` | clock tree, a clock pass on global routes, and routing; three ECO rounds on the routed database, each with a clock pass; final database, netlist, GDS and picture |
+| `make route`, `make final` | clock tree, a clock pass on global routes, and routing; four ECO rounds on the routed database (three with a clock pass, the last for design rules, late registers and slow clock pins); final database, netlist, GDS and picture |
 | `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
 | `make signoff` | from a clean checkout: the flow to GDS, the feed points, the full `signoff run` and the own checks |
 | `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report |
 | `make own-check-cases` | the bad cases of the own checks, each of which must fail |
+| `make clock-check-case` | the clock report on a copy of the final database with one clock net over 8 loads, which must fail |
 | `make flow-compare-pins` | pin comparison of the two placed outlines |
 | `make views` | the hand-off views of `OUTLINE` from its final database (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC per mode), each read back by the tool that uses it |
 | `make views-check-cases`, `make views-compare-pins-cases` | the bad cases of the view read-back and of the pin comparison, each of which must fail |
