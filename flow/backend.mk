@@ -61,7 +61,7 @@ $(backend_work)/$(1).odb: $(backend_work)/$(1).stamp
 endef
 
 $(eval $(call backend_stage,8_cts,cts,$(backend_work)/7_place.odb flow/clock_balance.tcl flow/sram_lead.tcl))
-$(eval $(call backend_stage,8_clock,clock_route,$(backend_work)/8_cts.odb flow/clock_estimate.tcl flow/clock_eco.tcl flow/sram_lead.tcl))
+$(eval $(call backend_stage,8_clock,clock_route,$(backend_work)/8_cts.odb flow/clock_estimate.tcl flow/clock_eco.tcl flow/sram_lead.tcl flow/parasitics.tcl))
 $(eval $(call backend_stage,9_route,route,$(backend_work)/8_clock.odb))
 $(eval $(call backend_stage,10_final,finish,$(backend_work)/$(FINISH_STAGE).odb flow/stream.py flow/parasitics.tcl))
 

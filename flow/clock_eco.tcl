@@ -22,6 +22,7 @@
 
 set clock_eco_slew 0.14e-9          ;# slow-corner clock-pin slew; typical reads about 0.93 of it
 set clock_eco_driver_slew 0.16e-9   ;# slow-corner output slew of a tree buffer, near the clock pins' limit
+set clock_eco_gate_slew 0.30e-9     ;# slow-corner output slew of a clock gate; a gate driving its registers reads 0.1 to 0.2
 set clock_eco_window 0.30e-9        ;# earliest arrival left alone, below the mean
 set clock_eco_driver sg13g2_buf_8
 set clock_eco_buffer sg13g2_buf_2
@@ -82,11 +83,27 @@ proc clock_eco_tree_buffers {} {
   return $found
 }
 
-# Gives each slow tree buffer the strong buffer's master.
+# Gives each slow tree buffer the strong buffer's master, and puts a strong buffer beside each
+# clock gate whose output is slow. The tree builder places a gate's first buffer among the
+# gate's registers, so a gate far from them drives the whole wire with its weak output (narrow
+# outline, run clean-narrow: g_channel[4].u_gate/u_cell drove 1,376 um, 1.80 ns of slew as
+# extracted, and its branch came out 0.7 ns late).
 proc clock_eco_drivers {} {
-  global clock_eco_driver_slew clock_eco_driver
+  global clock_eco_driver_slew clock_eco_driver clock_eco_gate_slew
   set strong [[ord::get_db] findMaster $clock_eco_driver]
   set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::CLOCK_GATE_MASTER} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set output [get_pins $name/GCLK]
+    set slew [get_property $output slew_max]
+    if {$slew * 1e-9 <= $clock_eco_gate_slew} continue
+    set net [get_nets -of_objects $output]
+    puts [format "  clock driver: %s/GCLK, slew %.3f ns, buffer beside the gate" $name $slew]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] -location [clock_eco_location [list $inst]] \
+      -buffer_name clock_eco -net_name clock_eco_net
+    incr resized
+  }
   foreach inst [clock_eco_tree_buffers] {
     set name [[$inst getMaster] getName]
     if {$name in {sg13g2_buf_8 sg13g2_buf_16}} continue

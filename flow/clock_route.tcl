@@ -13,19 +13,42 @@ file mkdir $reports
 # the ECO mends only what routing and extraction change. The routes and their estimates are
 # made in a session of their own and read here from SPEF, as the ECO reads its extraction:
 # a buffer cannot be inserted in a session whose estimates come from global routes (EST-0104).
-set ::env(ESTIMATE_DB) $::env(BUILD_DIR)/8_cts.odb
-set ::env(ESTIMATE_SPEF) $::env(BUILD_DIR)/8_clock_input.spef
-exec openroad -no_init -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] -exit \
-  $::env(PROJECT_ROOT)/flow/clock_estimate.tcl > $::env(BUILD_DIR)/8_clock_estimate.log 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(ESTIMATE_SPEF)]_$corner.spef
+#
+# The estimates are written at nominal capacitance, and each corner's copy is scaled as
+# sign-off scales its extraction (flow/parasitics.tcl): read unscaled, the narrow outline's
+# tree read 0.28 ns early at its latest register (run clean-narrow). The pass runs twice, the
+# second time on routes and estimates made again with the first pass's cells in place, since
+# the first pass's own cells have no wire when it ends (run clean-narrow: a slew buffer moved
+# 147 um by legalization read 0.156 ns there and 0.270 ns as extracted).
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
+source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
+proc clock_estimate {database spef} {
+  global CORNER_CAPACITANCE_SCALES
+  set ::env(ESTIMATE_DB) $database
+  set ::env(ESTIMATE_SPEF) $spef
+  exec openroad -no_init -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] -exit \
+    $::env(PROJECT_ROOT)/flow/clock_estimate.tcl > [file rootname $spef]_estimate.log 2>@ stderr
+  foreach {corner scale} $CORNER_CAPACITANCE_SCALES {
+    set estimate [file rootname $spef]_$corner.spef
+    set scaled [file rootname $spef]_${corner}_scaled.spef
+    scale_spef_capacitance $estimate $scaled $scale
+    read_spef -corner $corner $scaled
+  }
 }
 
-source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
+clock_estimate $::env(BUILD_DIR)/8_cts.odb $::env(BUILD_DIR)/8_clock_input.spef
 clock_eco_report "Clock at global route"
 puts "Clock pass: [clock_eco_drivers] tree buffers resized, [clock_eco_slew] buffers for slew, [clock_eco_skew] cells for skew, [clock_eco_sram_leads] for SRAM leads"
 clock_eco_report "Clock after the clock pass"
+detailed_placement
+check_placement -verbose
 
+# SECOND PASS
+save_stage 8_clock_first
+clock_estimate $::env(BUILD_DIR)/8_clock_first.odb $::env(BUILD_DIR)/8_clock_first.spef
+clock_eco_report "Clock at global route after the first pass"
+puts "Second clock pass: [clock_eco_drivers] tree buffers resized, [clock_eco_slew] buffers for slew, [clock_eco_skew] cells for skew, [clock_eco_sram_leads] for SRAM leads"
+clock_eco_report "Clock after the second pass"
 detailed_placement
 check_placement -verbose
 
