@@ -106,7 +106,10 @@ if {[llength $jitter_macros] != 8} { error "expected 8 $JITTER_MASTER, found [ll
 set jitter_master [$db findMaster $JITTER_MASTER]
 set macro_width [um [$jitter_master getWidth]]
 set macro_height [um [$jitter_master getHeight]]
-set column_height [expr {4 * $macro_height + 2 * $PIN_CHANNEL + $MACRO_HALO}]
+# The narrow outline's west band holds less of the channels' logic, so its pin channels are
+# wider.
+set pin_channel [expr {$::env(OUTLINE) eq "narrow" ? $PIN_CHANNEL_NARROW : $PIN_CHANNEL}]
+set column_height [expr {4 * $macro_height + 2 * $pin_channel + $MACRO_HALO}]
 if {$column_height + 2 * $MACRO_HALO > $core_height} { error "jitter-buffer columns ($column_height um) do not fit the core height" }
 set block_bottom [expr {$core_bottom + round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
 set block_right [expr {$core_right - $EAST_BAND}]
@@ -114,9 +117,9 @@ set column_left [list \
   [expr {floor(($block_right - 2 * $macro_width - $COLUMN_GAP) / $site_width) * $site_width}] \
   [expr {floor(($block_right - $macro_width) / $site_width) * $site_width}]]
 set row_offsets [list 0.0 \
-  [expr {$macro_height + $PIN_CHANNEL}] \
-  [expr {2 * $macro_height + $PIN_CHANNEL + $MACRO_HALO}] \
-  [expr {3 * $macro_height + 2 * $PIN_CHANNEL + $MACRO_HALO}]]
+  [expr {$macro_height + $pin_channel}] \
+  [expr {2 * $macro_height + $pin_channel + $MACRO_HALO}] \
+  [expr {3 * $macro_height + 2 * $pin_channel + $MACRO_HALO}]]
 set row_orients {MX R0 MX R0}
 foreach name $jitter_macros index {0 1 2 3 4 5 6 7} {
   set x [lindex $column_left [expr {$index / 4}]]

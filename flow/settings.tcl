@@ -18,6 +18,7 @@ set JITTER_MASTER RM_IHPSG13_1P_1024x64_c2_bm_bist
 set EGRESS_MASTER RM_IHPSG13_2P_512x32_c2_bm_bist
 set MACRO_HALO 40.0
 set PIN_CHANNEL 150.0
+set PIN_CHANNEL_NARROW 190.0        ;# run clean-narrow: the lower channel filled to 0.81 to 0.90 at 150
 set COLUMN_GAP 70.0
 set EAST_BAND 330.0
 set EGRESS_WEST 300.0
