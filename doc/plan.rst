@@ -402,7 +402,8 @@ From west to east:
   columns. In the narrow outline the block keeps its distance to the east
   edge and stands at x 1,396.7 to 2,181.2 and 2,251.1 to 3,035.6 um. In each column the
   lower SRAM of a pair is mirrored (pins up) and the upper one is not (pins
-  down), so the two face a pin channel of 150 um. Pairs stand back to back
+  down), so the two face a pin channel of 150 um (190 um in the narrow
+  outline). Pairs stand back to back
   with the 40 um halo between them. The pin channels hold the jitter-buffer
   channels' logic, the slot bus from the east and the byte links to the west.
 - East band: 330 um in both outlines, holding the ingress, the sequencer and
@@ -414,6 +415,18 @@ SRAM), which at the 60% placement density over the 784 um SRAM edge needs
 about 70 um. Two channels face each pin channel, so 150 um holds both with
 little to spare, and the slot bus and the byte links route over them on the
 upper metals.
+
+The halos take 40 um off each side of a pin channel, so a 150 um channel has
+only 70 um of rows, and in the base outline the rest of the channels' logic
+spills into the wide centre band. The narrow outline has 656 um less of that
+band. In run ``clean-narrow`` the clock pass then filled the lower pin
+channel to 0.81 to 0.90 of its rows between x 1,800 and 2,700 um, and
+legalization after repair at global route could not place three cells there
+(DPL-0036). The narrow outline's pin channels are therefore 190 um wide, with
+110 um of rows. The columns are then 1,768 um tall in the 2,007 um core,
+which leaves 80 um of rows above and below the block. At placement the lower
+channel then holds 49% more cells at the same density (0.55 to 0.73 of its
+rows, run ``narrow-channels``).
 
 Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
 each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East
