@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff power-sources own-checks own-check-cases final-check clock-check clock-check-case clean views
+.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff signoff-outline power-sources own-checks own-check-cases final-check clock-check clock-check-case clean views
 
 all: place
 
@@ -66,12 +66,30 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --early $(flow_work)/7_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS with its ECO round, the supply feed points of the
-# routed grid, the full sign-off run and the project's own checks. Every check runs even when
-# an earlier one fails, and the target fails if any did.
-signoff: final power-sources
+# From a clean checkout: synthesis once, then both outlines side by side, each to GDS with its
+# ECO rounds, the supply feed points, the full sign-off run and the own checks; then the views
+# of both and the pin comparison. Every step runs even when an earlier one fails, and the
+# target fails if any did. Each outline's log is build/signoff_OUTLINE.log.
+RELEASE_THREADS ?= 7
+
+signoff: flow-synth
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --record --out build/signoff/full || status=1; \
+	jobs=""; \
+	for outline in base narrow; do \
+	  $(MAKE) signoff-outline OUTLINE=$$outline THREADS=$(RELEASE_THREADS) > build/signoff_$$outline.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for outline in base narrow; do \
+	  grep -h "SIGNOFF\|^make.*Error" build/signoff_$$outline.log; \
+	  $(MAKE) views OUTLINE=$$outline || status=1; \
+	done; \
+	$(MAKE) views-compare-pins || status=1; \
+	exit $$status
+
+signoff-outline: final power-sources
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --record --out build/signoff/$(OUTLINE) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -82,7 +100,7 @@ signoff: final power-sources
 # delay, port registers, SRAM lead).
 # Idle power reads sign-off's extraction at its power corner (typical), so the full sign-off
 # run comes first, as in the signoff target.
-POWER_SPEF = build/signoff/full/parasitics/typ_1p20V_25C.spef
+POWER_SPEF = build/signoff/$(OUTLINE)/parasitics/typ_1p20V_25C.spef
 SCAN_CHAINS = $(flow_work)/scan_chains.tsv
 NETLIST = $(flow_work)/final/cirque_cep.v
 POWER_NETLIST = $(NETLIST)

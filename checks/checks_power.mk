@@ -1,10 +1,10 @@
 # IDLE POWER AND CLOCK GATING
 PYTHON ?= python3
-POWER_NETLIST ?= build/flow/base/final/cirque_cep.v
-POWER_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
+POWER_NETLIST ?= build/flow/$(OUTLINE)/final/cirque_cep.v
+POWER_SPEF ?= build/signoff/$(OUTLINE)/parasitics/typ_1p20V_25C.spef
 POWER_WINDOW_NS ?= 20000
 POWER_THREADS ?= 4
-POWER_OUT ?= build/check_power
+POWER_OUT ?= build/check_power/$(OUTLINE)
 POWER_CASES := $(POWER_OUT)/cases
 POWER_CHECK := $(PYTHON) checks/idle_power.py
 

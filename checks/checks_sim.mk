@@ -1,9 +1,9 @@
 # SIMULATION CHECKS
 PYTHON ?= python3
-NETLIST ?= build/flow/base/final/cirque_cep.v
-SCAN_CHAINS ?= build/flow/base/scan_chains.tsv
+NETLIST ?= build/flow/$(OUTLINE)/final/cirque_cep.v
+SCAN_CHAINS ?= build/flow/$(OUTLINE)/scan_chains.tsv
 FOUR_STATE_DESIGN ?= netlist
-check_sim_dir := build/check_sim
+check_sim_dir := build/check_sim/$(OUTLINE)
 
 .PHONY: check-four-state check-four-state-cases check-scan-shift check-scan-shift-cases
 .PHONY: scan-shift-case-gate scan-shift-case-lockup scan-shift-case-swap

@@ -29,8 +29,8 @@ backend-force:
 # Writes the hashes of files $(1) and the words $(2) to the stamp, if they changed.
 define backend_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new.$$$$$$$$ && \
+	if cmp -s $@.new.$$$$$$$$ $@; then rm $@.new.$$$$$$$$; else mv $@.new.$$$$$$$$ $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Runs script $(1) into log $(2), showing the end of the log when it fails.

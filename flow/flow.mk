@@ -26,8 +26,8 @@ flow-force:
 # Writes the hashes of files $(1) and the words $(2) to the stamp, if they changed.
 define flow_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new.$$$$$$$$ && \
+	if cmp -s $@.new.$$$$$$$$ $@; then rm $@.new.$$$$$$$$; else mv $@.new.$$$$$$$$ $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # SYNTHESIS
