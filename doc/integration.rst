@@ -120,6 +120,34 @@ generated from the routed grid into the sign-off configuration. The block's
 TopMetal1 straps are 4 um wide at a 75.6 um pitch. A chip grid that is sparser than that must be checked again
 with its own crossings as sources.
 
+.. list-table:: Power and drop at the typical corner, from each outline's extracted final layout
+   :header-rows: 1
+
+   * - Figure
+     - Base (``clean-base-2``)
+     - Narrow (``narrow-channels``)
+   * - full load, sign-off (eight DS3 channels)
+     - 36.25 mW
+     - 36.56 mW
+   * - full load, own check (standard cells)
+     - 34.39 mW
+     - 34.71 mW
+   * - idle, own check (standard cells; all channels disabled, both clocks running)
+     - 3.59 mW, 10.44% of full load
+     - 4.24 mW, 12.22% of full load
+   * - flops behind clock gates
+     - 98.35%
+     - 98.35%
+   * - static drop, VDD and VSS
+     - 0.35% and 0.13%
+     - 0.35% and 0.15%
+
+The two full-load figures differ in what they count. Sign-off's is the whole
+block, SRAMs included, over its workload run. The own check's is the standard
+cells alone over a 20 us window of the same workload, and its idle figure is
+taken the same way from the same netlist and extraction, as the idle target
+is set for standard-cell power.
+
 Scan
 ----
 

@@ -180,3 +180,21 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass
      - 4010 x 2007, 46.1%
+   * - ``narrow-channels``
+     - as ``route-shared-gates``, netlist of ``clean-base-2``
+     - narrow outline with 190 um pin channels and the clock stage's gate buffers, corner-scaled estimates and second pass (7 threads): routed and taken through four ECO rounds to GDS; SIGNOFF FAIL on hold (-0.007 ns at one port register), port skew (0.659 ns func, 0.996 shift) and clock-pin slew (175.9 ps); every own check passes (record)
+     - sign-off +0.041 (global route +0.033)
+     - sign-off 0.000
+     - sign-off -0.007 (slow corner)
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 3354 x 2007, 55.5%
+   * - ``clean-base-3``
+     - as ``route-shared-gates``, netlist of ``clean-base-2``
+     - base outline beside ``narrow-channels`` with the same scripts (7 threads): four ECO rounds to GDS, fourth round's input +0.038 setup and +0.049 hold as extracted; the sign-off run was stopped during DRC by an error in starting another run, so it has no verdict; own checks pass (idle 11.43%, utilization 46.1%)
+     - +0.038 at the fourth round's input (global route -0.191)
+     - 0.000 there
+     - +0.049 there
+     - 0
+     - 0 (router)
+     - 4010 x 2007, 46.1%

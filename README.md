@@ -24,11 +24,22 @@ The base outline is **signed off**: its second clean rebuild (run
 applicable: frozen, rebuilt, levels, faults, record`, with an empty pending
 list, and its figures are recorded in `runs/signoff.csv`. Setup and hold
 pass in both modes at every corner; port-register skew passes with little
-to spare (0.496 ns against 0.5 in func, 0.573 against 0.6 in shift). The
-narrow outline is **not signed off**: its ECO rounds stopped on crowding
-near channel 4's jitter buffer, and its clock tree reads up to 0.7 ns late
-once routed (`runs/clean_narrow.rst`); its hand-off views and the pin
-comparison on final databases wait for it.
+to spare (0.496 ns against 0.5 in func, 0.573 against 0.6 in shift).
+
+The narrow outline is **not signed off**. Run `narrow-channels` (wider pin
+channels, a buffer beside slow clock gates, corner-scaled estimates and a
+second clock pass) takes it to GDS, and its full sign-off run gives
+`SIGNOFF FAIL cirque_cep-narrow (not signed off): 27 passed; failed: slack,
+clocks`: hold misses by 7 ps at one port register, port-register skew is
+0.659 ns in func and 0.996 ns in shift, and three clock pins read 175.9 ps.
+Setup, DRC, LVS, IR drop and every own check pass, and the views of both
+outlines and the pin comparison pass (`runs/narrow_channels.rst`). Its misses
+stand in `signoff/pending`.
+
+Release 1.0 is not made: `make signoff` now builds both outlines side by
+side, but no run of it from a clean checkout has been made with the current
+scripts, which changed the clock stage for both outlines after
+`clean-base-2`.
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -83,8 +94,9 @@ The block is one level: there are no partitions, so the flat timing that
 | Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `clean-base-2` |
 | Static IR drop | at most 2% per rail (block share) | pass: 0.35% | sign-off of `clean-base-2` |
 | DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `clean-base-2` |
-| Narrow outline at 55% | signed off | not signed off: routed in `clean-narrow`, second ECO round stopped; a clock-stage trial stopped in routing | `clean-narrow` |
-| Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved with the edge | `place-narrow`, pin comparison |
+| Narrow outline at 55% | signed off | not signed off: SIGNOFF FAIL on hold (-0.007 ns), port skew (0.659 ns func, 0.996 ns shift) and clock-pin slew (175.9 ps); setup +0.041 ns, DRC, LVS, IR 0.35% pass; utilization 55.5%, idle 12.22%, 98.35% gated | `narrow-channels` |
+| Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved 656.16 um with the edge, same order and layer, on final databases and abstracts | `clean-base-2` against `narrow-channels` |
+| Hand-off views | built and read back | both outlines: GDS, LEF, Liberty (worst gap 37.9 and 38.9 ps, tolerance 40), netlist, SPEF, SDC (within 1.0 and 1.5 ps) | `clean-base-2`, `narrow-channels` |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
@@ -98,22 +110,23 @@ Murphi models of the slot protocol, the whole RTL at full size (frozen), the
 design's bench and the gate bench, with coverage and mutants in CI, the flow
 to GDS with its own checks and four ECO rounds, the supply feed points, idle
 power and clock gating, scan, routing, the hand-off views and their
-read-back (`make views`, tried on the `eco-clock` layout), and the base
-outline's sign-off.
+read-back (`make views` on both outlines), the pin comparison between the
+outlines, and the base outline's sign-off.
 
 What is open:
 
-- the narrow outline: placed and routed (run `clean-narrow`), but its second
-  ECO round stopped when antenna repair could not place three diodes, and
-  once routed its clock tree reads up to 0.7 ns late, mostly because the
-  global-route estimate under-reads clock wire (Metal5 at 0.086 fF/um
-  against about 0.2 extracted) and channel 4's level-1 gate drives 1,376 um
-  unbuffered. A trial with a buffer beside slow gates, corner-scaled
-  estimates and a second clock pass stopped in routing on crowding near
-  channel 4's jitter buffer and the ingress stage, which the narrow
-  floorplan must leave room for;
-- the narrow outline's views, its idle ratio and gated share, and the pin
-  comparison on both final databases and abstracts;
+- the narrow outline's sign-off: its clock tree reads up to 1.0 ns late at
+  the ungated control and reset registers and the ingress port registers,
+  where delay cells and buffers of the clock passes read early on estimates
+  and late once extracted (`runs/narrow_channels.rst`); three clock pins are
+  slow on a net that spans channel 5's jitter buffer and line slice; one
+  port input misses hold by 7 ps; its utilization, 55.50%, is at the edge
+  of its 55% +- 0.5 bound;
+- release 1.0: one `make signoff` of both outlines from a clean checkout,
+  with the views and the pin comparison, must end with both signed off;
+- the base outline has not been signed off again with the current clock
+  stage, which adds gate buffers and a second pass (run `clean-base-3`'s
+  sign-off run did not end);
 - the base outline's port-register skew passes by 4 ps in func; the late
   round could not move the ingress registers further without breaking hold.
 
