@@ -38,6 +38,7 @@ unset_case_analysis [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
+set timing_floor_hold 0.02
 
 # A net that repair leaves over its limit gets a stronger buffer as driver (run clean-base-2:
 # fanout10838, sg13g2_buf_4, drove 280 fF and read 0.608 ns at two SRAMs' A_DIN[18], whose
@@ -62,6 +63,12 @@ foreach step {1 2} {
   if {![dict size $upsized]} break
 }
 set_case_analysis 0 [get_ports scan_mode]
+
+# HOLD
+# A hold miss that the third round's reroute leaves is repaired against its extraction, to a
+# margin that leaves every met path as it is (run narrow-channels: pkt_rx_data[11] to
+# u_ingress/rx_data[11]_reg, -0.038 ns here and -0.007 ns at sign-off).
+repair_timing -hold -hold_margin $timing_floor_hold -skip_pin_swap
 
 # LATE REGISTERS
 # In shift every register is a port register, held within 0.6 ns of the mean, and the rounds'
@@ -121,6 +128,7 @@ proc late_score {arrivals slews} {
   dict for {pin time} $arrivals { dict lappend by_clock $::late_clock($pin) $pin $time }
   set outside 0
   set worst 0.0
+  set excess 0.0
   set means {}
   dict for {clock pairs} $by_clock {
     set times [dict values $pairs]
@@ -128,7 +136,10 @@ proc late_score {arrivals slews} {
     dict set means $clock $mean
     foreach {pin time} $pairs {
       set deviation [expr {abs($time - $mean)}]
-      if {$deviation > $::late_bound_of($pin)} { incr outside }
+      if {$deviation > $::late_bound_of($pin)} {
+        incr outside
+        set excess [expr {$excess + $deviation - $::late_bound_of($pin)}]
+      }
       set worst [expr {max($worst, $deviation)}]
     }
   }
@@ -138,7 +149,7 @@ proc late_score {arrivals slews} {
     if {$slew > $clock_pin_slew_bound} { incr slewed }
     set slew_worst [expr {max($slew_worst, $slew)}]
   }
-  return [list $outside $worst $slewed $slew_worst $means]
+  return [list $outside $worst $slewed $slew_worst $means $excess]
 }
 
 # Predicted figures: the extracted ones plus the change between two placement estimates.
@@ -172,14 +183,21 @@ proc late_undo {edits} {
 # A buffer left with no load gives up its input, so that the net above no longer carries it.
 proc late_release_empty {buffers} {
   set edits {}
-  foreach buffer $buffers {
+  while {[llength $buffers]} {
+    set buffer [lindex $buffers 0]
+    set buffers [lrange $buffers 1 end]
     set output [[$buffer findITerm X] getNet]
-    if {$output ne "NULL" && [late_loads $output] == 0 && [llength [$output getITerms]] <= 1} {
-      set input [$buffer findITerm A]
-      lappend edits [list $input [$input getNet] NULL]
+    if {$output eq "NULL" || [late_loads $output] != 0 || [llength [$output getITerms]] > 1} continue
+    set input [$buffer findITerm A]
+    set above [$input getNet]
+    set edit [list $input $above NULL]
+    late_apply [list $edit]
+    lappend edits $edit
+    # the buffer above may now drive nothing either
+    if {$above ne "NULL" && [set driver [$above getFirstOutput]] ne "NULL" && [late_tree_buffer [$driver getInst]]} {
+      lappend buffers [$driver getInst]
     }
   }
-  late_apply $edits
   return $edits
 }
 
@@ -212,38 +230,99 @@ proc late_register_slacks {} {
   return $slacks
 }
 
+# Paths of each named register as a flat list of kind, register at the other end (empty for a
+# port) and slack in ns. Where a query returns its full count, a last entry with no register
+# stands for the paths beyond it, at the largest slack read.
+set pair_path_count 20
+proc late_register_pairs {names} {
+  global pair_path_count
+  set pairs {}
+  foreach name $names {
+    set cell [get_cells $name]
+    set list {}
+    foreach {kind side delay} {launch_hold -from min launch_setup -from max capture_hold -to min capture_setup -to max} {
+      set paths [find_timing_paths $side $cell -path_delay $delay -group_path_count $pair_path_count \
+        -endpoint_path_count $pair_path_count -sort_by_slack]
+      set largest -1e9
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack eq "" || $slack > 1e6} continue
+        set pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+        if {[catch {get_full_name [get_cells -of_objects $pin]} other]} { set other "" }
+        lappend list $kind $other $slack
+        set largest [expr {max($largest, $slack)}]
+      }
+      if {[llength $paths] >= $pair_path_count} { lappend list $kind "" $largest }
+    }
+    dict set pairs $name $list
+  }
+  return $pairs
+}
+
+proc late_get {values key} {
+  return [expr {[dict exists $values $key] ? [dict get $values $key] : 0.0}]
+}
+
+# Worst slack of a register's paths once the registers in moves (name to ns since the
+# extraction) have moved.
+proc late_pair_worst {name moves} {
+  global register_pairs
+  set own [late_get $moves $name]
+  set worst 1e9
+  foreach {kind other slack} [dict get $register_pairs $name] {
+    set theirs [expr {$other eq "" ? 0.0 : [late_get $moves $other]}]
+    if {$kind in {launch_hold capture_setup}} {
+      set value [expr {$slack + $own - $theirs}]
+    } else {
+      set value [expr {$slack - $own + $theirs}]
+    }
+    set worst [expr {min($worst, $value)}]
+  }
+  return $worst
+}
+
 # Registers whose arrival an edit moves by more than 2 ps, with the move in ns, and whether
 # every path through them keeps timing_floor of slack. An earlier clock takes the move off the
 # hold of the paths that the register launches and off the setup of those that it captures; a
 # later clock the other way round.
 set timing_floor 0.02
 proc late_timing_ok {before after} {
-  global register_slacks timing_floor
+  global register_slacks register_pairs late_total_moves timing_floor
   set moves {}
-  set ok 1
   dict for {pin time} $after {
     set move [expr {($time - [dict get $before $pin]) * 1e9}]
     if {abs($move) <= 0.002} continue
     set name [get_full_name [get_cells -of_objects $pin]]
     if {![dict exists $register_slacks $name]} continue
-    lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
-    if {$move < 0} {
-      set worst [expr {min($launch_hold + $move, $capture_setup + $move)}]
+    dict set moves $name $move
+  }
+  set totals $late_total_moves
+  dict for {name move} $moves { dict set totals $name [expr {[late_get $totals $name] + $move}] }
+  set ok 1
+  dict for {name move} $moves {
+    if {[dict exists $register_pairs $name]} {
+      set worst [late_pair_worst $name $totals]
     } else {
-      set worst [expr {min($capture_hold - $move, $launch_setup - $move)}]
+      lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
+      if {$move < 0} {
+        set worst [expr {min($launch_hold + $move, $capture_setup + $move)}]
+      } else {
+        set worst [expr {min($capture_hold - $move, $launch_setup - $move)}]
+      }
     }
     if {$worst < $timing_floor} {
       puts [format "    %s would move %.3f ns, leaving %.3f ns of slack" $name $move $worst]
       set ok 0
     }
-    dict set moves $name $move
   }
   return [list $ok $moves]
 }
 
+set late_total_moves {}
 proc late_update_slacks {moves} {
-  global register_slacks
+  global register_slacks late_total_moves
   dict for {name move} $moves {
+    dict set late_total_moves $name [expr {[late_get $late_total_moves $name] + $move}]
     lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
     dict set register_slacks $name [list [expr {$launch_hold + $move}] [expr {$launch_setup - $move}] \
       [expr {$capture_hold - $move}] [expr {$capture_setup + $move}]]
@@ -256,10 +335,14 @@ proc late_better {trial current} {
   lassign $trial outside worst slewed slew_worst
   lassign $current current_outside current_worst current_slewed current_slew_worst
   if {$outside > $current_outside || $slewed > $current_slewed} { return 0 }
-  if {$slew_worst > max($current_slew_worst, $::clock_pin_slew_bound)} { return 0 }
-  if {$worst > max($current_worst, $::late_bound)} { return 0 }
+  # 2 ps of tolerance, since a net estimated again reads a little off where nothing changed
+  if {$slew_worst > max($current_slew_worst, $::clock_pin_slew_bound) + 0.002} { return 0 }
+  if {$worst > max($current_worst, $::late_bound) + 0.002e-9} { return 0 }
   if {$outside + $slewed < $current_outside + $current_slewed} { return 1 }
-  return [expr {$worst < $current_worst}]
+  if {$worst < $current_worst} { return 1 }
+  # a net that stays outside the window but comes nearer it counts too, so that a register far
+  # beyond it can step up the tree over several nets (run narrow-channels: 0.6 to 1.0 ns late)
+  return [expr {[lindex $trial 5] < [lindex $current 5] - 0.01e-9}]
 }
 
 # A slow net's loads over the slew bound are split off to a buffer of their own, placed among
@@ -289,6 +372,33 @@ proc late_unsplit {buffer net} {
 # Slack is read before the first estimate replaces the extraction.
 set register_slacks [late_register_slacks]
 lassign [late_measure] extracted_arrivals extracted_slews
+
+# Registers on a clock net that holds a register more than 0.3 ns after its clock's mean get
+# their paths by the register at the other end, so that a path whose two registers move
+# together keeps its slack (run narrow-channels: a channel sequencer's state register launched
+# its own D input with 0.268 ns of hold, which barred every edit of its net).
+set clock_sums {}
+set clock_counts {}
+dict for {pin arrival} $extracted_arrivals {
+  dict incr clock_counts $::late_clock($pin)
+  dict set clock_sums $::late_clock($pin) [expr {[late_get $clock_sums $::late_clock($pin)] + $arrival}]
+}
+set paired_nets {}
+dict for {pin arrival} $extracted_arrivals {
+  set clock $::late_clock($pin)
+  if {$arrival - [dict get $clock_sums $clock] / [dict get $clock_counts $clock] <= 0.3e-9} continue
+  dict set paired_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+}
+set paired {}
+dict for {net_name unused} $paired_nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[dict exists $register_slacks $name]} { dict set paired $name 1 }
+  }
+}
+set register_pairs [late_register_pairs [dict keys $paired]]
+puts "Registers read path by path: [dict size $register_pairs] on [dict size $paired_nets] clock nets"
 
 # Registers on port paths in func, which sign-off holds within 0.5 ns of the mean (run
 # clean-base-2: u_ingress/rx_data[8]_reg 0.506 ns after it, once no edit had moved it): those
@@ -342,8 +452,8 @@ proc late_keep {apply moves trial} {
 }
 
 proc late_format {trial} {
-  format "%d outside, worst %.3f ns; %d slewed, worst %.3f ns" [lindex $trial 0] [expr {[lindex $trial 1] * 1e9}] \
-    [lindex $trial 2] [lindex $trial 3]
+  format "%d outside, worst %.3f ns, %.3f ns beyond; %d slewed, worst %.3f ns" [lindex $trial 0] [expr {[lindex $trial 1] * 1e9}] \
+    [expr {[lindex $trial 5] * 1e9}] [lindex $trial 2] [lindex $trial 3]
 }
 
 # late registers by clock net
@@ -369,15 +479,28 @@ dict for {net_name iterms} $late_nets {
   # Every edit here moves the registers earlier, by at least what brings the latest into the
   # window; a net whose paths have less slack than that is left as it is.
   set needed 0.0
-  set room 1e9
   foreach iterm $iterms {
     set pin [late_sta_pin $iterm]
     set excess [expr {([dict get $extracted_arrivals $pin] - [dict get $means $::late_clock($pin)] - $::late_bound_of($pin)) * 1e9}]
     set needed [expr {max($needed, $excess)}]
-    lassign [dict get $register_slacks [get_full_name [get_cells -of_objects $pin]]] launch_hold launch_setup capture_hold capture_setup
-    set room [expr {min($room, $launch_hold, $capture_setup)}]
   }
-  if {$room - $needed < $timing_floor} {
+  set totals $late_total_moves
+  foreach iterm $iterms {
+    set name [get_full_name [get_cells -of_objects [late_sta_pin $iterm]]]
+    dict set totals $name [expr {[late_get $totals $name] - $needed}]
+  }
+  set room 1e9
+  foreach iterm $iterms {
+    set name [get_full_name [get_cells -of_objects [late_sta_pin $iterm]]]
+    if {[dict exists $register_pairs $name]} {
+      set room [expr {min($room, [late_pair_worst $name $totals] + $needed)}]
+    } else {
+      lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
+      set room [expr {min($room, $launch_hold, $capture_setup)}]
+    }
+  }
+  # A net whose paths lack the slack for the whole move may still come part of the way.
+  if {$room - min($needed, 0.1) < $timing_floor} {
     puts [format "  late: %s, %d registers, %.3f ns to move with %.3f ns of slack, left as it is" $net_name [llength $iterms] $needed $room]
     continue
   }
@@ -398,6 +521,17 @@ dict for {net_name iterms} $late_nets {
     if {$room >= 1} {
       set input [$buffer findITerm A]
       lappend candidates [list "[$buffer getName] ahead of [$upper getName]" [list [list $input $parent $grandparent]] $upper]
+    }
+    # further up a chain of tree buffers, each buffer of which the chain left with one load
+    # (run narrow-channels: seven buffers of the clock passes, 1.15 ns, above late registers)
+    set ancestor $upper
+    for {set level 3} {$level <= 8} {incr level} {
+      set above [[[$ancestor findITerm A] getNet] getFirstOutput]
+      if {$above eq "NULL" || ![late_tree_buffer [$above getInst]]} break
+      set ancestor [$above getInst]
+      set target [[$ancestor findITerm A] getNet]
+      if {[late_loads $target] >= 8} continue
+      lappend candidates [list "[$buffer getName] ahead of [$ancestor getName]" [list [list [$buffer findITerm A] $parent $target]] $upper]
     }
   }
   # A register that a chain of the earlier rounds made late takes a shorter delay cell in the
