@@ -177,3 +177,46 @@ databases and on the two abstracts::
     ok   east pins not moved with the edge by 656.16 um: 0 []
     ok   east pins out of their order: 0 []
     PASS
+
+Base outline with the same scripts
+----------------------------------
+
+Run ``clean-base-3`` built the base outline beside ``narrow-channels`` with
+the same scripts and netlist. Two of the level-1 gates took a buffer
+(channels 5 and 6, 0.369 and 0.561 ns of estimated slew), and the extracted
+tree at the first ECO round read 3.001 to 4.077 ns with no register more than
+0.5 ns from the mean, against 99 more than 0.6 ns early in ``clean-base-2``.
+Its full sign-off run was stopped during DRC, when the processes of another
+run were stopped by a pattern that matched it too, and was started again
+from the same final database.
+
+Run ``clean-base-3b`` is the same build with the fourth round of this
+record's late-round change run again on it. Its sign-off run printed::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 207.19 ps (at most 150), g_channel[0].u_serializer/line_tx_data_reg/CLK; 1 of 12703 pins over
+    SIGNOFF FAIL cirque_cep-base (not signed off): 28 passed; failed: clocks
+
+.. list-table:: Base outline, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``clean-base-2``
+     - ``clean-base-3b``
+   * - setup, hold (ns)
+     - +0.051, +0.044
+     - +0.046, +0.049
+   * - port skew, func and shift, slow (ns)
+     - 0.496, 0.573
+     - 0.358, 0.508
+   * - clock-pin slew, typical (ps)
+     - 134.0
+     - 207.2 (one pin)
+
+The slow pin is on a buffer of the ECO rounds' clock pass that drives the
+serializers of channels 0 and 4. The late round tried to move the buffer
+and to split the pin off, and both would have left a path with -0.19 to
+-0.26 ns of hold, so it kept neither; the fourth round of ``clean-base-3``
+predicted the same pin (0.267 ns at the slow corner). The base outline's
+sign-off therefore stands for the scripts of ``clean-base-2``, and its
+rebuild with the current clock stage misses one clock pin.

@@ -191,10 +191,19 @@ Area is the core; utilization counts cells and macros.
      - 3354 x 2007, 55.5%
    * - ``clean-base-3``
      - as ``route-shared-gates``, netlist of ``clean-base-2``
-     - base outline beside ``narrow-channels`` with the same scripts (7 threads): four ECO rounds to GDS, fourth round's input +0.038 setup and +0.049 hold as extracted; the sign-off run was stopped during DRC by an error in starting another run, so it has no verdict; own checks pass (idle 11.43%, utilization 46.1%)
+     - base outline beside ``narrow-channels`` with the same scripts (7 threads): four ECO rounds to GDS, fourth round's input +0.038 setup and +0.049 hold as extracted; its first sign-off run was stopped during DRC together with another run's processes and was started again (record); own checks pass (idle 11.43%, utilization 46.1%)
      - +0.038 at the fourth round's input (global route -0.191)
      - 0.000 there
      - +0.049 there
      - 0
      - 0 (router)
+     - 4010 x 2007, 46.1%
+   * - ``clean-base-3b``
+     - as ``route-shared-gates``, netlist of ``clean-base-2``
+     - ``clean-base-3`` with the late round of commit ``564a2af`` run again: SIGNOFF FAIL on one clock pin's slew (207.2 ps, ``g_channel[0].u_serializer/line_tx_data_reg``); port skew 0.358 ns func and 0.508 ns shift (record)
+     - sign-off +0.046
+     - sign-off 0.000
+     - sign-off +0.049
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
      - 4010 x 2007, 46.1%

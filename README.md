@@ -124,9 +124,13 @@ What is open:
   of its 55% +- 0.5 bound;
 - release 1.0: one `make signoff` of both outlines from a clean checkout,
   with the views and the pin comparison, must end with both signed off;
-- the base outline has not been signed off again with the current clock
-  stage, which adds gate buffers and a second pass (run `clean-base-3`'s
-  sign-off run did not end);
+- the base outline rebuilt with the current scripts (run `clean-base-3b`)
+  misses sign-off on one clock pin, 207.2 ps against 150 at
+  `g_channel[0].u_serializer/line_tx_data_reg`, on a buffer of the clock
+  pass that drives the serializers of channels 0 and 4; the late round's
+  edits there would have broken hold. Its port skew improved to 0.358 ns in
+  func and 0.508 ns in shift. The base sign-off above stands for the
+  scripts of `clean-base-2`;
 - the base outline's port-register skew passes by 4 ps in func; the late
   round could not move the ingress registers further without breaking hold.
 
