@@ -319,7 +319,11 @@ Open items
 The base outline is signed off (run ``clean-base-2``). Its port-register
 skew in func passes by 4 ps (0.496 ns against 0.5 at
 ``u_ingress/rx_data[8]_reg``), so a chip that re-times the block with other
-parasitics should expect that register near the limit. The narrow outline is
-not signed off, so its views and the pin comparison on final databases are
-not yet built. The Liberty models leave out the derate on input constraints
-(see above). The README keeps the current list.
+parasitics should expect that register near the limit. Rebuilt with the
+current clock stage, the base misses one clock pin's slew (207.2 ps against
+150, run ``clean-base-3b``). The narrow outline is not signed off: its
+port-register skew is 0.531 ns in func and 0.663 ns in shift, and three
+clock pins read 174.9 ps (run ``narrow-late``). Its views and the pin
+comparison were built from run ``narrow-channels``, whose pins and outline
+are those of ``narrow-late``. The Liberty models leave out the derate on
+input constraints (see above). The README keeps the current list.

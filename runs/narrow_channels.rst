@@ -220,3 +220,50 @@ and to split the pin off, and both would have left a path with -0.19 to
 predicted the same pin (0.267 ns at the slow corner). The base outline's
 sign-off therefore stands for the scripts of ``clean-base-2``, and its
 rebuild with the current clock stage misses one clock pin.
+
+Late round changed: run narrow-late
+-----------------------------------
+
+Three faults of the fourth round were mended (commit ``564a2af``): its
+timing guard reads each late register's paths one by one from the
+extraction, so that a path whose two registers move together keeps its
+slack; a tree buffer may move up to eight buffers up its chain, and the
+buffers that the move leaves without load are released; an edit that brings
+registers nearer the window counts as better even when they stay outside,
+and comparisons allow 2 ps. The round also repairs hold misses left by the
+third round, against its extraction, to 0.02 ns. Run ``narrow-late`` is the
+build of ``narrow-channels`` with the fourth round run again.
+
+.. code-block:: text
+
+   Late round start: 46 registers outside 0.55 ns of the mean, worst 0.996 ns; 15 clock pins over 0.14 ns, worst 0.233 ns
+   Late round end (predicted): 21 registers outside 0.55 ns of the mean, worst 0.694 ns; 8 clock pins over 0.14 ns, worst 0.233 ns
+
+   FAIL  clocks       12 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.53126 ns (at most 0.5), u_ingress/rx_data[16]_reg/CLK at 3.878, mean 3.346; 5 of 211 port registers over
+           fail slew/func/typ_1p20V_25C: 174.86 ps (at most 150), g_channel[5].u_jb/active_q_reg/CLK; 3 of 12703 pins over
+           fail port_skew/shift/slow_1p08V_125C/clk_core: 0.66289 ns (at most 0.6), g_channel[4].u_jb_reset/release_q_reg/CLK at 4.009, mean 3.346; 6 of 12633 port registers over
+   SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed; failed: clocks
+
+.. list-table:: Narrow outline, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``narrow-channels``
+     - ``narrow-late``
+   * - setup, hold (ns)
+     - +0.041, -0.007
+     - +0.039, +0.021
+   * - port skew, func and shift, slow (ns)
+     - 0.659 (16 registers), 0.996 (22)
+     - 0.531 (5), 0.663 (6)
+   * - clock-pin slew, typical (ps)
+     - 175.9 (3 pins)
+     - 174.9 (3 pins)
+
+The registers still outside are the ingress port registers and channel 4's
+reset stage, whose moves stop where a launched path would lose its hold, and
+the slow pins are on one buffer that drives registers of channel 5's jitter
+buffer and of its line slice, hundreds of microns apart. Both need hold
+buffers placed with the clock edit, or a clock stage whose estimate reads
+these branches as extracted; neither is in the flow yet.

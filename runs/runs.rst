@@ -207,3 +207,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass
      - 4010 x 2007, 46.1%
+   * - ``narrow-late``
+     - as ``route-shared-gates``, netlist of ``clean-base-2``
+     - ``narrow-channels`` with the late round of commit ``564a2af`` run again: SIGNOFF FAIL on port skew (0.531 ns func, 0.663 ns shift) and clock-pin slew (174.9 ps, 3 pins); hold met (record)
+     - sign-off +0.039
+     - sign-off 0.000
+     - sign-off +0.021
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 3354 x 2007, 55.5%

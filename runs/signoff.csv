@@ -20,16 +20,16 @@ cirque_cep-narrow,bench_cycles,190188
 cirque_cep-narrow,bench_pkt_rx_peak_pct,100
 cirque_cep-narrow,bench_pkt_tx_peak_pct,100
 cirque_cep-narrow,bench_stream_load_pct,12.11
-cirque_cep-narrow,cell_area_um2,1.47373e+06
+cirque_cep-narrow,cell_area_um2,1.47365e+06
 cirque_cep-narrow,core_area_um2,6.7316e+06
 cirque_cep-narrow,die_area_um2,6.85467e+06
 cirque_cep-narrow,excepted_endpoints,412
 cirque_cep-narrow,exceptions,16
-cirque_cep-narrow,hold_slack_ns,-0.006975
+cirque_cep-narrow,hold_slack_ns,0.020588
 cirque_cep-narrow,max_delays_ns,30
 cirque_cep-narrow,period_ns,10
-cirque_cep-narrow,power_mw,36.5552
-cirque_cep-narrow,setup_slack_ns,0.040744
+cirque_cep-narrow,power_mw,36.5131
+cirque_cep-narrow,setup_slack_ns,0.039059
 cirque_cep-narrow,synth_cells,54606
 cirque_cep-narrow,timed_endpoints,78403
-cirque_cep-narrow,wire_length_um,5.54983e+06
+cirque_cep-narrow,wire_length_um,5.54974e+06

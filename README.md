@@ -28,13 +28,13 @@ to spare (0.496 ns against 0.5 in func, 0.573 against 0.6 in shift).
 
 The narrow outline is **not signed off**. Run `narrow-channels` (wider pin
 channels, a buffer beside slow clock gates, corner-scaled estimates and a
-second clock pass) takes it to GDS, and its full sign-off run gives
-`SIGNOFF FAIL cirque_cep-narrow (not signed off): 27 passed; failed: slack,
-clocks`: hold misses by 7 ps at one port register, port-register skew is
-0.659 ns in func and 0.996 ns in shift, and three clock pins read 175.9 ps.
-Setup, DRC, LVS, IR drop and every own check pass, and the views of both
-outlines and the pin comparison pass (`runs/narrow_channels.rst`). Its misses
-stand in `signoff/pending`.
+second clock pass) takes it to GDS, and run `narrow-late` runs its fourth
+ECO round again with the late round of commit `564a2af`. Its full sign-off
+run gives `SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed;
+failed: clocks`: port-register skew is 0.531 ns in func and 0.663 ns in
+shift, and three clock pins read 174.9 ps. Setup, hold, DRC, LVS and IR drop
+pass, and the views of both outlines and the pin comparison pass
+(`runs/narrow_channels.rst`). Its misses stand in `signoff/pending`.
 
 Release 1.0 is not made: `make signoff` now builds both outlines side by
 side, but no run of it from a clean checkout has been made with the current
@@ -50,6 +50,10 @@ fourth round of commit `bb035ae`, which `make signoff` ran again from that
 round on after each change to it; then the full `signoff run --record` and
 the own checks, with the configuration of commit `1d9f97c`. A row that names
 another run comes from that run. The record is `runs/clean_base_2.rst`.
+The narrow rows come from runs `narrow-channels` (the flow scripts of commit
+`c08eaa0`, 7 threads, the netlist of `clean-base-2`) and `narrow-late` (the
+same build, its fourth ECO round run again with the late round of commit
+`564a2af`), recorded in `runs/narrow_channels.rst`.
 
 The sign-off runs leave out the kit's extra DRC rules (the extra NWell and
 latch-up decks), as a release of over 10,000 cells does: on this 8.2 mm2 die
@@ -94,7 +98,8 @@ The block is one level: there are no partitions, so the flat timing that
 | Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `clean-base-2` |
 | Static IR drop | at most 2% per rail (block share) | pass: 0.35% | sign-off of `clean-base-2` |
 | DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `clean-base-2` |
-| Narrow outline at 55% | signed off | not signed off: SIGNOFF FAIL on hold (-0.007 ns), port skew (0.659 ns func, 0.996 ns shift) and clock-pin slew (175.9 ps); setup +0.041 ns, DRC, LVS, IR 0.35% pass; utilization 55.5%, idle 12.22%, 98.35% gated | `narrow-channels` |
+| Narrow outline at 55% | signed off | not signed off: SIGNOFF FAIL on port skew (0.531 ns func, 0.663 ns shift) and clock-pin slew (174.9 ps, 3 pins); setup +0.039 ns, hold +0.021 ns, DRC, LVS pass | `narrow-late` |
+| Narrow outline, own checks | pass | utilization 55.5%, idle 12.22% (4.242 of 34.714 mW), 98.35% gated, scan shift and four-state pass, IR 0.35% | `narrow-channels` |
 | Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved 656.16 um with the edge, same order and layer, on final databases and abstracts | `clean-base-2` against `narrow-channels` |
 | Hand-off views | built and read back | both outlines: GDS, LEF, Liberty (worst gap 37.9 and 38.9 ps, tolerance 40), netlist, SPEF, SDC (within 1.0 and 1.5 ps) | `clean-base-2`, `narrow-channels` |
 
@@ -115,13 +120,13 @@ outlines, and the base outline's sign-off.
 
 What is open:
 
-- the narrow outline's sign-off: its clock tree reads up to 1.0 ns late at
-  the ungated control and reset registers and the ingress port registers,
-  where delay cells and buffers of the clock passes read early on estimates
-  and late once extracted (`runs/narrow_channels.rst`); three clock pins are
-  slow on a net that spans channel 5's jitter buffer and line slice; one
-  port input misses hold by 7 ps; its utilization, 55.50%, is at the edge
-  of its 55% +- 0.5 bound;
+- the narrow outline's sign-off: 5 ingress port registers and 6 registers
+  in all (channel 4's reset stage among them) remain late after the late
+  round, whose moves stop where hold would break, and three clock pins are
+  slow on a net that spans channel 5's jitter buffer and line slice. The
+  cause is delay cells and buffers of the clock passes that read early on
+  estimates and late once extracted (`runs/narrow_channels.rst`). Its
+  utilization, 55.50%, is at the edge of its 55% +- 0.5 bound;
 - release 1.0: one `make signoff` of both outlines from a clean checkout,
   with the views and the pin comparison, must end with both signed off;
 - the base outline rebuilt with the current scripts (run `clean-base-3b`)
