@@ -267,3 +267,8 @@ the slow pins are on one buffer that drives registers of channel 5's jitter
 buffer and of its line slice, hundreds of microns apart. Both need hold
 buffers placed with the clock edit, or a clock stage whose estimate reads
 these branches as extracted; neither is in the flow yet.
+
+Every own check passes on ``narrow-late``: utilization 55.5% (within its
+bound), idle ratio 12.15% (4.214 of 34.672 mW), 98.35% of flops gated, scan
+shift through all eight chains, four-state outputs, and the clock report
+with no clock net over 8 loads.

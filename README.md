@@ -99,7 +99,7 @@ The block is one level: there are no partitions, so the flat timing that
 | Static IR drop | at most 2% per rail (block share) | pass: 0.35% | sign-off of `clean-base-2` |
 | DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `clean-base-2` |
 | Narrow outline at 55% | signed off | not signed off: SIGNOFF FAIL on port skew (0.531 ns func, 0.663 ns shift) and clock-pin slew (174.9 ps, 3 pins); setup +0.039 ns, hold +0.021 ns, DRC, LVS pass | `narrow-late` |
-| Narrow outline, own checks | pass | utilization 55.5%, idle 12.22% (4.242 of 34.714 mW), 98.35% gated, scan shift and four-state pass, IR 0.35% | `narrow-channels` |
+| Narrow outline, own checks | pass | utilization 55.5% (bound 55.5), idle 12.15% (4.214 of 34.672 mW), 98.35% gated, scan shift and four-state pass, no clock net over 8 loads; sign-off IR 0.35% | `narrow-late` |
 | Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved 656.16 um with the edge, same order and layer, on final databases and abstracts | `clean-base-2` against `narrow-channels` |
 | Hand-off views | built and read back | both outlines: GDS, LEF, Liberty (worst gap 37.9 and 38.9 ps, tolerance 40), netlist, SPEF, SDC (within 1.0 and 1.5 ps) | `clean-base-2`, `narrow-channels` |
 
