@@ -7,7 +7,9 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second pass over the plan and the requirements added
 rows S1 to S6, the first routed layout and its sign-off run added S7 to S9,
 the level-1 gates of the shared units added S10 to S12, and the closure of
-the base outline on the layout of run ``eco-clock`` added C1 to C5. Every case below failed on the plan as first written, and the
+the base outline on the layout of run ``eco-clock`` added C1 to C5, and a
+review of the narrow outline's floorplan and clock changes, by reading the
+plan, added N1 to N4. Every case below failed on the plan as first written, and the
 plan was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
@@ -254,4 +256,40 @@ flow step that covers the case.
      - minor
      - The two halves run side by side and both run to the end.
      - CI on a clean clone: 4 min 1 s (commit ``5e27e8f``)
-
+   * - N1
+     - The narrow outline keeps the base's 150 um pin channels (70 um of rows
+       for two jitter-buffer channels that need about 140) and loses 656 um of
+       the centre band. Run ``clean-narrow``: the lower channel filled to 0.81
+       to 0.90 after the clock pass and legalization failed (DPL-0036).
+     - serious
+     - Narrow pin channels of 190 um (110 um of rows); the plan's channel
+       arithmetic is corrected. 220 um was not taken, since it leaves 50 um
+       of rows above and below the block.
+     - legalization after repair at global route, runs ``narrow-channels``
+       and ``release-1``
+   * - N2
+     - The plan had no rule for a slow clock gate output: a gate drives its
+       net alone, and level-1 gates of the narrow outline read up to 2.59 ns
+       at the slow corner on global-route estimates.
+     - moderate
+     - A ``sg13g2_buf_16`` beside each gate over 0.3 ns, and a second clock
+       pass on estimates made again with it in place.
+     - clock stage log and sign-off clock slew of run ``release-1``
+   * - N3
+     - The late round's moves put a register or buffer on a net higher up;
+       on a net with 8 loads that breaks the fanout limit, and the plan did
+       not say that a move is barred there.
+     - minor
+     - The plan states the rule that the script already keeps: a move lands
+       only on a net with fewer than 8 loads, and a copy of a driver only
+       where the net above has room for it.
+     - sign-off fanout and the own clock report of run ``release-1``
+   * - N4
+     - The plan gave the narrow core as 3,354.2 um in its table and
+       3,353.76 um in its text, and the pin window as 0.75 x 46/55 x
+       4,010.4 um without a frame, so a pin's bound could not be checked
+       against the western three quarters of the narrow edge.
+     - minor
+     - One width (core 3,353.76 um, die 3,376.92 um) and the window in die
+       coordinates, 2,515.6 um, inside the narrow edge's 2,532.7 um.
+     - floorplan check of the pins on both final layouts

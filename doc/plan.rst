@@ -336,6 +336,15 @@ Clocks, resets and gating
   then starts from a tree balanced as routed, and the ECO rounds mend only
   what routing and extraction change. The trials behind both steps are in
   the clock-tree trials record.
+- Strong gate outputs. A clock gate cell drives its net alone, and the
+  estimates on global routes gave level-1 gates of the narrow outline up to
+  2.59 ns of output slew at the slow corner. A gate whose output slew is over
+  0.3 ns takes a ``sg13g2_buf_16`` beside it, which then drives the gate's
+  net. The pass's estimates are scaled by corner as the extraction is, and a
+  second pass runs on estimates made again with the first pass's cells in
+  place, because the gate buffers change the branches below them (run
+  ``narrow-channels``: 965 registers more than 0.6 ns late after the first
+  pass, none after the second).
 
 Scan
 ----
@@ -365,13 +374,13 @@ height and takes the width that gives 55% with the same cells.
      - Narrow
    * - core (um)
      - 4,009.9 x 2,007.2
-     - 3,354.2 x 2,007.2
+     - 3,353.8 x 2,007.2
    * - core area (mm2)
      - 8.05
      - 6.73
    * - die (um)
      - 4,033.1 x 2,029.9
-     - 3,377.4 x 2,029.9
+     - 3,376.9 x 2,029.9
    * - macros (mm2)
      - 2.26
      - 2.26
@@ -412,18 +421,19 @@ From west to east:
 The pin channel width comes from the logic it holds. A jitter-buffer channel
 has about 33,000 um2 of cells after synthesis (the area of the unit less its
 SRAM), which at the 60% placement density over the 784 um SRAM edge needs
-about 70 um. Two channels face each pin channel, so 150 um holds both with
-little to spare, and the slot bus and the byte links route over them on the
-upper metals.
+about 70 um of rows, so the two channels that face a pin channel need about
+140 um. The slot bus and the byte links route over them on the upper metals.
 
 The halos take 40 um off each side of a pin channel, so a 150 um channel has
-only 70 um of rows, and in the base outline the rest of the channels' logic
-spills into the wide centre band. The narrow outline has 656 um less of that
+only 70 um of rows, half of what its two channels need, and in the base
+outline the rest of their logic spills into the wide centre band. The narrow outline has 656 um less of that
 band. In run ``clean-narrow`` the clock pass then filled the lower pin
 channel to 0.81 to 0.90 of its rows between x 1,800 and 2,700 um, and
 legalization after repair at global route could not place three cells there
 (DPL-0036). The narrow outline's pin channels are therefore 190 um wide, with
-110 um of rows. The columns are then 1,768 um tall in the 2,007 um core,
+110 um of rows, about 80% of what the two channels need. A channel of 220 um
+would hold them whole, but leaves only 50 um of rows above and below the
+block, and the routed runs at 190 um legalized every cell. The columns are then 1,768 um tall in the 2,007 um core,
 which leaves 80 um of rows above and below the block. At placement the lower
 channel then holds 49% more cells at the same density (0.55 to 0.73 of its
 rows, run ``narrow-channels``).
@@ -431,9 +441,13 @@ rows, run ``narrow-channels``).
 Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
 each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East
 pins are on Metal3. North pins (APB and ``fill_level``) and south pins
-(clocks, resets, scan) are on Metal2, all at x at most 0.75 x 46/55 x 4,010.4 =
-2,515.6 um, the western three quarters of the narrow core's width, so they stay where
-they are in both outlines. 40 west, 84 east, 161 north and 22 south pins.
+(clocks, resets, scan) are on Metal2. The floorplan script and the
+floorplan check hold them to x 2,515.6 um in die coordinates (0.75 x 46/55
+of the base width), and the last north pin stands at x 2,505.6 um. The
+western three quarters of the narrow edge end at x 2,532.7 um of the die
+(0.75 x 3,376.92) and at x 2,526.8 um in terms of the core (11.52 + 0.75 x
+3,353.76), so every north and south pin lies inside them in both outlines
+and keeps its place. 40 west, 84 east, 161 north and 22 south pins.
 
 Power grid. Metal1 follow-pin rails, TopMetal1 straps north to south of 4 um
 width at a 75.6 um pitch over the whole core (the block's supply pins), and
@@ -593,11 +607,18 @@ the third round's extraction:
 - Late registers. A register more than 0.55 ns after the mean (the shift
   limit of 0.6 ns, less the step from estimate to extraction) is moved up
   its clock tree: onto the input net of its clock buffer, onto the net one
-  buffer higher, with its whole buffer onto that net, or through a shorter
-  delay cell in the chain that an earlier round put ahead of it.
+  buffer higher, with its whole buffer onto a net up to eight buffers
+  higher, through a shorter delay cell in the chain that an earlier round
+  put ahead of it, or by a stronger buffer at up to four levels of its
+  branch. A move only lands on a net with fewer than 8 loads, the fanout
+  limit.
 - Slow clock pins. The third round only sizes, so a net whose driver is
   already ``sg13g2_buf_16`` keeps its slow pins. Its buffer is moved among
-  its loads, or the slow pins are split off to a buffer of their own.
+  its loads; the slow pins are split off to a buffer of their own; or they,
+  or every load nearer them than the driver, go to a copy of the driver fed
+  from the driver's own input net and placed among them. A split adds a
+  stage, about 0.2 ns, which broke hold in run ``clean-base-3b``; a copy
+  adds none.
 
 Each clock edit is judged before it is kept. Every net is estimated from
 placement before and after the edit, and the change in each register's
