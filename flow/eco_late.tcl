@@ -380,19 +380,12 @@ proc late_clone {driver pins} {
   return $copy
 }
 
-proc late_unclone {copy net} {
-  set copy_net [[$copy findITerm X] getNet]
-  foreach pin [$copy_net getITerms] {
-    if {[$pin getInst] eq $copy} continue
-    $pin disconnect
-    $pin connect $net
-  }
-  [$copy findITerm A] disconnect
-  [$copy findITerm X] disconnect
-  odb::dbInst_destroy $copy
-  odb::dbNet_destroy $copy_net
+proc late_slew_edit {kind net pins} {
+  if {$kind eq "split"} { return [late_split $net $pins] }
+  return [late_clone [[$net getFirstOutput] getInst] $pins]
 }
 
+# Undoes a split or a copy: its loads go back to the net, and the buffer and its net go.
 proc late_unsplit {buffer net} {
   set split_net [[$buffer findITerm X] getNet]
   foreach pin [$split_net getITerms] {
@@ -699,69 +692,52 @@ dict for {net_name iterms} $slow_nets {
     expr {[lindex [dict get $register_slacks [get_full_name [get_cells -of_objects [late_sta_pin $pin]]]] 2] > 0.25 ? $pin : [continue]}
   }]
   if {[llength $spare] && [llength $spare] < [llength $iterms] && $spare ne $near} { lappend groups $spare }
-  set best {}
-  set best_score $score
-  foreach group $groups {
-    set split_pins $group
-    lassign [late_trial {
-      set split [late_split $net $split_pins]
-    } {
-      late_unsplit $split $net
-    }] trial moves timing
-    puts "  slew: $net_name, [llength $split_pins] pins split off: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
-    if {!$timing || ![late_better $trial $best_score]} continue
-    set best [list split $group $moves]
-    set best_score $trial
-  }
+  set edits [lmap group $groups { list split $group }]
 
-  # Copies of the driver: for the loads nearer the slow pins than the driver, and for the slow
-  # pins alone. The net above takes one more load, so it must have room under the fanout limit.
+  # Copies of the driver: for the slow pins alone, and for the loads nearer them than the
+  # driver. The net above takes one more load, so it must have room under the fanout limit.
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [late_tree_buffer [$driver getInst]] && [[[$driver getInst] findITerm A] getNet] ne "NULL"
       && [late_loads [[[$driver getInst] findITerm A] getNet]] < 8} {
-    set original [$driver getInst]
     lassign [clock_eco_location [lmap pin $iterms { $pin getInst }]] slow_x slow_y
-    lassign [clock_eco_location [list $original]] driver_x driver_y
+    lassign [clock_eco_location [list [$driver getInst]]] driver_x driver_y
     set side {}
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
       lassign [clock_eco_location [list [$pin getInst]]] x y
       if {hypot($x - $slow_x, $y - $slow_y) < hypot($x - $driver_x, $y - $driver_y)} { lappend side $pin }
     }
-    set clone_groups [list $iterms]
-    if {[llength $side] > [llength $iterms] && [llength $side] < [late_loads $net]} { lappend clone_groups $side }
-    foreach group $clone_groups {
-      set clone_pins $group
-      lassign [late_trial {
-        set copy [late_clone $original $clone_pins]
-      } {
-        late_unclone $copy $net
-      }] trial moves timing
-      puts "  slew: $net_name, [llength $clone_pins] pins on a copy of [$original getName]: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
-      if {!$timing || ![late_better $trial $best_score]} continue
-      set best [list clone $group $moves]
-      set best_score $trial
-    }
+    lappend edits [list copy $iterms]
+    if {[llength $side] > [llength $iterms] && [llength $side] < [late_loads $net]} { lappend edits [list copy $side] }
+  }
+  set best {}
+  set best_score $score
+  foreach edit $edits {
+    lassign $edit kind split_pins
+    lassign [late_trial {
+      set split [late_slew_edit $kind $net $split_pins]
+    } {
+      late_unsplit $split $net
+    }] trial moves timing
+    puts "  slew: $net_name, [llength $split_pins] pins, $kind: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+    if {!$timing || ![late_better $trial $best_score]} continue
+    set best [list $edit $moves]
+    set best_score $trial
   }
   if {![llength $best]} {
     estimate_parasitics -placement
     continue
   }
-  lassign $best kind split_pins moves
-  if {$kind eq "clone"} {
-    late_keep {
-      set split [late_clone $original $split_pins]
-    } $moves $best_score
-    dict set rerouted [[[$original findITerm A] getNet] getName] 1
-  } else {
-    late_keep {
-      set split [late_split $net $split_pins]
-    } $moves $best_score
-  }
+  lassign $best edit moves
+  lassign $edit kind split_pins
+  late_keep {
+    set split [late_slew_edit $kind $net $split_pins]
+  } $moves $best_score
+  dict set rerouted [[[$split findITerm A] getNet] getName] 1
   dict set added [$split getName] 1
   dict set rerouted $net_name 1
   dict set rerouted [[[$split findITerm X] getNet] getName] 1
-  puts "  slew: $net_name, kept the $kind of [llength $split_pins] pins ([$split getName])"
+  puts "  slew: $net_name, kept the $kind for [llength $split_pins] pins ([$split getName])"
 }
 puts [format "Late round end (predicted): %d registers outside %.2f ns of the mean, worst %.3f ns; %d clock pins over %.2f ns, worst %.3f ns" \
   [lindex $score 0] [expr {$late_bound * 1e9}] [expr {[lindex $score 1] * 1e9}] [lindex $score 2] $clock_pin_slew_bound [lindex $score 3]]
