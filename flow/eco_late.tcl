@@ -356,36 +356,6 @@ proc late_split {net pins} {
   return [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
 }
 
-# A copy of a slow net's driver, fed from the driver's own input and placed among the given
-# loads, takes them over. Unlike a split it adds no stage, so those loads keep their arrival to
-# within the shorter wire (run clean-base-3b: a split of the serializers of channel 4 from a
-# buffer placed at channel 0 delayed them by a buffer and broke hold by 0.19 ns). Returns the copy.
-set late_clones 0
-proc late_clone {driver pins} {
-  global late_clones
-  set block [ord::get_db_block]
-  while {[$block findInst [set name clock_clone_[incr late_clones]]] ne "NULL"} {}
-  set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm X] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  $copy setLocation {*}[lmap coordinate [clock_eco_location [lmap pin $pins { $pin getInst }]] { expr {round($coordinate * $dbu)} }]
-  $copy setPlacementStatus PLACED
-  return $copy
-}
-
-proc late_slew_edit {kind net pins} {
-  if {$kind eq "split"} { return [late_split $net $pins] }
-  return [late_clone [[$net getFirstOutput] getInst] $pins]
-}
-
-# Undoes a split or a copy: its loads go back to the net, and the buffer and its net go.
 proc late_unsplit {buffer net} {
   set split_net [[$buffer findITerm X] getNet]
   foreach pin [$split_net getITerms] {
@@ -579,17 +549,6 @@ dict for {net_name iterms} $late_nets {
     set above [[[$cell findITerm A] getNet] getFirstOutput]
     set cell [expr {$above ne "NULL" && [late_tree_buffer [$above getInst]] && $cell eq $buffer ? [$above getInst] : ""}]
   }
-  # A stronger tree buffer above the registers brings them earlier without moving a pin, by
-  # its lower delay and the faster edge that it gives the net below (run narrow-late: the five
-  # port registers over the window missed it by 31 ps or less).
-  for {set cell $buffer; set level 0} {$cell ne "" && $level < 4} {incr level} {
-    if {[regexp {^sg13g2_buf_(\d+)$} [[$cell getMaster] getName] -> size] && $size < 16} {
-      set stronger [expr {$size < 4 ? 4 : ($size < 8 ? 8 : 16)}]
-      lappend candidates [list "[$cell getName] as sg13g2_buf_$stronger" swap [[ord::get_db] findMaster sg13g2_buf_$stronger] $cell]
-    }
-    set above [[[$cell findITerm A] getNet] getFirstOutput]
-    set cell [expr {$above ne "NULL" && [late_tree_buffer [$above getInst]] ? [$above getInst] : ""}]
-  }
   set best {}
   set best_score $score
   foreach candidate $candidates {
@@ -692,52 +651,32 @@ dict for {net_name iterms} $slow_nets {
     expr {[lindex [dict get $register_slacks [get_full_name [get_cells -of_objects [late_sta_pin $pin]]]] 2] > 0.25 ? $pin : [continue]}
   }]
   if {[llength $spare] && [llength $spare] < [llength $iterms] && $spare ne $near} { lappend groups $spare }
-  set edits [lmap group $groups { list split $group }]
-
-  # Copies of the driver: for the slow pins alone, and for the loads nearer them than the
-  # driver. The net above takes one more load, so it must have room under the fanout limit.
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [late_tree_buffer [$driver getInst]] && [[[$driver getInst] findITerm A] getNet] ne "NULL"
-      && [late_loads [[[$driver getInst] findITerm A] getNet]] < 8} {
-    lassign [clock_eco_location [lmap pin $iterms { $pin getInst }]] slow_x slow_y
-    lassign [clock_eco_location [list [$driver getInst]]] driver_x driver_y
-    set side {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-      lassign [clock_eco_location [list [$pin getInst]]] x y
-      if {hypot($x - $slow_x, $y - $slow_y) < hypot($x - $driver_x, $y - $driver_y)} { lappend side $pin }
-    }
-    lappend edits [list copy $iterms]
-    if {[llength $side] > [llength $iterms] && [llength $side] < [late_loads $net]} { lappend edits [list copy $side] }
-  }
   set best {}
   set best_score $score
-  foreach edit $edits {
-    lassign $edit kind split_pins
+  foreach group $groups {
+    set split_pins $group
     lassign [late_trial {
-      set split [late_slew_edit $kind $net $split_pins]
+      set split [late_split $net $split_pins]
     } {
       late_unsplit $split $net
     }] trial moves timing
-    puts "  slew: $net_name, [llength $split_pins] pins, $kind: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
+    puts "  slew: $net_name, [llength $split_pins] pins split off: [late_format $trial][expr {$timing ? {} : {; breaks timing}}]"
     if {!$timing || ![late_better $trial $best_score]} continue
-    set best [list $edit $moves]
+    set best [list $group $moves]
     set best_score $trial
   }
   if {![llength $best]} {
     estimate_parasitics -placement
     continue
   }
-  lassign $best edit moves
-  lassign $edit kind split_pins
+  lassign $best split_pins moves
   late_keep {
-    set split [late_slew_edit $kind $net $split_pins]
+    set split [late_split $net $split_pins]
   } $moves $best_score
-  dict set rerouted [[[$split findITerm A] getNet] getName] 1
   dict set added [$split getName] 1
   dict set rerouted $net_name 1
   dict set rerouted [[[$split findITerm X] getNet] getName] 1
-  puts "  slew: $net_name, kept the $kind for [llength $split_pins] pins ([$split getName])"
+  puts "  slew: $net_name, kept the split of [llength $split_pins] pins ([$split getName])"
 }
 puts [format "Late round end (predicted): %d registers outside %.2f ns of the mean, worst %.3f ns; %d clock pins over %.2f ns, worst %.3f ns" \
   [lindex $score 0] [expr {$late_bound * 1e9}] [expr {[lindex $score 1] * 1e9}] [lindex $score 2] $clock_pin_slew_bound [lindex $score 3]]
