@@ -608,17 +608,17 @@ the third round's extraction:
   limit of 0.6 ns, less the step from estimate to extraction) is moved up
   its clock tree: onto the input net of its clock buffer, onto the net one
   buffer higher, with its whole buffer onto a net up to eight buffers
-  higher, through a shorter delay cell in the chain that an earlier round
-  put ahead of it, or by a stronger buffer at up to four levels of its
-  branch. A move only lands on a net with fewer than 8 loads, the fanout
-  limit.
+  higher, or through a shorter delay cell in the chain that an earlier
+  round put ahead of it. A move only lands on a net with fewer than 8
+  loads, the fanout limit.
 - Slow clock pins. The third round only sizes, so a net whose driver is
   already ``sg13g2_buf_16`` keeps its slow pins. Its buffer is moved among
-  its loads; the slow pins are split off to a buffer of their own; or they,
-  or every load nearer them than the driver, go to a copy of the driver fed
-  from the driver's own input net and placed among them. A split adds a
-  stage, about 0.2 ns, which broke hold in run ``clean-base-3b``; a copy
-  adds none.
+  its loads, or the slow pins are split off to a buffer of their own.
+  Copies of the driver fed from its own input net, which add no stage, and
+  stronger buffers above late registers were tried in run ``release-1``:
+  judged on placement estimates they looked better, but once extracted
+  they left both outlines worse, and they were taken out again (runs
+  record of the release).
 
 Each clock edit is judged before it is kept. Every net is estimated from
 placement before and after the edit, and the change in each register's

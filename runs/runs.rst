@@ -216,3 +216,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass
      - 3354 x 2007, 55.5%
+   * - ``release-1``
+     - as ``route-shared-gates``, frozen RTL synthesized again
+     - ``make signoff`` of both outlines, the fourth round with driver copies and stronger buffers (commit ``2df15b2``): base SIGNOFF FAIL on setup (-0.112 ns, 4 endpoints at a jitter-buffer clock gate), port skew 0.586 ns and clock-pin slew 243.2 ps; narrow SIGNOFF OPEN on port skew 0.686 ns and slew 174.9 ps (record of the release runs)
+     - sign-off -0.112 base, +0.039 narrow
+     - 
+     - sign-off +0.041 base, +0.021 narrow
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 4010 x 2007, 46.1%; 3354 x 2007, 55.5%

@@ -36,6 +36,12 @@ shift, and three clock pins read 174.9 ps. Setup, hold, DRC, LVS and IR drop
 pass, and the views of both outlines and the pin comparison pass
 (`runs/narrow_channels.rst`). Its misses stand in `signoff/pending`.
 
+Run `release-1` (`make signoff` of both outlines, `runs/release.rst`)
+tried driver copies and stronger buffers in the fourth ECO round; both
+outlines came out worse once extracted, and the change was taken back. The
+same run showed a setup miss on the rebuilt base outline, -0.112 ns at a
+jitter-buffer clock gate's enable, which the third ECO round leaves.
+
 Release 1.0 is not made: `make signoff` now builds both outlines side by
 side, but no run of it from a clean checkout has been made with the current
 scripts, which changed the clock stage for both outlines after
