@@ -64,6 +64,21 @@ foreach step {1 2} {
 }
 set_case_analysis 0 [get_ports scan_mode]
 
+# SETUP
+# A setup miss that the third round leaves is repaired against its extraction, with the
+# rounds' margin and buffers allowed (run release-1: the third round, which only sizes, went
+# from -0.213 to -0.114 ns at the enable of the clock gate g_channel[6].u_jb/_2807_, launched by
+# u_port.write_first_reg 0.47 ns after the mean and captured 1.0 ns before it, and that miss
+# reached sign-off). A round whose input meets setup is left as it is, so that a met outline
+# keeps the cells and the utilization that the third round gave it.
+set late_setup_input [sta::worst_slack_cmd max]
+if {$late_setup_input < 0} {
+  puts "Setup at the round's input: [format %.3f [expr {$late_setup_input * 1e9}]] ns; repairing"
+  repair_timing -setup -setup_margin [expr {max($SETUP_SLACK_MARGIN, 0.05)}] -skip_pin_swap -repair_tns 100 \
+    -skip_gate_cloning -skip_buffer_removal
+  puts "Setup after repair, new nets unmeasured: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+}
+
 # HOLD
 # A hold miss that the third round's reroute leaves is repaired against its extraction, to a
 # margin that leaves every met path as it is (run narrow-channels: pkt_rx_data[11] to
