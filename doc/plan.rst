@@ -604,6 +604,15 @@ the third round's extraction:
   rules once more, and a net that repair leaves over its limit gets a
   stronger buffer as driver (run ``clean-base-2``: two SRAMs' ``A_DIN[18]``
   at 0.608 ns against 0.595 through all three rounds).
+- Setup. A round whose input misses setup repairs it, with buffers and the
+  rounds' margin of 0.05 ns, before hold. The third round only sizes, and in
+  run ``release-1`` it left -0.114 ns at the enable of a jitter-buffer clock
+  gate: the path's launching register is clocked 0.47 ns after the mean and
+  the gate 1.0 ns before the launch, so the path has 1.0 ns less than a
+  period. An outline whose input meets setup takes no edit here, so its
+  cells and utilization stay as the third round left them (the narrow
+  outline read 55.4987% at sign-off in run ``release-1``, against its limit
+  of 55.5%).
 - Late registers. A register more than 0.55 ns after the mean (the shift
   limit of 0.6 ns, less the step from estimate to extraction) is moved up
   its clock tree: onto the input net of its clock buffer, onto the net one
