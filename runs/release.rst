@@ -4,7 +4,7 @@ Release runs
 Release 1.0 is one ``make signoff`` of both outlines: synthesis once, each
 outline to GDS with its four ECO rounds, the supply feed points, the full
 ``signoff run --record`` and the own checks, then the views of both and the
-pin comparison. Two such runs were made, 7 threads for each outline.
+pin comparison. Three such runs were made, 7 threads for each outline.
 
 - ``release-1``: a clean clone of commit ``27b0c51`` in an empty build
   folder, through synthesis and the third ECO round of both outlines. The
@@ -15,6 +15,12 @@ pin comparison. Two such runs were made, 7 threads for each outline.
   round back to commit ``564a2af``, with a copy of ``release-1``'s build
   folder up to the third round. No input of those stages differs in content
   between the two commits, so ``make signoff`` started at the fourth round.
+  The machine that held it was replaced while both outlines were in their
+  sign-off runs, and its build folder went with it: none of its figures was
+  read, and nothing of it is recorded.
+- ``release-3``: a clean clone of commit ``51eaac9`` in an empty build
+  folder, the whole ``make signoff`` in one go. Its fourth round also
+  repairs a setup miss that the third leaves (below).
 
 The narrow outline's ECO inputs in ``release-1`` equal those of run
 ``narrow-channels`` to the last digit (round 1: -1.854 ns, -89.730 ns,

@@ -225,3 +225,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass
      - 4010 x 2007, 46.1%; 3354 x 2007, 55.5%
+   * - ``release-2``
+     - as ``route-shared-gates``, frozen RTL synthesized again
+     - ``make signoff`` at commit ``999412a`` (the fourth round of commit ``564a2af`` again) on ``release-1``'s build up to the third round; lost with the machine during its sign-off runs, no figure read (record of the release runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
