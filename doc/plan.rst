@@ -604,8 +604,10 @@ the third round's extraction:
   rules once more, and a net that repair leaves over its limit gets a
   stronger buffer as driver (run ``clean-base-2``: two SRAMs' ``A_DIN[18]``
   at 0.608 ns against 0.595 through all three rounds).
-- Setup. A round whose input misses setup repairs it, with buffers and the
-  rounds' margin of 0.05 ns, before hold. The third round only sizes, and in
+- Setup. A round whose input misses setup repairs it by sizing, with the
+  rounds' margin of 0.05 ns, before hold (with buffers allowed, the repair
+  stopped on RSZ-0074 in run ``release-3``: a net whose global route reached
+  one of its two pins after the third round's reroute). The third round only sizes, and in
   run ``release-1`` it left -0.114 ns at the enable of a jitter-buffer clock
   gate: the path's launching register is clocked 0.47 ns after the mean and
   the gate 1.0 ns before the launch, so the path has 1.0 ns less than a

@@ -66,16 +66,19 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # SETUP
 # A setup miss that the third round leaves is repaired against its extraction, with the
-# rounds' margin and buffers allowed (run release-1: the third round, which only sizes, went
-# from -0.213 to -0.114 ns at the enable of the clock gate g_channel[6].u_jb/_2807_, launched by
+# rounds' margin (run release-1: the third round, which only sizes, went from -0.213 to
+# -0.114 ns at the enable of the clock gate g_channel[6].u_jb/_2807_, launched by
 # u_port.write_first_reg 0.47 ns after the mean and captured 1.0 ns before it, and that miss
-# reached sign-off). A round whose input meets setup is left as it is, so that a met outline
-# keeps the cells and the utilization that the third round gave it.
+# reached sign-off). The repair sizes only, as the third round does: with buffers allowed it
+# stopped on RSZ-0074 in run release-3 (net g_channel[6].u_jb/_1227_, whose global route
+# reached one of its two pins after the third round's reroute). A round whose input meets
+# setup is left as it is, so that a met outline keeps the cells and the utilization that the
+# third round gave it.
 set late_setup_input [sta::worst_slack_cmd max]
 if {$late_setup_input < 0} {
   puts "Setup at the round's input: [format %.3f [expr {$late_setup_input * 1e9}]] ns; repairing"
   repair_timing -setup -setup_margin [expr {max($SETUP_SLACK_MARGIN, 0.05)}] -skip_pin_swap -repair_tns 100 \
-    -skip_gate_cloning -skip_buffer_removal
+    -skip_gate_cloning -sequence sizeup
   puts "Setup after repair, new nets unmeasured: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 }
 
