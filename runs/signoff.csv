@@ -3,19 +3,19 @@ cirque_cep-base,bench_cycles,190188
 cirque_cep-base,bench_pkt_rx_peak_pct,100
 cirque_cep-base,bench_pkt_tx_peak_pct,100
 cirque_cep-base,bench_stream_load_pct,12.11
-cirque_cep-base,cell_area_um2,1.44611e+06
+cirque_cep-base,cell_area_um2,1.45196e+06
 cirque_cep-base,core_area_um2,8.04863e+06
 cirque_cep-base,die_area_um2,8.18659e+06
 cirque_cep-base,excepted_endpoints,412
 cirque_cep-base,exceptions,16
-cirque_cep-base,hold_slack_ns,0.044379
+cirque_cep-base,hold_slack_ns,0.045337
 cirque_cep-base,max_delays_ns,30
 cirque_cep-base,period_ns,10
-cirque_cep-base,power_mw,36.2453
-cirque_cep-base,setup_slack_ns,0.051357
+cirque_cep-base,power_mw,36.7079
+cirque_cep-base,setup_slack_ns,0.051464
 cirque_cep-base,synth_cells,54606
 cirque_cep-base,timed_endpoints,78406
-cirque_cep-base,wire_length_um,5.74745e+06
+cirque_cep-base,wire_length_um,5.76906e+06
 cirque_cep-narrow,bench_cycles,190188
 cirque_cep-narrow,bench_pkt_rx_peak_pct,100
 cirque_cep-narrow,bench_pkt_tx_peak_pct,100
