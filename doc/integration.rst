@@ -124,22 +124,22 @@ with its own crossings as sources.
    :header-rows: 1
 
    * - Figure
-     - Base (``clean-base-2``)
-     - Narrow (``narrow-channels``)
+     - Base (``release-3``)
+     - Narrow (``release-3``)
    * - full load, sign-off (eight DS3 channels)
-     - 36.25 mW
-     - 36.56 mW
+     - 36.71 mW
+     - 36.51 mW
    * - full load, own check (standard cells)
-     - 34.39 mW
-     - 34.71 mW
+     - 34.86 mW
+     - 34.67 mW
    * - idle, own check (standard cells; all channels disabled, both clocks running)
-     - 3.59 mW, 10.44% of full load
-     - 4.24 mW, 12.22% of full load
+     - 3.61 mW, 10.37% of full load
+     - 4.21 mW, 12.15% of full load
    * - flops behind clock gates
      - 98.35%
      - 98.35%
    * - static drop, VDD and VSS
-     - 0.35% and 0.13%
+     - 0.33% and 0.15%
      - 0.35% and 0.15%
 
 The two full-load figures differ in what they count. Sign-off's is the whole
@@ -316,14 +316,13 @@ must fail on each.
 Open items
 ----------
 
-The base outline is signed off (run ``clean-base-2``). Its port-register
-skew in func passes by 4 ps (0.496 ns against 0.5 at
-``u_ingress/rx_data[8]_reg``), so a chip that re-times the block with other
-parasitics should expect that register near the limit. Rebuilt with the
-current clock stage, the base misses one clock pin's slew (207.2 ps against
-150, run ``clean-base-3b``). The narrow outline is not signed off: its
+Neither outline is signed off by the release run ``release-3``. The base
+outline's port-register skew in func is 0.561 ns against 0.5, at the output
+registers of the serializers of channels 4 and 5; its clock-pin slew passes
+by 1.4 ps (148.6 ps), so a chip that re-times the block with other
+parasitics should expect those pins near the limit. The narrow outline's
 port-register skew is 0.531 ns in func and 0.663 ns in shift, and three
-clock pins read 174.9 ps (run ``narrow-late``). Its views and the pin
-comparison were built from run ``narrow-channels``, whose pins and outline
-are those of ``narrow-late``. The Liberty models leave out the derate on
-input constraints (see above). The README keeps the current list.
+clock pins read 174.9 ps. The base outline was signed off once, by run
+``clean-base-2``, with an earlier clock stage. The views and the pin
+comparison of both outlines were built from ``release-3``. The Liberty models
+leave out the derate on input constraints (see above). The README keeps the current list.

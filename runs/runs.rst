@@ -234,3 +234,12 @@ Area is the core; utilization counts cells and macros.
      - 
      - 
      - 
+   * - ``release-3``
+     - as ``route-shared-gates``, frozen RTL synthesized again
+     - ``make signoff`` from a clean clone of commit ``51eaac9``; the base outline's fourth round, which now repairs setup left by the third, went on at commit ``5f03afa`` (sizing only) after RSZ-0074: base SIGNOFF FAIL on port skew 0.561 ns (func) and an emptied pending row, OPEN with the rows of commit ``ff6c6e8``; narrow SIGNOFF OPEN with the figures of ``narrow-late``; own checks and views of both pass (record of the release runs)
+     - sign-off +0.051 base, +0.039 narrow
+     - 
+     - sign-off +0.045 base, +0.021 narrow
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 4010 x 2007, 46.15%; 3354 x 2007, 55.50%

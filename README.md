@@ -19,47 +19,41 @@ that decided something.
 
 ## Status
 
-The base outline is **signed off**: its second clean rebuild (run
-`clean-base-2`) gives `SIGNOFF PASS cirque_cep-base: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`, with an empty pending
-list, and its figures are recorded in `runs/signoff.csv`. Setup and hold
-pass in both modes at every corner; port-register skew passes with little
-to spare (0.496 ns against 0.5 in func, 0.573 against 0.6 in shift).
+Release 1.0 is `make signoff` of both outlines from a clean checkout, and
+its latest run, `release-3`, signs off **neither outline**
+(`runs/release.rst`). It ran from a clean clone of commit `51eaac9`; the
+base outline's fourth ECO round stopped there on an OpenROAD error and went
+on at commit `5f03afa`, which changes only that round's setup repair.
 
-The narrow outline is **not signed off**. Run `narrow-channels` (wider pin
-channels, a buffer beside slow clock gates, corner-scaled estimates and a
-second clock pass) takes it to GDS, and run `narrow-late` runs its fourth
-ECO round again with the late round of commit `564a2af`. Its full sign-off
-run gives `SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed;
-failed: clocks`: port-register skew is 0.531 ns in func and 0.663 ns in
-shift, and three clock pins read 174.9 ps. Setup, hold, DRC, LVS and IR drop
-pass, and the views of both outlines and the pin comparison pass
-(`runs/narrow_channels.rst`). Its misses stand in `signoff/pending`.
+- Base: `SIGNOFF FAIL cirque_cep-base (not signed off): 28 passed; failed:
+  clocks`. Port-register skew in func is 0.561 ns against 0.5 at the slow
+  corner (5 of 211 port registers, the serializers' output registers of
+  channels 4 and 5); in shift it passes (0.561 against 0.6). The other item
+  that failed was the pending row for the clock-pin slew, which now passes
+  (148.6 ps against 150): that row was taken out after the run and a row
+  for the port skew put in, so `signoff/pending` now lists the base
+  outline's one miss, and `signoff run --only clocks` on the same database
+  then reads `OPEN` (the full run was not repeated). Setup (+0.051 ns), hold (+0.045 ns), DRC, LVS and IR
+  drop (0.33%) pass.
+- Narrow: `SIGNOFF OPEN cirque_cep-narrow (not signed off): 28 passed;
+  open: clocks`. Port-register skew is 0.531 ns in func and 0.663 ns in
+  shift, and three clock pins read 174.9 ps; these are the figures of run
+  `narrow-late`, and they stand in `signoff/pending`. Setup (+0.039 ns),
+  hold (+0.021 ns), DRC, LVS and IR drop (0.35%) pass.
 
-Run `release-1` (`make signoff` of both outlines, `runs/release.rst`)
-tried driver copies and stronger buffers in the fourth ECO round; both
-outlines came out worse once extracted, and the change was taken back. The
-same run showed a setup miss on the rebuilt base outline, -0.112 ns at a
-jitter-buffer clock gate's enable, which the third ECO round leaves.
-
-Release 1.0 is not made: `make signoff` now builds both outlines side by
-side, but no run of it from a clean checkout has been made with the current
-scripts, which changed the clock stage for both outlines after
-`clean-base-2`.
+The base outline was signed off once, by run `clean-base-2` (`SIGNOFF PASS
+cirque_cep-base: 29 passed`), with the clock stage of its time. The clock
+stage changed for both outlines after it (commit `4eaaf1c`), and no rebuild
+of the base since has passed: `clean-base-3b` missed on one clock pin's
+slew (207.2 ps), `release-1` on setup, port skew and slew, and `release-3`
+on port skew. That sign-off therefore stands for the scripts of
+`clean-base-2` only.
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-Figures below come from run `clean-base-2`: the frozen RTL rebuilt by
-`make signoff` from an empty build folder, 8 threads, with the flow scripts
-of commit `6310cdb` up to the third ECO round (unchanged since) and the
-fourth round of commit `bb035ae`, which `make signoff` ran again from that
-round on after each change to it; then the full `signoff run --record` and
-the own checks, with the configuration of commit `1d9f97c`. A row that names
-another run comes from that run. The record is `runs/clean_base_2.rst`.
-The narrow rows come from runs `narrow-channels` (the flow scripts of commit
-`c08eaa0`, 7 threads, the netlist of `clean-base-2`) and `narrow-late` (the
-same build, its fourth ECO round run again with the late round of commit
-`564a2af`), recorded in `runs/narrow_channels.rst`.
+Figures below come from run `release-3`: the full `signoff run --record` of
+each outline (recorded in `runs/signoff.csv`) and the own checks. A row that
+names another run comes from that run.
 
 The sign-off runs leave out the kit's extra DRC rules (the extra NWell and
 latch-up decks), as a release of over 10,000 cells does: on this 8.2 mm2 die
@@ -74,76 +68,80 @@ balanced again on global routes; it is routed with no router or antenna
 violation, taken through four scripted ECO rounds on the routed database
 (three that mend the clock tree as extracted and repair design rules and
 timing, the last of them by sizing only, and one that repairs design rules
-again and moves, resizes or splits clock cells where an estimate before and
+again, sizes for a setup miss that the third leaves, and moves, resizes or
+splits clock cells where an estimate before and
 after the edit shows that it helps without costing hold or setup) and
 streamed to GDS.
 
 The block is one level: there are no partitions, so the flat timing that
 `signoff` reports is the level's own timing.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Egress stream peak | 100% | 100% | bench `burst` |
-| Ingress stream peak | 100% | 100% | bench `burst` |
-| Eight-DS3 stream load | at most 15% | 12.11% | bench `workload` |
-| Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | every bench run |
-| Bench, coverage, mutants | pass | pass: bench 16 of 16, lines 99.9%, branches 99.5%, mutants 2 of 2 (30 of 30 with the gate bench; 93.3% by the design's bench alone) | sign-off of `clean-base-2` |
-| Gate simulation, equivalence, structure, crossings | pass | pass: 24 of 24, 6 of 6, 7 of 7, 11 of 11 | sign-off of `clean-base-2` |
-| Instances | about 32,000 | 54,606 cells after synthesis (43 candidates); 73,970 placed in the final layout, macros and fill left out | sign-off of `clean-base-2` |
-| Setup and hold, every mode and corner, extracted | met | pass (slack 39 of 39): setup +0.051 ns (func, slow), hold +0.044 ns (fast) | sign-off of `clean-base-2` |
-| Skew at port registers | 0.5 ns func, 0.6 ns shift | pass: 0.496 ns func (`u_ingress/rx_data[8]_reg`), 0.573 ns shift, slow corner | sign-off of `clean-base-2` |
-| Clock-pin slew, typical | at most 150 ps | pass: 134.0 ps | sign-off of `clean-base-2` |
-| Slew, capacitance, fanout | clean | pass: worst slew 0.552 ns against 0.595 (an SRAM input, slow), capacitance and fanout with room | sign-off of `clean-base-2` |
-| Clock insertion, clk_core | balanced | slow 3.196 to 4.080 ns (mean 3.507), fast 1.326 to 1.832 ns (mean 1.467), extracted | own clock report on `clean-base-2` |
-| Routing, antennas | no violation | overflow 0; 0 router and 0 antenna violations after each ECO round; sign-off routing and antenna pass | `clean-base-2` |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.576 to 0.747 ns | own clock report on `clean-base-2` |
-| Base utilization | 46% | 46.1% of the core in cells and macros | sign-off of `clean-base-2` |
-| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | own checks on `clean-base-2` |
-| Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | own check on `clean-base-2` |
-| Idle power ratio | at most 15% | 10.44% (3.592 of 34.393 mW) at the typical corner with sign-off's extraction | own check on `clean-base-2` |
-| Gated flops | at least 85% | 98.35% (12,493 of 12,702) | own check on `clean-base-2` |
-| Static IR drop | at most 2% per rail (block share) | pass: 0.35% | sign-off of `clean-base-2` |
-| DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | sign-off of `clean-base-2` |
-| Narrow outline at 55% | signed off | not signed off: SIGNOFF FAIL on port skew (0.531 ns func, 0.663 ns shift) and clock-pin slew (174.9 ps, 3 pins); setup +0.039 ns, hold +0.021 ns, DRC, LVS pass | `narrow-late` |
-| Narrow outline, own checks | pass | utilization 55.5% (bound 55.5), idle 12.15% (4.214 of 34.672 mW), 98.35% gated, scan shift and four-state pass, no clock net over 8 loads; sign-off IR 0.35% | `narrow-late` |
-| Pins between outlines | west, north, south unmoved | 0 of 223 moved; 84 east pins moved 656.16 um with the edge, same order and layer, on final databases and abstracts | `clean-base-2` against `narrow-channels` |
-| Hand-off views | built and read back | both outlines: GDS, LEF, Liberty (worst gap 37.9 and 38.9 ps, tolerance 40), netlist, SPEF, SDC (within 1.0 and 1.5 ps) | `clean-base-2`, `narrow-channels` |
+| Target | Limit | Base | Narrow | Run |
+|---|---|---|---|---|
+| Signed off | `SIGNOFF PASS` | no: FAIL on port skew (func) and a stale pending row; `--only clocks` with the current rows: OPEN | no: OPEN on port skew and clock-pin slew | sign-off of `release-3` |
+| Egress stream peak | 100% | 100% | 100% | bench `burst` |
+| Ingress stream peak | 100% | 100% | 100% | bench `burst` |
+| Eight-DS3 stream load | at most 15% | 12.11% | 12.11% | bench `workload` |
+| Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | same | every bench run |
+| Bench, coverage, mutants | pass | pass: bench 16 of 16, lines 99.9%, branches 99.5%, mutants 30 of 30 (93.3% by the design's bench alone, run `clean-base-2`) | same | sign-off of `release-3` |
+| Gate simulation, equivalence, structure, crossings | pass | pass: 24 of 24, 6 of 6, 7 of 7, 11 of 11 | same | sign-off of `release-3` |
+| Instances | about 32,000 | 54,606 cells after synthesis (43 candidates); 74,518 placed, macros and fill left out | 76,916 placed | sign-off of `release-3` |
+| Setup and hold, every mode and corner, extracted | met | pass: setup +0.051 ns, hold +0.045 ns | pass: setup +0.039 ns, hold +0.021 ns | sign-off of `release-3` |
+| Skew at port registers, slow | 0.5 ns func, 0.6 ns shift | **fail**: 0.561 ns func (`g_channel[5].u_serializer/line_tx_data_reg`, 5 registers); 0.561 ns shift passes | **fail**: 0.531 ns func (`u_ingress/rx_data[16]_reg`, 5 registers), 0.663 ns shift (6 registers) | sign-off of `release-3` |
+| Clock-pin slew, typical | at most 150 ps | pass: 148.6 ps | **fail**: 174.9 ps, 3 pins | sign-off of `release-3` |
+| Slew, capacitance, fanout | clean | pass: worst slew 0.525 ns against 0.595 (an SRAM input, slow) | pass: 0.578 ns against 0.595 | sign-off of `release-3` |
+| Clock insertion, clk_core | balanced | slow 3.212 to 4.062 ns (mean 3.500), fast 1.354 to 1.838 ns (mean 1.469), extracted | slow 3.028 to 4.009 ns (mean 3.346), fast 1.270 to 1.708 ns (mean 1.404) | own clock report on `release-3` |
+| Routing, antennas | no violation | overflow 0; 0 router and 0 antenna violations after each ECO round; sign-off routing and antenna pass | same | `release-3` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.607 to 0.750 ns | 8 of 8: 0.600 to 0.755 ns | own clock report on `release-3` |
+| Utilization | base 46%, narrow 55% +- 0.5 | 46.15% | 55.50% (55.4975) | sign-off of `release-3` |
+| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | same chains; shift passes | own checks on `release-3` |
+| Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | pass: 400 cycles, 0 unknown samples | own check on `release-3` |
+| Idle power ratio | at most 15% | 10.37% (3.613 of 34.859 mW) at the typical corner with sign-off's extraction | 12.15% (4.214 of 34.672 mW) | own check on `release-3` |
+| Gated flops | at least 85% | 98.35% (12,493 of 12,702) | 98.35% (12,493 of 12,702) | own check on `release-3` |
+| Static IR drop | at most 2% per rail (block share) | pass: 0.33% | pass: 0.35% | sign-off of `release-3` |
+| DRC, LVS | clean | DRC pass (3 of 3, main deck; the extra rules not run, see above); LVS 11 of 11 | same | sign-off of `release-3` |
+| Pins between outlines | west, north, south unmoved | final databases and abstracts: 0 of 223 west, north and south pins moved; 84 east pins moved 656.16 um with the edge, same order and layer | | `release-3` |
+| Hand-off views | built and read back | GDS, LEF, Liberty at three corners (worst gap 28.1 ps against the block, tolerance 40), netlist, SPEF, SDC per mode (within 1.1 ps), each read back: pass | same views, pass: Liberty within 38.9 ps (tolerance 40), SDC within 1.7 ps | `release-3` |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
 run `route-pipelined`; the narrow core keeps the height at 3,353.8 um width
 (55%). The plan's floorplan section gives the derivation. The final layout
-of `clean-base-2` fills 46.1% of the base core; `eco-clock` filled 46.6%, and
-the shared tie cells and the smaller clock ECO took the difference.
+of `release-3` fills 46.15% of the base core and 55.50% of the narrow one
+(55.4975%, against the bound of 55.5%).
 
 What is closed: the specification, the reference model and its tests, the
 Murphi models of the slot protocol, the whole RTL at full size (frozen), the
 design's bench and the gate bench, with coverage and mutants in CI, the flow
 to GDS with its own checks and four ECO rounds, the supply feed points, idle
 power and clock gating, scan, routing, the hand-off views and their
-read-back (`make views` on both outlines), the pin comparison between the
-outlines, and the base outline's sign-off.
+read-back (`make views` on both outlines), and the pin comparison between
+the outlines. In run `release-3` every sign-off check but `clocks` passes
+on both outlines.
 
 What is open:
 
+- the base outline's sign-off: the output registers of the serializers of
+  channels 4 and 5 are clocked 0.56 ns after the mean (0.5 allowed in
+  func). Every move of the late round that would bring them up their clock
+  tree leaves a path of their own at -0.047 ns or worse, so the round keeps
+  none (`runs/release.rst`);
 - the narrow outline's sign-off: 5 ingress port registers and 6 registers
   in all (channel 4's reset stage among them) remain late after the late
   round, whose moves stop where hold would break, and three clock pins are
   slow on a net that spans channel 5's jitter buffer and line slice. The
   cause is delay cells and buffers of the clock passes that read early on
   estimates and late once extracted (`runs/narrow_channels.rst`). Its
-  utilization, 55.50%, is at the edge of its 55% +- 0.5 bound;
+  utilization, 55.4975%, is at the edge of its 55% +- 0.5 bound;
 - release 1.0: one `make signoff` of both outlines from a clean checkout,
-  with the views and the pin comparison, must end with both signed off;
-- the base outline rebuilt with the current scripts (run `clean-base-3b`)
-  misses sign-off on one clock pin, 207.2 ps against 150 at
-  `g_channel[0].u_serializer/line_tx_data_reg`, on a buffer of the clock
-  pass that drives the serializers of channels 0 and 4; the late round's
-  edits there would have broken hold. Its port skew improved to 0.358 ns in
-  func and 0.508 ns in shift. The base sign-off above stands for the
-  scripts of `clean-base-2`;
-- the base outline's port-register skew passes by 4 ps in func; the late
-  round could not move the ingress registers further without breaking hold.
+  with the views and the pin comparison, must end with both signed off.
+  `release-3` came closest, and needed the base outline's fourth round run
+  again after an OpenROAD error (`RSZ-0074`) in its first version of the
+  setup repair;
+- the clock-pin slew and the late registers move from build to build: the
+  base outline read 134.0 ps (`clean-base-2`), 207.2 ps (`clean-base-3b`),
+  243.2 ps (`release-1`) and 148.6 ps (`release-3`) with small changes of
+  the scripts, so a pass by 1.4 ps, as in `release-3`, is no margin.
 
 Known weaknesses, found by reasoning or by the checks and not yet mended:
 the three mutants that survived the design's bench (the counters' hold
