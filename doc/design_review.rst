@@ -266,7 +266,7 @@ flow step that covers the case.
        arithmetic is corrected. 220 um was not taken, since it leaves 50 um
        of rows above and below the block.
      - legalization after repair at global route, runs ``narrow-channels``
-       and ``release-2``
+       and ``release-3``
    * - N2
      - The plan had no rule for a slow clock gate output: a gate drives its
        net alone, and level-1 gates of the narrow outline read up to 2.59 ns
@@ -274,7 +274,7 @@ flow step that covers the case.
      - moderate
      - A ``sg13g2_buf_16`` beside each gate over 0.3 ns, and a second clock
        pass on estimates made again with it in place.
-     - clock stage log and sign-off clock slew of run ``release-2``
+     - clock stage log and sign-off clock slew of run ``release-3``
    * - N3
      - The late round's moves put a register or buffer on a net higher up;
        on a net with 8 loads that breaks the fanout limit, and the plan did
@@ -282,7 +282,7 @@ flow step that covers the case.
      - minor
      - The plan states the rule that the script already keeps: a move lands
        only on a net with fewer than 8 loads.
-     - sign-off fanout and the own clock report of run ``release-2``
+     - sign-off fanout and the own clock report of run ``release-3``
    * - N4
      - The plan gave the narrow core as 3,354.2 um in its table and
        3,353.76 um in its text, and the pin window as 0.75 x 46/55 x
