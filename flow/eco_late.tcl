@@ -620,6 +620,119 @@ dict for {net_name iterms} $late_nets {
   puts "  late: $net_name, kept $label"
 }
 
+# LATE REGISTERS ALONE
+# The edits above move every late register of a net together, and the smallest of them moves
+# it by a whole tree buffer. The output registers of the serializers of channels 4 and 5 were
+# left 0.56 ns after the mean in func (run release-3), because each of those edits took them
+# 0.3 ns or more earlier together with the registers beside them, whose paths lacked the
+# slack. A register still late is therefore tried alone on each nearby leaf net that hangs
+# from the same clock gate or port, arrives earlier and has a load to spare, and the best such
+# move is kept, judged as the edits above. A register with a slow clock pin is tried the same
+# way on nets that arrive within 0.1 ns of it and are not slow themselves (run release-3,
+# narrow: three pins of channel 5's jitter buffer at 174.9 ps on a buffer that also drives its
+# line slice, where every split broke hold).
+set single_reach 120.0          ;# um from the register to the nearest load of the new net
+
+# The net that a leaf net's tree buffers hang from: a clock gate's output or the clock port's.
+proc late_branch_root {net} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![late_tree_buffer [$driver getInst]]} { return [$net getName] }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Leaf nets of the tree: root, loads, and the register clock pins on them.
+set leaf_nets {}
+set leaf_root {}
+dict for {pin arrival} $extracted_arrivals {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set name [$net getName]
+  if {![dict exists $leaf_root $name]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![late_tree_buffer [$driver getInst]]} {
+      dict set leaf_root $name ""
+    } else {
+      dict set leaf_root $name [late_branch_root $net]
+    }
+  }
+  if {[dict get $leaf_root $name] ne ""} { dict lappend leaf_nets $name $pin }
+}
+set means [lindex $score 4]
+set still_late {}
+dict for {pin arrival} $extracted_arrivals {
+  set excess [expr {$arrival - [dict get $means $::late_clock($pin)] - $::late_bound_of($pin)}]
+  if {$excess > 0} { lappend still_late [list $pin $excess] }
+}
+set slow_alone {}
+dict for {pin slew} $extracted_slews {
+  if {$slew <= $clock_pin_slew_bound || ![dict exists $extracted_arrivals $pin]} continue
+  if {[lsearch -exact -index 0 $still_late $pin] >= 0} continue
+  lappend slow_alone [list $pin 0.0]
+}
+puts "Registers late after the net edits: [llength $still_late], with slow clock pins: [llength $slow_alone]"
+set dbu [$block getDbUnitsPerMicron]
+foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone] {
+  lassign $entry pin excess
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  if {![dict exists $leaf_root [$old_net getName]] || [late_loads $old_net] <= 1} continue
+  set root [dict get $leaf_root [$old_net getName]]
+  if {$root eq ""} continue
+  set arrival [dict get $extracted_arrivals $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set choices {}
+  dict for {name pins} $leaf_nets {
+    if {$name eq [$old_net getName] || [dict get $leaf_root $name] ne $root || ![llength $pins]} continue
+    set net [$block findNet $name]
+    if {[late_loads $net] >= 8} continue
+    set earlier [expr {$arrival - [tcl::mathop::+ {*}[lmap other $pins { dict get $extracted_arrivals $other }]] / [llength $pins]}]
+    if {$excess > 0} {
+      if {$earlier < 0.03e-9 || $earlier > $excess + 0.25e-9} continue
+    } else {
+      if {abs($earlier) > 0.1e-9} continue
+      if {[tcl::mathfunc::max {*}[lmap other $pins { late_get $extracted_slews $other }]] > $clock_pin_slew_bound - 0.01} continue
+    }
+    set distance 1e9
+    foreach other $pins {
+      lassign [[[sta::sta_to_db_pin $other] getInst] getLocation] ox oy
+      set distance [expr {min($distance, (abs($ox - $x) + abs($oy - $y)) / double($dbu))}]
+    }
+    if {$distance > $single_reach} continue
+    lappend choices [list $net $distance $earlier]
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![llength $choices]} {
+    puts [format "  alone: %s, %.3f ns beyond, no nearby net of its branch to try" $name [expr {$excess * 1e9}]]
+    continue
+  }
+  set best {}
+  set best_score $score
+  foreach choice [lrange [lsort -real -index 1 $choices] 0 5] {
+    lassign $choice net distance earlier
+    set edits [list [list $iterm $old_net $net]]
+    lassign [late_trial { late_apply $edits } { late_undo $edits }] trial moves timing
+    puts [format "  alone: %s onto %s (%.0f um, %.3f ns earlier): %s%s" $name [$net getName] $distance [expr {$earlier * 1e9}] \
+      [late_format $trial] [expr {$timing ? {} : {; breaks timing}}]]
+    if {!$timing || ![late_better $trial $best_score]} continue
+    set best [list $edits $moves]
+    set best_score $trial
+  }
+  if {![llength $best]} continue
+  lassign $best edits moves
+  late_keep { late_apply $edits } $moves $best_score
+  lassign [lindex $edits 0] moved_pin from to
+  dict set moved [[$moved_pin getInst] getName] 1
+  dict set rerouted [$from getName] 1
+  dict set rerouted [$to getName] 1
+  dict set leaf_nets [$to getName] [concat [dict get $leaf_nets [$to getName]] [list $pin]]
+  dict set leaf_nets [$from getName] [lsearch -all -inline -not -exact [dict get $leaf_nets [$from getName]] $pin]
+  set means [lindex $score 4]
+  puts "  alone: $name, kept the move onto [$to getName]"
+}
+
 # SLOW CLOCK PINS
 # The third round only sizes, so a net whose driver is already the largest buffer keeps its slow
 # pins (run clean-base-2: g_channel[5].u_jb/u_slot_state.open_accepted_reg at 0.252 ns, slow
