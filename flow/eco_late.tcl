@@ -673,6 +673,16 @@ dict for {pin slew} $extracted_slews {
   lappend slow_alone [list $pin 0.0]
 }
 puts "Registers late after the net edits: [llength $still_late], with slow clock pins: [llength $slow_alone]"
+
+# A move adds a load to a net that may have no slow pin yet, and judged against 0.14 ns almost
+# every move of a serializer's output register added one or two slow pins (run release-3 with
+# this section, base). These moves are judged against 0.16 ns, which reads about 120 ps at the
+# typical corner where sign-off's limit of 150 ps applies; a slow pin that they move must
+# land on a net with no pin over 0.13 ns.
+set rounds_slew_bound $clock_pin_slew_bound
+set target_slew_bound [expr {$clock_pin_slew_bound - 0.01}]
+set clock_pin_slew_bound 0.16
+set score [late_score $extracted_arrivals $extracted_slews]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone] {
   lassign $entry pin excess
@@ -693,7 +703,7 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
       if {$earlier < 0.03e-9 || $earlier > $excess + 0.25e-9} continue
     } else {
       if {abs($earlier) > 0.1e-9} continue
-      if {[tcl::mathfunc::max {*}[lmap other $pins { late_get $extracted_slews $other }]] > $clock_pin_slew_bound - 0.01} continue
+      if {[tcl::mathfunc::max {*}[lmap other $pins { late_get $extracted_slews $other }]] > $target_slew_bound} continue
     }
     set distance 1e9
     foreach other $pins {
@@ -732,6 +742,8 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
   set means [lindex $score 4]
   puts "  alone: $name, kept the move onto [$to getName]"
 }
+set clock_pin_slew_bound $rounds_slew_bound
+set score [late_score $extracted_arrivals $extracted_slews]
 
 # SLOW CLOCK PINS
 # The third round only sizes, so a net whose driver is already the largest buffer keeps its slow
