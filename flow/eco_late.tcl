@@ -723,16 +723,42 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
   foreach choice [lrange [lsort -real -index 1 $choices] 0 5] {
     lassign $choice net distance earlier
     set edits [list [list $iterm $old_net $net]]
-    lassign [late_trial { late_apply $edits } { late_undo $edits }] trial moves timing
-    puts [format "  alone: %s onto %s (%.0f um, %.3f ns earlier): %s%s" $name [$net getName] $distance [expr {$earlier * 1e9}] \
-      [late_format $trial] [expr {$timing ? {} : {; breaks timing}}]]
-    if {!$timing || ![late_better $trial $best_score]} continue
-    set best [list $edits $moves]
-    set best_score $trial
+    # The new net's driver also one size up, since a load added to a net that was near the
+    # bound made its other pins slow (run release-3 with this section, base: three serializer
+    # registers onto clock_eco_net19845 raised the slow pins from 6 to 9).
+    set driver [[$net getFirstOutput] getInst]
+    set driver_master [$driver getMaster]
+    set variants [list ""]
+    if {[regexp {^sg13g2_buf_(\d+)$} [$driver_master getName] -> size] && $size < 16} {
+      lappend variants [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+    }
+    foreach variant $variants {
+      if {$variant eq ""} {
+        lassign [late_trial { late_apply $edits } { late_undo $edits }] trial moves timing
+        set label ""
+      } else {
+        lassign [late_trial {
+          late_apply $edits
+          $driver swapMaster $variant
+        } {
+          $driver swapMaster $driver_master
+          late_undo $edits
+        }] trial moves timing
+        set label ", [$driver getName] as [$variant getName]"
+      }
+      puts [format "  alone: %s onto %s (%.0f um, %.3f ns earlier)%s: %s%s" $name [$net getName] $distance [expr {$earlier * 1e9}] \
+        $label [late_format $trial] [expr {$timing ? {} : {; breaks timing}}]]
+      if {!$timing || ![late_better $trial $best_score]} continue
+      set best [list $edits $moves $driver $variant $label]
+      set best_score $trial
+    }
   }
   if {![llength $best]} continue
-  lassign $best edits moves
-  late_keep { late_apply $edits } $moves $best_score
+  lassign $best edits moves driver variant label
+  late_keep {
+    late_apply $edits
+    if {$variant ne ""} { $driver swapMaster $variant }
+  } $moves $best_score
   lassign [lindex $edits 0] moved_pin from to
   dict set moved [[$moved_pin getInst] getName] 1
   dict set rerouted [$from getName] 1
@@ -740,7 +766,7 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
   dict set leaf_nets [$to getName] [concat [dict get $leaf_nets [$to getName]] [list $pin]]
   dict set leaf_nets [$from getName] [lsearch -all -inline -not -exact [dict get $leaf_nets [$from getName]] $pin]
   set means [lindex $score 4]
-  puts "  alone: $name, kept the move onto [$to getName]"
+  puts "  alone: $name, kept the move onto [$to getName]$label"
 }
 set clock_pin_slew_bound $rounds_slew_bound
 set score [late_score $extracted_arrivals $extracted_slews]
