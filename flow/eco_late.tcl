@@ -732,10 +732,23 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
     if {[regexp {^sg13g2_buf_(\d+)$} [$driver_master getName] -> size] && $size < 16} {
       lappend variants [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
     }
+    # A delay cell drives little, so the register also gets a buffer of its own on that net
+    # (run release-3 with this section, base: the only nets near the serializers of channels 4
+    # and 5 that arrive early enough are driven by sg13g2_dlygate4sd3_1).
+    if {[string match sg13g2_dlygate* [$driver_master getName]]} { lappend variants split }
     foreach variant $variants {
       if {$variant eq ""} {
         lassign [late_trial { late_apply $edits } { late_undo $edits }] trial moves timing
         set label ""
+      } elseif {$variant eq "split"} {
+        lassign [late_trial {
+          late_apply $edits
+          set split [late_split $net [list $iterm]]
+        } {
+          late_unsplit $split $net
+          late_undo $edits
+        }] trial moves timing
+        set label ", split off to a buffer of its own"
       } else {
         lassign [late_trial {
           late_apply $edits
@@ -757,12 +770,24 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
   lassign $best edits moves driver variant label
   late_keep {
     late_apply $edits
-    if {$variant ne ""} { $driver swapMaster $variant }
+    if {$variant eq "split"} {
+      set split [late_split $net [list $iterm]]
+    } elseif {$variant ne ""} {
+      $driver swapMaster $variant
+    }
   } $moves $best_score
   lassign [lindex $edits 0] moved_pin from to
   dict set moved [[$moved_pin getInst] getName] 1
   dict set rerouted [$from getName] 1
   dict set rerouted [$to getName] 1
+  if {$variant eq "split"} {
+    # the new buffer's net joins the leaf nets, so that the next late register can share it
+    set to [[$split findITerm X] getNet]
+    dict set added [$split getName] 1
+    dict set rerouted [$to getName] 1
+    dict set leaf_root [$to getName] [dict get $leaf_root [$from getName]]
+    dict set leaf_nets [$to getName] {}
+  }
   dict set leaf_nets [$to getName] [concat [dict get $leaf_nets [$to getName]] [list $pin]]
   dict set leaf_nets [$from getName] [lsearch -all -inline -not -exact [dict get $leaf_nets [$from getName]] $pin]
   set means [lindex $score 4]
