@@ -622,6 +622,19 @@ the third round's extraction:
   higher, or through a shorter delay cell in the chain that an earlier
   round put ahead of it. A move only lands on a net with fewer than 8
   loads, the fanout limit.
+- Late registers alone. Those edits move every late register of a net
+  together, by a whole tree buffer or delay step (0.3 ns or more). In run
+  ``release-3`` that left the output registers of the serializers of
+  channels 4 and 5 0.56 ns after the mean, since their net-mates' paths
+  lacked the slack for such a step. A register that is still late is
+  therefore tried alone on each leaf net within 120 um that hangs from the
+  same clock gate or port, arrives earlier, and has a load to spare: as it
+  is, with the net's buffer one size up, or, where a delay cell drives the
+  net, split off to a buffer of its own that later registers may share. A
+  register with a slow clock pin is tried the same way on nets within
+  0.1 ns of its arrival. These moves are judged against 0.16 ns of slew at
+  the slow corner, about 120 ps at the typical corner where sign-off holds
+  150 ps.
 - Slow clock pins. The third round only sizes, so a net whose driver is
   already ``sg13g2_buf_16`` keeps its slow pins. Its buffer is moved among
   its loads, or the slow pins are split off to a buffer of their own.

@@ -741,8 +741,10 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
         lassign [late_trial { late_apply $edits } { late_undo $edits }] trial moves timing
         set label ""
       } elseif {$variant eq "split"} {
+        # estimated between the two edits, or the insertion stops on stale estimates (EST-0104)
         lassign [late_trial {
           late_apply $edits
+          estimate_parasitics -placement
           set split [late_split $net [list $iterm]]
         } {
           late_unsplit $split $net
@@ -771,6 +773,7 @@ foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone
   late_keep {
     late_apply $edits
     if {$variant eq "split"} {
+      estimate_parasitics -placement
       set split [late_split $net [list $iterm]]
     } elseif {$variant ne ""} {
       $driver swapMaster $variant
