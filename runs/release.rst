@@ -4,7 +4,7 @@ Release runs
 Release 1.0 is one ``make signoff`` of both outlines: synthesis once, each
 outline to GDS with its four ECO rounds, the supply feed points, the full
 ``signoff run --record`` and the own checks, then the views of both and the
-pin comparison. Three such runs were made, 7 threads for each outline.
+pin comparison. Four such runs were made, 7 threads for each outline.
 
 - ``release-1``: a clean clone of commit ``27b0c51`` in an empty build
   folder, through synthesis and the third ECO round of both outlines. The
@@ -21,6 +21,10 @@ pin comparison. Three such runs were made, 7 threads for each outline.
 - ``release-3``: a clean clone of commit ``51eaac9`` in an empty build
   folder, the whole ``make signoff`` in one go. Its fourth round also
   repairs a setup miss that the third leaves (below).
+- ``release-4``: a clean clone of commit ``7392a2c`` in an empty build
+  folder, brought to commit ``9d99d8f`` before its fourth round (those
+  commits change only ``flow/eco_late.tcl`` and the plan), ``make signoff``
+  started again from that round after the first attempt stopped (below).
 
 The narrow outline's ECO inputs in ``release-1`` equal those of run
 ``narrow-channels`` to the last digit (round 1: -1.854 ns, -89.730 ns,
@@ -252,8 +256,97 @@ abstracts: none of the 223 west, north and south pins moved, and the 84 east
 pins moved 656.16 um with the edge, in the same order and on the same
 layers.
 
+Run ``release-4``
+-----------------
+
+The fourth round of this run also moves a register that is still late, or
+has a slow clock pin, alone onto a nearby leaf net of its own clock branch
+(plan, ECO rounds). Its first version stopped at the round's first split
+with ``[ERROR EST-0104] inconsistent parasitics state``, since the
+insertion followed the move with no estimate between them. The make was
+stopped in both outlines, the estimate was added (commit ``9d99d8f``), and
+``make signoff`` was started again in the same folder, from the fourth
+round as the content stamps decide.
+
+The build did not repeat ``release-3``. The synthesized netlists differ only
+in their source-path attributes and the floorplan's DEF is the same, but
+global placement ended at another point (legalized HPWL 3,549,196 um
+against 3,551,580 in the base outline), and every later figure differs. The
+cause was not found. Round inputs, in ns::
+
+    base    round 1  -2.062 WNS  -59.098 TNS  -0.126 hold   (release-3: -2.291, -68.328, -0.137)
+    base    round 4  -0.312 WNS   -1.414 TNS  +0.042 hold   (release-3: -0.114, -0.327, +0.045)
+    narrow  round 1  -2.162 WNS  -76.469 TNS  -0.732 hold   (release-3: -1.854, -89.730, -0.194)
+    narrow  round 4  +0.052 WNS   +0.000 TNS  +0.028 hold   (release-3: +0.046, 0, -0.038)
+
+In this build the net edits of the fourth round left no late register in
+either outline, so the single-register moves served only slow clock pins
+(2 kept in the base outline, 4 in the narrow one). The moves aimed at in
+``release-3``'s base build (the serializer output registers of channels 4
+and 5) were tried there on a copy of its third round's database: the
+output register of channel 5 moved 0.215 ns earlier on the estimates, and
+the others found no nearby net that could take them until the split onto a
+delay cell's net was added, which that copy did not reach before the
+session's time ran out. It is not known whether the moves would have
+brought ``release-3``'s base outline into the window.
+
+Sign-off printed::
+
+    cirque_cep-base
+      FAIL  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.33537 ns (at least 0), u_control/register_access_reg/Q to u_control/u_bridge.held_read_data[23]_reg/D; 8 of 27115 endpoints miss, by 1.528 ns in all
+      FAIL  clocks       14 of 17 items passed
+        fail slew/func/typ_1p20V_25C: 344.45 ps (at most 150), g_channel[0].u_serializer/pb_credit_reg/CLK; 1 of 12703 pins over
+        fail pending/port_skew/*: nothing fails under the pending row cirque_cep-base:clocks:port_skew/*: remove the row
+    Killed
+    cirque_cep-narrow
+      FAIL  electrical   13 of 19 items passed
+        fail fanout/func/slow_1p08V_125C: 1 pins over; worst g_channel[3].u_jb/_1641_/Y 9 (at most 8)
+      FAIL  clocks       14 of 17 items passed
+        fail pending/port_skew/*: nothing fails under the pending row cirque_cep-narrow:clocks:port_skew/*: remove the row
+        fail slew/func/typ_1p20V_25C: 170.61 ps (at most 150), g_channel[5].u_jb/active_q_reg/CLK; 2 of 12703 pins over
+    SIGNOFF FAIL cirque_cep-narrow (not signed off): 27 passed; failed: clocks, electrical
+
+The base outline's sign-off was ended by the kernel's out-of-memory killer
+(a 11.8 GB python3 process) while both outlines' sign-off runs and own
+checks ran side by side, so it printed no verdict, and its checks after
+``sdc`` (DRC, LVS and IR drop among them) did not report. Port-register
+skew passed in both outlines and both modes; the pending rows for it were
+taken out, and rows were added for the base outline's setup and slew and
+the narrow outline's fanout (``signoff/pending``). The narrow outline
+passed setup, hold, DRC, LVS and IR drop.
+
+.. list-table:: Own checks and views of ``release-4``
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Narrow
+   * - four-state, scan shift
+     - pass, pass
+     - pass, pass
+   * - idle ratio, typical, sign-off's extraction
+     - 11.58% (4.048 mW)
+     - 11.07% (3.802 mW)
+   * - flops behind clock gates
+     - 98.35%
+     - 98.35%
+   * - final floorplan
+     - pass, utilization 0.461
+     - pass, utilization 0.554
+   * - views: Liberty model gap (tolerance 40 ps), hand-off constraints gap
+     - 32.1 ps, 1.1 ps, pass
+     - 38.1 ps, 0.6 ps, pass
+   * - pin comparison
+     - pass: 0 of 223 west, north and south pins moved, 84 east pins moved 656.16 um
+     -
+
+The base idle figure rests on the base sign-off's typical extraction, which
+was written before the run was killed.
+
 What was not run
 ----------------
 
 The kit's extra DRC rules were left out of the sign-off runs, as in every
 earlier run (README). ``release-1`` has no own checks and no views.
+``release-4``'s base sign-off ended before its layout checks (above).

@@ -243,3 +243,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass
      - 4010 x 2007, 46.15%; 3354 x 2007, 55.50%
+   * - ``release-4``
+     - as ``route-shared-gates``, frozen RTL synthesized again
+     - ``make signoff`` from a clean clone of commit ``7392a2c``, the fourth round of commit ``9d99d8f`` (single-register moves); placement did not repeat ``release-3``: base setup -0.335 ns and clock-pin slew 344.5 ps, sign-off killed for memory before its layout checks; narrow SIGNOFF FAIL on fanout 9 and slew 170.6 ps; port skew passes in both; own checks and views of both pass (record of the release runs)
+     - sign-off -0.335 base, narrow met
+     - -1.528 base (8 endpoints)
+     - met in both
+     - 0
+     - 0 (router); narrow sign-off DRC pass, base not reported
+     - 4010 x 2007, 46.1%; 3354 x 2007, 55.4%

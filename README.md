@@ -20,26 +20,26 @@ that decided something.
 ## Status
 
 Release 1.0 is `make signoff` of both outlines from a clean checkout, and
-its latest run, `release-3`, signs off **neither outline**
-(`runs/release.rst`). It ran from a clean clone of commit `51eaac9`; the
-base outline's fourth ECO round stopped there on an OpenROAD error and went
-on at commit `5f03afa`, which changes only that round's setup repair.
+its latest run, `release-4`, signs off **neither outline**
+(`runs/release.rst`). It ran from a clean clone of commit `7392a2c`, with
+the fourth ECO round of commit `9d99d8f` (`make signoff` was started again
+from that round after its first version stopped on EST-0104). Its placement
+did not repeat `release-3` (the cause was not found), so its figures differ
+from that run's in every stage.
 
-- Base: `SIGNOFF FAIL cirque_cep-base (not signed off): 28 passed; failed:
-  clocks`. Port-register skew in func is 0.561 ns against 0.5 at the slow
-  corner (5 of 211 port registers, the serializers' output registers of
-  channels 4 and 5); in shift it passes (0.561 against 0.6). The other item
-  that failed was the pending row for the clock-pin slew, which now passes
-  (148.6 ps against 150): that row was taken out after the run and a row
-  for the port skew put in, so `signoff/pending` now lists the base
-  outline's one miss, and `signoff run --only clocks` on the same database
-  then reads `OPEN` (the full run was not repeated). Setup (+0.051 ns), hold (+0.045 ns), DRC, LVS and IR
-  drop (0.33%) pass.
-- Narrow: `SIGNOFF OPEN cirque_cep-narrow (not signed off): 28 passed;
-  open: clocks`. Port-register skew is 0.531 ns in func and 0.663 ns in
-  shift, and three clock pins read 174.9 ps; these are the figures of run
-  `narrow-late`, and they stand in `signoff/pending`. Setup (+0.039 ns),
-  hold (+0.021 ns), DRC, LVS and IR drop (0.35%) pass.
+- Base: setup misses by -0.335 ns (8 endpoints into the APB bridge's read
+  data) and one clock pin reads 344.5 ps against 150. The sign-off run was
+  ended by the out-of-memory killer after its timing checks, so it printed
+  no verdict, and DRC, LVS and IR drop did not report in this run. Port
+  skew and hold pass.
+- Narrow: `SIGNOFF FAIL cirque_cep-narrow (not signed off): 27 passed;
+  failed: clocks, electrical`. One net has a fanout of 9 against 8, and two
+  clock pins read 170.6 ps (pending). Port skew now passes in both modes,
+  and setup, hold, DRC, LVS and IR drop pass.
+
+`signoff/pending` lists those misses with their figures. In `release-3`
+the base outline missed only on port skew (0.561 ns), and the narrow one
+on port skew and slew.
 
 The base outline was signed off once, by run `clean-base-2` (`SIGNOFF PASS
 cirque_cep-base: 29 passed`), with the clock stage of its time. The clock
@@ -51,7 +51,7 @@ on port skew. That sign-off therefore stands for the scripts of
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-Figures below come from run `release-3`: the full `signoff run --record` of
+The table keeps the figures of run `release-3`, the latest run whose sign-off finished in both outlines; `release-4`'s are in its record, and `signoff/pending` follows `release-4`. Figures below come from run `release-3`: the full `signoff run --record` of
 each outline (recorded in `runs/signoff.csv`) and the own checks. A row that
 names another run comes from that run.
 
@@ -78,7 +78,7 @@ The block is one level: there are no partitions, so the flat timing that
 
 | Target | Limit | Base | Narrow | Run |
 |---|---|---|---|---|
-| Signed off | `SIGNOFF PASS` | no: FAIL on port skew (func) and a stale pending row; `--only clocks` with the current rows: OPEN | no: OPEN on port skew and clock-pin slew | sign-off of `release-3` |
+| Signed off | `SIGNOFF PASS` | no: FAIL on port skew (func) and a stale pending row | no: OPEN on port skew and clock-pin slew | sign-off of `release-3` |
 | Egress stream peak | 100% | 100% | 100% | bench `burst` |
 | Ingress stream peak | 100% | 100% | 100% | bench `burst` |
 | Eight-DS3 stream load | at most 15% | 12.11% | 12.11% | bench `workload` |
