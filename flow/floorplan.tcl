@@ -25,7 +25,11 @@ foreach inst [$block getInsts] {
   incr gate_count
 }
 puts "Clock gates joined to $SCAN_ENABLE_PORT: $gate_count"
-foreach net [lsort -unique $tie_nets] {
+# The nets go by name: their handles are memory addresses, whose order changes from run to run,
+# and the order of deletion decides which database slots the new tie cells of repair_tie_fanout
+# take, and with it the order in which global placement sums (run release-4's placement differed
+# from release-3's through this alone).
+foreach net [lmap name [lsort -unique [lmap net $tie_nets { $net getName }]] { $block findNet $name }] {
   if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} continue
   foreach pin [$net getITerms] {
     odb::dbInst_destroy [$pin getInst]
