@@ -5,7 +5,7 @@ OUTLINE ?= base
 SIGNOFF ?= signoff
 CONFIG := signoff/cirque_cep.toml
 
-.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff signoff-outline power-sources own-checks own-check-cases final-check clock-check clock-check-case clean views
+.PHONY: all test test-function ci-flow bench vectors model-test place route final early check image signoff signoff-outline power-sources own-checks own-check-cases final-check clock-check clock-check-case clean views signoff-run
 
 all: place
 
@@ -66,30 +66,43 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --early $(flow_work)/7_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# From a clean checkout: synthesis once, then both outlines side by side, each to GDS with its
-# ECO rounds, the supply feed points, the full sign-off run and the own checks; then the views
-# of both and the pin comparison. Every step runs even when an earlier one fails, and the
-# target fails if any did. Each outline's log is build/signoff_OUTLINE.log.
+# From a clean checkout: synthesis once, then both outlines side by side through the flow to GDS
+# with their ECO rounds and the supply feed points (logs build/flow_OUTLINE.log). The full
+# sign-off runs then come one after the other, base first, with the base's own checks beside the
+# narrow sign-off, and the narrow's own checks last (logs build/signoff_OUTLINE.log and
+# build/own_checks_OUTLINE.log): in run release-4 the two sign-offs and the own checks side by
+# side ran the 47 GB machine out of memory and the base sign-off was killed before its layout
+# checks. Then the views of both and the pin comparison. Every step runs even when an earlier
+# one fails, and the target fails if any did.
 RELEASE_THREADS ?= 7
 
 signoff: flow-synth
 	status=0; \
 	jobs=""; \
 	for outline in base narrow; do \
-	  $(MAKE) signoff-outline OUTLINE=$$outline THREADS=$(RELEASE_THREADS) > build/signoff_$$outline.log 2>&1 & \
+	  $(MAKE) final power-sources OUTLINE=$$outline THREADS=$(RELEASE_THREADS) > build/flow_$$outline.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
+	$(MAKE) signoff-run OUTLINE=base > build/signoff_base.log 2>&1 || status=1; \
+	$(MAKE) own-checks OUTLINE=base > build/own_checks_base.log 2>&1 & checks=$$!; \
+	$(MAKE) signoff-run OUTLINE=narrow > build/signoff_narrow.log 2>&1 || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) own-checks OUTLINE=narrow > build/own_checks_narrow.log 2>&1 || status=1; \
 	for outline in base narrow; do \
-	  grep -h "SIGNOFF\|^make.*Error" build/signoff_$$outline.log; \
+	  grep -h "SIGNOFF\|^make.*Error" build/flow_$$outline.log build/signoff_$$outline.log build/own_checks_$$outline.log; \
 	  $(MAKE) views OUTLINE=$$outline || status=1; \
 	done; \
 	$(MAKE) views-compare-pins || status=1; \
 	exit $$status
 
+# The full sign-off run of one outline, on its final database, recorded in runs/signoff.csv.
+signoff-run: final power-sources
+	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --record --out build/signoff/$(OUTLINE)
+
 signoff-outline: final power-sources
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --record --out build/signoff/$(OUTLINE) || status=1; \
+	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -183,8 +183,9 @@ for `make model` only, Rumur.
 | `make early` | `signoff --early` on the placed database |
 | `make route`, `make final` | clock tree, a clock pass on global routes, and routing; four ECO rounds on the routed database (three with a clock pass, the last for design rules, late registers and slow clock pins); final database, netlist, GDS and picture |
 | `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
-| `make signoff` | from a clean checkout: synthesis once, then both outlines side by side (7 threads each, logs in `build/signoff_base.log` and `build/signoff_narrow.log`), each through the flow to GDS, the feed points, the full `signoff run` and the own checks; then the views of both and the pin comparison |
-| `make signoff-outline` | the same for `OUTLINE` alone |
+| `make signoff` | from a clean checkout: synthesis once, then both outlines side by side (7 threads each, logs `build/flow_base.log` and `build/flow_narrow.log`) through the flow to GDS and the feed points; then the full `signoff run` of the base, the narrow's beside the base's own checks, and the narrow's own checks (logs `build/signoff_OUTLINE.log`, `build/own_checks_OUTLINE.log`); then the views of both and the pin comparison |
+| `make signoff-run` | the full `signoff run` of `OUTLINE` alone, recorded in `runs/signoff.csv` |
+| `make signoff-outline` | the flow to GDS, the feed points, the full `signoff run` and the own checks for `OUTLINE` alone |
 | `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report |
 | `make own-check-cases` | the bad cases of the own checks, each of which must fail |
 | `make clock-check-case` | the clock report on a copy of the final database with one clock net over 8 loads, which must fail |
