@@ -604,6 +604,20 @@ the third round's extraction:
   rules once more, and a net that repair leaves over its limit gets a
   stronger buffer as driver (run ``clean-base-2``: two SRAMs' ``A_DIN[18]``
   at 0.608 ns against 0.595 through all three rounds).
+- Fanout. A signal net that the repair leaves over Liberty's fanout limit
+  of 8 (run ``release-4``, narrow: ``g_channel[3].u_jb/_1641_/Y`` drove 9
+  loads from the second round on, though each round's repair reported it)
+  keeps on its driver the loads with the least setup slack, and the others
+  go behind ``sg13g2_buf_4`` buffers of at most 8 loads, each among its
+  loads.
+- New buffers. The buffers that the round's repair and the fanout step put
+  in have no extracted wire, and the setup repair reads their nets as pin
+  loads alone. In run ``release-4`` the base's repair put an
+  ``sg13g2_buf_2`` on a 0.226 pF net and the path through it missed setup
+  by 0.335 ns at sign-off, where the repair had read +0.065 ns. Each new
+  buffer is therefore read on wires estimated from placement and goes one
+  size up while its output has less than 0.1 ns of setup slack; the
+  extraction is then read again.
 - Setup. A round whose input misses setup repairs it by sizing, with the
   rounds' margin of 0.05 ns, before hold (with buffers allowed, the repair
   stopped on RSZ-0074 in run ``release-3``: a net whose global route reached
@@ -637,12 +651,26 @@ the third round's extraction:
   150 ps.
 - Slow clock pins. The third round only sizes, so a net whose driver is
   already ``sg13g2_buf_16`` keeps its slow pins. Its buffer is moved among
-  its loads, or the slow pins are split off to a buffer of their own.
-  Copies of the driver fed from its own input net, which add no stage, and
-  stronger buffers above late registers were tried in run ``release-1``:
-  judged on placement estimates they looked better, but once extracted
-  they left both outlines worse, and they were taken out again (runs
-  record of the release).
+  its loads; where the loads lie in two groups 100 um or more apart, the
+  buffer gets a clone; otherwise the slow pins are split off to a buffer of
+  their own. Copies of the driver fed from its own input net and placed at
+  the middle of the slow pins, and stronger buffers above late registers,
+  were tried in run ``release-1``: judged on placement estimates they
+  looked better, but once extracted they left both outlines worse, and
+  they were taken out again (runs record of the release). The copy read no
+  better even on the estimate there, because the slow pins lay at both
+  ends of the net and the copy between them. The worst slow pin at
+  sign-off in runs ``release-3`` (narrow) and ``release-4`` (both outlines)
+  was on such a net: one buffer driving registers of two units far apart
+  (channel 5's jitter buffer and line slice, 1,350 um, in both narrow
+  runs; channel 0's and channel 4's serializers, 2,000 um, in the base),
+  left so by the clock passes. The clone
+  therefore cuts the loads at the widest gap along the longer side of
+  their box, puts a second cell of the driver's kind on the driver's input
+  net among one group and moves the driver among the other, so that every
+  register keeps one stage; both ways round are judged, and the net's
+  antenna diodes, placed along its old route, are taken off it for the
+  antenna repair after the reroute to place again.
 
 Each clock edit is judged before it is kept. Every net is estimated from
 placement before and after the edit, and the change in each register's

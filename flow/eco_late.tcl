@@ -64,6 +64,93 @@ foreach step {1 2} {
 }
 set_case_analysis 0 [get_ports scan_mode]
 
+# FANOUT
+# A signal net that the repair leaves over Liberty's fanout limit of 8 (run release-4, narrow:
+# g_channel[3].u_jb/_1641_/Y, sg13g2_nor2_2, drove 9 loads from the second round on, and
+# repair_design reported it in each round and left it) keeps on its driver the loads with the
+# least setup slack, and the others go behind buffers of 8 loads at most, each placed among its
+# loads. Antenna diodes are no fanout, as sign-off counts them.
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $pin
+  }
+  if {[llength $loads] <= 8} continue
+  set buffers 1
+  while {8 - $buffers + 8 * $buffers < [llength $loads]} { incr buffers }
+  set keyed {}
+  foreach pin $loads {
+    set name [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
+    set slack [get_property [get_pins $name] slack_max]
+    # in ns; a load on no timed path reads empty
+    if {![string is double -strict $slack]} { set slack 1e9 }
+    lappend keyed [list $slack $name $pin]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set kept [expr {8 - $buffers}]
+  set moved [lsort -integer -index 0 [lmap entry [lrange $keyed $kept end] {
+    list [lindex [[[lindex $entry 2] getInst] getLocation] 0] {*}$entry
+  }]]
+  set net_name [string map {\\ {}} [$net getName]]
+  puts [format "  fanout: %s, %d loads; %d kept, least setup slack of the others %.3f ns" $net_name [llength $loads] $kept \
+    [tcl::mathfunc::min {*}[lmap entry $moved { lindex $entry 1 }]]]
+  for {set first 0} {$first < [llength $moved]} {incr first 8} {
+    set group [lrange $moved $first [expr {$first + 7}]]
+    set xs 0.0
+    set ys 0.0
+    foreach entry $group {
+      lassign [[[lindex $entry 3] getInst] getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins [get_pins [lmap entry $group { lindex $entry 2 }]] \
+      -location [list [expr {$xs / [llength $group] / $dbu}] [expr {$ys / [llength $group] / $dbu}]] \
+      -buffer_name fanout_split -net_name fanout_split_net
+    incr fanout_buffers
+  }
+}
+puts "Fanout: $fanout_buffers buffers inserted"
+
+# NEW BUFFERS
+# The buffers that this round's repair and the fanout step put in have no extracted wire, and
+# the setup repair below reads their nets as pin loads alone (run release-4, base: fanout20343,
+# sg13g2_buf_2, put in by this round's repair for fanout, drove 0.226 pF with 0.716 ns of slew
+# at sign-off, and the path through it from u_control/register_access_reg to
+# u_bridge.held_read_data[23] missed setup by 0.335 ns where the repair had read +0.065 ns).
+# They are read on wires estimated from placement, and one whose output has less than
+# 0.1 ns of setup slack goes one size up, to sg13g2_buf_16 at most; then the extraction is
+# read again for what follows.
+set new_buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} { lappend new_buffers $inst }
+}
+if {[llength $new_buffers]} {
+  estimate_parasitics -placement
+  puts [format "New buffers: %d, worst setup slack on estimated wires %.3f ns" [llength $new_buffers] [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  foreach step {1 2 3} {
+    set sized 0
+    foreach inst $new_buffers {
+      regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size
+      if {$size >= 16} continue
+      set slack [get_property [get_pins [string map {\\ {}} [$inst getName]]/X] slack_max]
+      if {![string is double -strict $slack] || $slack >= 0.1} continue
+      set stronger [dict get {1 2 2 4 4 8 8 16} $size]
+      puts [format "  new buffer: %s, %.3f ns of slack, sg13g2_buf_%d to sg13g2_buf_%d" [$inst getName] $slack $size $stronger]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+      incr sized
+    }
+    if {!$sized} break
+    estimate_parasitics -placement
+  }
+  puts [format "New buffers sized: worst setup slack on estimated wires %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  read_corner_spefs $::env(EXTRACT_SPEF)
+}
+
 # SETUP
 # A setup miss that the third round leaves is repaired against its extraction, with the
 # rounds' margin (run release-1: the third round, which only sizes, went from -0.213 to
@@ -385,6 +472,87 @@ proc late_unsplit {buffer net} {
   [$buffer findITerm X] disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $split_net
+}
+
+# A slow net whose loads lie in two groups far apart gets a clone of its buffer: a second cell
+# of the same kind on the same input net, among the far group, while the buffer moves among the
+# near one. Every register keeps one buffer stage, so that its arrival moves by a wire's delay
+# where a split adds a stage (run release-4, narrow: clock_eco22242, sg13g2_buf_16, drove two
+# registers of channel 5's jitter buffer and two of its line slice 1,370 um apart, 0.222 ns of
+# slew at the slow corner; moved among them it left 0.190 ns, and each split delayed the
+# registers by 0.16 ns or more and broke hold). The net's antenna diodes, placed along its old
+# route, are taken off it, or the new routes would still reach them; the antenna repair after
+# the reroute adds what the new routes need. Returns the groups, split at the widest gap along
+# the longer side of the loads' box, and the gap in um.
+proc late_clone_groups {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $pin
+  }
+  if {[llength $loads] < 2} { return {} }
+  set xs [lmap pin $loads { lindex [[$pin getInst] getLocation] 0 }]
+  set ys [lmap pin $loads { lindex [[$pin getInst] getLocation] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap pin $loads { list [lindex [[$pin getInst] getLocation] $axis] $pin }]]
+  set gap -1
+  set cut 1
+  for {set i 1} {$i < [llength $keyed]} {incr i} {
+    set width [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
+    if {$width > $gap} { set gap $width; set cut $i }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] { lindex $entry 1 }] \
+    [lmap entry [lrange $keyed $cut end] { lindex $entry 1 }] [expr {$gap / double($dbu)}]]
+}
+
+# Applies a clone: the buffer among the pins near, its clone among the pins far. Returns the
+# clone, the buffer's old place and the antenna diodes taken off the net.
+proc late_clone {net near far} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  set diodes {}
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    $pin disconnect
+    lappend diodes $pin
+  }
+  set index 0
+  while {[$block findInst clock_clone$index] ne "NULL" || [$block findNet clock_clone_net$index] ne "NULL"} { incr index }
+  set clone [odb::dbInst_create $block [$driver getMaster] clock_clone$index]
+  set clone_net [odb::dbNet_create $block clock_clone_net$index]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm X] connect $clone_net
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $clone_net
+  }
+  lassign [clock_eco_location [lmap pin $far { $pin getInst }]] x y
+  $clone setOrient [$driver getOrient]
+  $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $clone setPlacementStatus PLACED
+  set old_place [$driver getLocation]
+  lassign [clock_eco_location [lmap pin $near { $pin getInst }]] x y
+  $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  return [list $clone $old_place $diodes]
+}
+
+proc late_unclone {net clone old_place diodes} {
+  set clone_net [[$clone findITerm X] getNet]
+  foreach pin [$clone_net getITerms] {
+    if {[$pin getInst] eq $clone} continue
+    $pin disconnect
+    $pin connect $net
+  }
+  [$clone findITerm A] disconnect
+  [$clone findITerm X] disconnect
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_net
+  [[$net getFirstOutput] getInst] setLocation {*}$old_place
+  foreach pin $diodes { $pin connect $net }
 }
 
 # Slack is read before the first estimate replaces the extraction.
@@ -836,6 +1004,42 @@ dict for {net_name iterms} $slow_nets {
       puts "  slew: $net_name, kept the move of [$mover getName]"
       set iterms [lmap pin $iterms { expr {[dict get $extracted_slews [late_sta_pin $pin]] > $clock_pin_slew_bound ? $pin : [continue]} }]
       if {![llength $iterms]} continue
+    }
+  }
+  # Clones, with either group on the clone, where the groups lie 100 um or more apart; a kept
+  # clone ends the net's edits.
+  set driver [$net getFirstOutput]
+  set groups [expr {$driver ne "NULL" && [late_tree_buffer [$driver getInst]] ? [late_clone_groups $net] : {}}]
+  if {[llength $groups] && [lindex $groups 2] >= 100} {
+    lassign $groups first second gap
+    set best {}
+    set best_score $score
+    foreach {near far} [list $first $second $second $first] {
+      lassign [late_trial {
+        set cloned [late_clone $net $near $far]
+      } {
+        late_unclone $net {*}$cloned
+      }] trial moves timing
+      puts [format "  slew: %s, [llength $far] of [llength [concat $near $far]] loads to a clone of [[$driver getInst] getName] (%.0f um apart): %s%s" \
+        $net_name $gap [late_format $trial] [expr {$timing ? {} : {; breaks timing}}]]
+      if {!$timing || ![late_better $trial $best_score]} continue
+      set best [list $near $far $moves]
+      set best_score $trial
+    }
+    if {[llength $best]} {
+      lassign $best near far moves
+      late_keep {
+        set cloned [late_clone $net $near $far]
+      } $moves $best_score
+      lassign $cloned clone old_place diodes
+      foreach pin $diodes { odb::dbInst_destroy [$pin getInst] }
+      dict set relocated [[$driver getInst] getName] 1
+      dict set rerouted $net_name 1
+      puts "  slew: $net_name, kept the clone [$clone getName] of [[$driver getInst] getName], [llength $diodes] antenna diodes removed"
+      # a pin still slow is now on one of two nets, which the splits below do not take apart
+      continue
+    } else {
+      estimate_parasitics -placement
     }
   }
   # Splits: every slow pin; only the pins near the limit (0.18 ns here reads about 140 ps at
