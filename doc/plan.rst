@@ -668,9 +668,14 @@ the third round's extraction:
   therefore cuts the loads at the widest gap along the longer side of
   their box, puts a second cell of the driver's kind on the driver's input
   net among one group and moves the driver among the other, so that every
-  register keeps one stage; both ways round are judged, and the net's
-  antenna diodes, placed along its old route, are taken off it for the
-  antenna repair after the reroute to place again.
+  register keeps one stage. The clone is fed beside the driver, or one
+  buffer higher, with either group on it: the buffers above such a net are
+  often a delay chain stacked at one spot, and a clone fed beside its
+  driver delayed its group by 0.13 to 0.33 ns through the longer input
+  wire, which broke hold or the window (a trial of the round on
+  ``release-4``'s third-round databases). The net's antenna diodes, placed
+  along its old route, are taken off it for the antenna repair after the
+  reroute to place again.
 
 Each clock edit is judged before it is kept. Every net is estimated from
 placement before and after the edit, and the change in each register's

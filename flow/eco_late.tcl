@@ -482,7 +482,11 @@ proc late_unsplit {buffer net} {
 # slew at the slow corner; moved among them it left 0.190 ns, and each split delayed the
 # registers by 0.16 ns or more and broke hold). The net's antenna diodes, placed along its old
 # route, are taken off it, or the new routes would still reach them; the antenna repair after
-# the reroute adds what the new routes need. Returns the groups, split at the widest gap along
+# the reroute adds what the new routes need. The clone may also be fed one buffer higher, from
+# the input net of the buffer that drives the buffer's input, which takes a stage's delay off its
+# group: the buffers above such a net are often a delay chain stacked at one spot, and a clone
+# fed beside its buffer delayed its group by 0.13 to 0.33 ns through the longer input wire, and
+# broke hold or the window (trial of this round on release-4's third-round databases). Returns the groups, split at the widest gap along
 # the longer side of the loads' box, and the gap in um.
 proc late_clone_groups {net} {
   set loads {}
@@ -508,11 +512,11 @@ proc late_clone_groups {net} {
 
 # Applies a clone: the buffer among the pins near, its clone among the pins far. Returns the
 # clone, the buffer's old place and the antenna diodes taken off the net.
-proc late_clone {net near far} {
+proc late_clone {net near far {input ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set driver [[$net getFirstOutput] getInst]
-  set input [[$driver findITerm A] getNet]
+  if {$input eq ""} { set input [[$driver findITerm A] getNet] }
   set diodes {}
   foreach pin [$net getITerms] {
     if {[[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
@@ -1006,30 +1010,38 @@ dict for {net_name iterms} $slow_nets {
       if {![llength $iterms]} continue
     }
   }
-  # Clones, with either group on the clone, where the groups lie 100 um or more apart; a kept
-  # clone ends the net's edits.
+  # Clones, where the groups lie 100 um or more apart; a kept clone ends the net's edits.
   set driver [$net getFirstOutput]
   set groups [expr {$driver ne "NULL" && [late_tree_buffer [$driver getInst]] ? [late_clone_groups $net] : {}}]
   if {[llength $groups] && [lindex $groups 2] >= 100} {
     lassign $groups first second gap
     set best {}
     set best_score $score
-    foreach {near far} [list $first $second $second $first] {
+    # fed beside the buffer the two ways round are the same edit; fed higher they differ
+    set input [[[$driver getInst] findITerm A] getNet]
+    set choices [list [list $first $second $input]]
+    set upper [$input getFirstOutput]
+    if {$upper ne "NULL" && [late_tree_buffer [$upper getInst]] && [[[$upper getInst] findITerm A] getNet] ne "NULL"} {
+      set higher [[[$upper getInst] findITerm A] getNet]
+      lappend choices [list $first $second $higher] [list $second $first $higher]
+    }
+    foreach choice $choices {
+      lassign $choice near far source
       lassign [late_trial {
-        set cloned [late_clone $net $near $far]
+        set cloned [late_clone $net $near $far $source]
       } {
         late_unclone $net {*}$cloned
       }] trial moves timing
-      puts [format "  slew: %s, [llength $far] of [llength [concat $near $far]] loads to a clone of [[$driver getInst] getName] (%.0f um apart): %s%s" \
+      puts [format "  slew: %s, [llength $far] of [llength [concat $near $far]] loads to a clone of [[$driver getInst] getName] on [$source getName] (%.0f um apart): %s%s" \
         $net_name $gap [late_format $trial] [expr {$timing ? {} : {; breaks timing}}]]
       if {!$timing || ![late_better $trial $best_score]} continue
-      set best [list $near $far $moves]
+      set best [list $near $far $source $moves]
       set best_score $trial
     }
     if {[llength $best]} {
-      lassign $best near far moves
+      lassign $best near far source moves
       late_keep {
-        set cloned [late_clone $net $near $far]
+        set cloned [late_clone $net $near $far $source]
       } $moves $best_score
       lassign $cloned clone old_place diodes
       foreach pin $diodes { odb::dbInst_destroy [$pin getInst] }
