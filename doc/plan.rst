@@ -651,31 +651,34 @@ the third round's extraction:
   150 ps.
 - Slow clock pins. The third round only sizes, so a net whose driver is
   already ``sg13g2_buf_16`` keeps its slow pins. Its buffer is moved among
-  its loads; where the loads lie in two groups 100 um or more apart, the
-  buffer gets a clone; otherwise the slow pins are split off to a buffer of
-  their own. Copies of the driver fed from its own input net and placed at
-  the middle of the slow pins, and stronger buffers above late registers,
-  were tried in run ``release-1``: judged on placement estimates they
-  looked better, but once extracted they left both outlines worse, and
-  they were taken out again (runs record of the release). The copy read no
-  better even on the estimate there, because the slow pins lay at both
-  ends of the net and the copy between them. The worst slow pin at
-  sign-off in runs ``release-3`` (narrow) and ``release-4`` (both outlines)
-  was on such a net: one buffer driving registers of two units far apart
-  (channel 5's jitter buffer and line slice, 1,350 um, in both narrow
-  runs; channel 0's and channel 4's serializers, 2,000 um, in the base),
-  left so by the clock passes. The clone
-  therefore cuts the loads at the widest gap along the longer side of
+  its loads, kept at once if that mends every slow pin of the net, and
+  otherwise only when no clone or split below is kept (run ``release-4``,
+  narrow: such a move read 0.190 ns at the worst pin against 0.222 but was
+  dropped, and the net reached sign-off at 170.6 ps). Where the loads lie in
+  two groups 100 um or more apart, the buffer gets a clone; otherwise the
+  slow pins are split off to a buffer of their own. Copies of the driver fed
+  from its own input net and placed at the middle of the slow pins, and
+  stronger buffers above late registers, were tried in run ``release-1``:
+  judged on placement estimates they looked better, but once extracted they
+  left both outlines worse, and they were taken out again (runs record of
+  the release). The copy read no better even on the estimate there, because
+  the slow pins lay at both ends of the net and the copy between them. The
+  worst slow pin at sign-off in runs ``release-3`` (narrow) and
+  ``release-4`` (both outlines) was on such a net: one buffer driving
+  registers of two units far apart (channel 5's jitter buffer and line
+  slice, 1,350 um, in both narrow runs; channel 0's and channel 4's
+  serializers, 2,000 um, in the base), left so by the clock passes. The
+  clone therefore cuts the loads at the widest gap along the longer side of
   their box, puts a second cell of the driver's kind on the driver's input
   net among one group and moves the driver among the other, so that every
   register keeps one stage. The clone is fed beside the driver, or one
   buffer higher, with either group on it: the buffers above such a net are
-  often a delay chain stacked at one spot, and a clone fed beside its
-  driver delayed its group by 0.13 to 0.33 ns through the longer input
-  wire, which broke hold or the window (a trial of the round on
-  ``release-4``'s third-round databases). The net's antenna diodes, placed
-  along its old route, are taken off it for the antenna repair after the
-  reroute to place again.
+  often a delay chain stacked at one spot, and a clone fed beside its driver
+  delayed its group by 0.13 to 0.33 ns through the longer input wire, which
+  broke hold or the window (a trial of the round on ``release-4``'s
+  third-round databases). The net's antenna diodes, placed along its old
+  route, are taken off it for the antenna repair after the reroute to place
+  again.
 
 Each clock edit is judged before it is kept. Every net is estimated from
 placement before and after the edit, and the change in each register's

@@ -992,6 +992,7 @@ dict for {net_name iterms} $slow_nets {
   # First the net's buffer is moved to the middle of its loads, which shortens the longest
   # wire and adds no cell; then the slow pins are split off.
   set driver [$net getFirstOutput]
+  set fallback {}
   if {$driver ne "NULL" && [late_tree_buffer [$driver getInst]]} {
     set mover [$driver getInst]
     set old_place [$mover getLocation]
@@ -1012,6 +1013,8 @@ dict for {net_name iterms} $slow_nets {
       puts "  slew: $net_name, kept the move of [$mover getName]"
       set iterms [lmap pin $iterms { expr {[dict get $extracted_slews [late_sta_pin $pin]] > $clock_pin_slew_bound ? $pin : [continue]} }]
       if {![llength $iterms]} continue
+    } elseif {$timing && [late_better $trial $score]} {
+      set fallback [list $mover $new_place $moves $trial]
     }
   }
   # Clones, where the groups lie 100 um or more apart; a kept clone ends the net's edits.
@@ -1082,8 +1085,19 @@ dict for {net_name iterms} $slow_nets {
     set best [list $group $moves]
     set best_score $trial
   }
+  # A move that mends some slow pins and no other edit of the net is kept after all (run
+  # release-4, narrow: clock_eco22242 among its loads read 0.190 ns at the worst pin against
+  # 0.222, but mended 2 of 5, and every clone and split of its net broke timing, so the net
+  # reached sign-off as it was, at 170.6 ps).
   if {![llength $best]} {
-    estimate_parasitics -placement
+    if {[llength $fallback]} {
+      lassign $fallback mover new_place moves trial
+      late_keep { $mover setLocation {*}$new_place } $moves $trial
+      dict set relocated [$mover getName] 1
+      puts "  slew: $net_name, kept the move of [$mover getName], as no clone or split was kept"
+    } else {
+      estimate_parasitics -placement
+    }
     continue
   }
   lassign $best split_pins moves
