@@ -549,16 +549,7 @@ proc late_clone {net near far {input ""}} {
 }
 
 proc late_unclone {net clone old_place diodes} {
-  set clone_net [[$clone findITerm X] getNet]
-  foreach pin [$clone_net getITerms] {
-    if {[$pin getInst] eq $clone} continue
-    $pin disconnect
-    $pin connect $net
-  }
-  [$clone findITerm A] disconnect
-  [$clone findITerm X] disconnect
-  odb::dbInst_destroy $clone
-  odb::dbNet_destroy $clone_net
+  late_unsplit $clone $net
   [[$net getFirstOutput] getInst] setLocation {*}$old_place
   foreach pin $diodes { $pin connect $net }
 }
