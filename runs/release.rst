@@ -28,7 +28,9 @@ pin comparison. Four such runs were made, 7 threads for each outline.
 
 The narrow outline's ECO inputs in ``release-1`` equal those of run
 ``narrow-channels`` to the last digit (round 1: -1.854 ns, -89.730 ns,
--0.194 ns hold), so the flow repeats itself at a pinned thread count.
+-0.194 ns hold), so the flow repeated itself at a pinned thread count
+there; ``release-4`` did not, for a cause found in ``release-5``'s record
+below.
 
 Stages
 ------
@@ -272,7 +274,8 @@ The build did not repeat ``release-3``. The synthesized netlists differ only
 in their source-path attributes and the floorplan's DEF is the same, but
 global placement ended at another point (legalized HPWL 3,549,196 um
 against 3,551,580 in the base outline), and every later figure differs. The
-cause was not found. Round inputs, in ns::
+cause was not found in this run; it is in the floorplan script (``release-5``
+below). Round inputs, in ns::
 
     base    round 1  -2.062 WNS  -59.098 TNS  -0.126 hold   (release-3: -2.291, -68.328, -0.137)
     base    round 4  -0.312 WNS   -1.414 TNS  +0.042 hold   (release-3: -0.114, -0.327, +0.045)
@@ -343,6 +346,61 @@ passed setup, hold, DRC, LVS and IR drop.
 
 The base idle figure rests on the base sign-off's typical extraction, which
 was written before the run was killed.
+
+Run ``release-5``
+-----------------
+
+Why ``release-4``'s placement differed. The floorplan script joins every
+clock gate's test enable to ``scan_en`` and deletes the tie nets that fed
+them, in the order of ``lsort -unique`` over the nets' handles. Those
+handles are memory addresses, so the order changed from run to run, and
+with it the database slots that ``repair_tie_fanout`` gave its new tie
+cells: the floorplans of ``release-3`` and ``release-4`` list three tie
+cells and two nets in another order, their DEFs (sorted by name) are the
+same. Global placement sums in database order, and its first iteration
+read 8.941536e+06 um in ``release-3`` and 8.941535e+06 in ``release-4``.
+Global placement itself repeated: ``release-4``'s database placed with 7, 7
+and 1 threads gave the same 392 iterations and HPWL 2.406120e+06 each time,
+and ``release-3``'s database gave its own figure (2.405994e+06). Three
+floorplans of one synthesized netlist by the old script gave two orders.
+The script now deletes the nets in the order of their names (commit
+``269a42e``); two runs of the new script to global placement wrote
+identical databases, and ``release-5``'s global placement, from its own
+checkout and synthesis, ended at the same iteration and HPWL as those
+(391, 2.404897e+06). The ECO rounds were not checked for the same fault.
+
+``release-5`` is a clean clone of commit ``ac13ca5`` in an empty build
+folder; from that commit on, ``make signoff`` runs the two sign-offs one
+after the other. The clone was brought
+to commit ``54f0f88`` before either outline's fourth round began; the
+commits between change only ``flow/eco_late.tcl`` and the plan. The fourth
+round gained four steps (plan, ECO rounds), each aimed at a miss of
+``release-4``: fanout over 8 split behind buffers, the round's new buffers
+sized on estimated wires before its setup repair, a clone of a slow clock
+net's buffer where its loads lie far apart, and a slow net's buffer moved
+among its loads when nothing else is kept.
+
+Trials of the new round on copies of ``release-4``'s third-round databases
+(2 threads each, not carried to sign-off):
+
+- narrow: the fanout step put ``g_channel[3].u_jb/_1185_``'s two loads with
+  the most slack (4.633 ns) behind one buffer. Every clone of the net that
+  spans channel 5's jitter buffer and line slice (1,261 um between its
+  groups) mended its slew on the estimates (one pin over 0.14 ns, at
+  0.148) but delayed registers by up to 0.16 ns and broke hold on their
+  paths; the move of its buffer among the loads was kept instead (0.222 to
+  0.190 ns at the worst pin). A clone was kept on another net (314 um).
+  The round predicted 2 clock pins over 0.14 ns, worst 0.190 ns, where
+  ``release-4``'s round predicted 5, worst 0.222 ns.
+- base: the new-buffer step took ``fanout20343``, the ``sg13g2_buf_2`` of
+  ``release-4``'s setup miss, to ``sg13g2_buf_16`` (-0.458 to -0.068 ns of
+  slack at its output on the estimates). No clone of the net that spans the
+  serializers of channels 0 and 4 (1,895 um) held timing: fed beside its
+  buffer, the longer input wire delayed the delay chain above it, and so
+  the registers below, and fed higher it did the same one level up. The
+  round predicted 7 clock pins over 0.14 ns, worst 0.343 ns, as in
+  ``release-4``. This trial was stopped by an edit of the script during
+  its run and did not write its database.
 
 What was not run
 ----------------
