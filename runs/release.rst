@@ -402,6 +402,62 @@ Trials of the new round on copies of ``release-4``'s third-round databases
   ``release-4``. This trial was stopped by an edit of the script during
   its run and did not write its database.
 
+Round inputs of ``release-5``, in ns, from the flow's own extraction::
+
+    base    round 1  -1.588 WNS  -34.589 TNS  -0.139 hold
+    base    round 2  -0.012 WNS   -0.012 TNS  -0.468 hold
+    base    round 3  -0.440 WNS   -2.078 TNS  -0.048 hold
+    base    round 4  +0.048 WNS   +0.000 TNS  +0.051 hold
+    narrow  round 1  -2.084 WNS  -71.129 TNS  -0.399 hold
+    narrow  round 2  -0.055 WNS   -0.060 TNS  -0.026 hold
+    narrow  round 3  -0.026 WNS   -0.043 TNS  +0.001 hold
+    narrow  round 4  +0.037 WNS   +0.000 TNS  +0.044 hold
+
+Narrow outline. The fourth round found no signal net over the fanout limit
+and put in no buffer. It started with 15 registers outside 0.55 ns of the
+mean (worst 0.716 ns) and 17 clock pins over 0.14 ns (worst 0.229 ns), and
+predicted 4 registers (worst 0.620 ns) and 6 pins (worst 0.213 ns) at its
+end. It kept three net edits, two single-register moves, one split and two
+clones (nets 510 and 377 um between their groups). The four registers left
+late are channel 6's ``u_jb/active_q_reg``, ``u_jb/play_missing_reg`` and
+two ``u_framer_e3.confirmed`` registers, 0.06 to 0.07 ns beyond the round's
+bound, with no nearby net of their branch to move to alone. The net that
+spans channel 5's jitter buffer and line slice came back
+(``clock_eco22446``, 1,257 um between its groups); each clone of it broke
+hold or moved 6 to 8 registers out of the window on the estimates.
+
+The narrow outline's sign-off was run once by hand on the release's final
+database as soon as it was written, with its own output folder
+(``signoff run signoff/cirque_cep.toml -D outline=narrow -j 6 --out
+build/signoff/narrow-early``), while the base outline was still in its
+fourth round, so that its figures were read before the session's time ran
+out; ``make signoff`` runs the same command again on the same database
+later. It printed::
+
+    FAIL  electrical   19 of 20 items passed
+      fail pending/fanout/*: nothing fails under the pending row cirque_cep-narrow:electrical:fanout/*: remove the row
+    FAIL  clocks       13 of 16 items passed
+      fail port_skew/shift/slow_1p08V_125C/clk_core: 0.64027 ns (at most 0.6), g_channel[6].u_jb/active_q_reg/CLK at 3.934, mean 3.294; 4 of 12633 port registers over
+      fail slew/func/typ_1p20V_25C: 160.24 ps (at most 150), g_channel[5].u_jb/active_q_reg/CLK; 2 of 12703 pins over
+      fail slew/shift/typ_1p20V_25C: 160.24 ps (at most 150), g_channel[5].u_jb/active_q_reg/CLK; 2 of 12703 pins over
+    SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The fanout miss of ``release-4`` is gone (worst fanout 6), and its pending
+row was taken out after this run. Setup +0.037 ns and hold +0.044 ns pass,
+port skew in func passes at 0.412 ns, and DRC (main deck, 590 rules), LVS
+(705,660 instances), routing, antennas and static IR drop (0.126%) pass.
+The own checks were run by hand the same way on the same database, with
+the idle power read on that sign-off's typical extraction (``make
+own-checks OUTLINE=narrow POWER_SPEF=build/signoff/narrow-early/parasitics/typ_1p20V_25C.spef``):
+four-state and scan shift pass, idle ratio 11.70% (4.055 mW), 98.35% of the
+flops behind clock gates, utilization 0.554 in the final floorplan check,
+no clock net over 8 loads, jitter-buffer leads 0.654 to 0.757 ns at the
+slow corner. ``make views OUTLINE=narrow`` passed: every view read back,
+the Liberty model within 32.5 ps of the block (tolerance 40), the hand-off
+constraints within 2.2 ps (tolerance 10).
+
+.. image:: release5_narrow_route.png
+
 What was not run
 ----------------
 
