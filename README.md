@@ -19,23 +19,32 @@ that decided something.
 
 ## Status
 
-Release 1.0 is `make signoff` of both outlines from a clean checkout, and
-its latest run, `release-4`, signs off **neither outline**
-(`runs/release.rst`). It ran from a clean clone of commit `7392a2c`, with
-the fourth ECO round of commit `9d99d8f` (`make signoff` was started again
-from that round after its first version stopped on EST-0104). Its placement
-did not repeat `release-3` (the cause was not found), so its figures differ
-from that run's in every stage.
+Release 1.0 is `make signoff` of both outlines from a clean checkout. Its
+latest run, `release-5`, is a clean clone of commit `ac13ca5` brought to
+commit `54f0f88` before its fourth ECO round (`runs/release.rst`). It was
+still running when this README was written (base outline in its fourth
+round), so it gives the narrow outline's figures and not yet the base's.
+It signs off **neither outline so far**:
 
-- Base: setup misses by -0.335 ns (8 endpoints into the APB bridge's read
-  data) and one clock pin reads 344.5 ps against 150. The sign-off run was
-  ended by the out-of-memory killer after its timing checks, so it printed
-  no verdict, and DRC, LVS and IR drop did not report in this run. Port
-  skew and hold pass.
-- Narrow: `SIGNOFF FAIL cirque_cep-narrow (not signed off): 27 passed;
-  failed: clocks, electrical`. One net has a fanout of 9 against 8, and two
-  clock pins read 170.6 ps (pending). Port skew now passes in both modes,
-  and setup, hold, DRC, LVS and IR drop pass.
+- Narrow: `SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed;
+  failed: clocks, electrical`, from the release's final database, run by
+  hand with its own output folder while the base was still building. Port
+  skew in shift reads 0.640 ns against 0.6 (4 registers of channel 6's
+  jitter buffer and framer), and two clock pins 160.2 ps against 150
+  (channel 5's jitter buffer, on a buffer that also drives its line slice
+  1,257 um away). `electrical` fails only on the pending row of
+  `release-4`'s fanout miss, which is now mended and has been taken out.
+  Setup, hold, func port skew, DRC, LVS, IR drop, own checks and views pass.
+- Base: the last finished sign-off is `release-4`'s, which missed setup
+  (-0.335 ns) and one clock pin's slew (344.5 ps) and was killed for memory
+  before its layout checks; `release-3` missed on port skew only (0.561
+  ns). Its pending rows still name `release-4`.
+
+The placement of `release-4` did not repeat `release-3`'s: the floorplan
+script deleted some tie nets in the order of their memory addresses, so
+the database order, and with it global placement, changed from run to run.
+That is fixed (commit `269a42e`), and `release-5`'s global placement
+repeated a trial run's to the last digit.
 
 `signoff/pending` lists those misses with their figures. In `release-3`
 the base outline missed only on port skew (0.561 ns), and the narrow one
@@ -51,7 +60,7 @@ on port skew. That sign-off therefore stands for the scripts of
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-The table keeps the figures of run `release-3`, the latest run whose sign-off finished in both outlines; `release-4`'s are in its record, and `signoff/pending` follows `release-4`. Figures below come from run `release-3`: the full `signoff run --record` of
+The table keeps the figures of run `release-3`, the latest run whose sign-off finished in both outlines; the narrow outline's `release-5` figures are in the list above and in its record, and `signoff/pending` follows `release-5` for the narrow outline and `release-4` for the base. Figures below come from run `release-3`: the full `signoff run --record` of
 each outline (recorded in `runs/signoff.csv`) and the own checks. A row that
 names another run comes from that run.
 
@@ -126,13 +135,12 @@ What is open:
   func). Every move of the late round that would bring them up their clock
   tree leaves a path of their own at -0.047 ns or worse, so the round keeps
   none (`runs/release.rst`);
-- the narrow outline's sign-off: 5 ingress port registers and 6 registers
-  in all (channel 4's reset stage among them) remain late after the late
-  round, whose moves stop where hold would break, and three clock pins are
-  slow on a net that spans channel 5's jitter buffer and line slice. The
-  cause is delay cells and buffers of the clock passes that read early on
-  estimates and late once extracted (`runs/narrow_channels.rst`). Its
-  utilization, 55.4975%, is at the edge of its 55% +- 0.5 bound;
+- the narrow outline's sign-off: in `release-5`, 4 registers of channel
+  6 are clocked 0.64 ns after the mean in shift (0.6 allowed) and two clock
+  pins of channel 5 read 160.2 ps. Both sit on clock nets that the clock
+  passes left spanning two units far apart; the fourth round's clones of
+  such a buffer mend the slew on the estimates but delay the registers
+  through the longer input wire and break hold (`runs/release.rst`);
 - release 1.0: one `make signoff` of both outlines from a clean checkout,
   with the views and the pin comparison, must end with both signed off.
   `release-3` came closest, and needed the base outline's fourth round run
