@@ -324,5 +324,9 @@ parasitics should expect those pins near the limit. The narrow outline's
 port-register skew is 0.531 ns in func and 0.663 ns in shift, and three
 clock pins read 174.9 ps. The base outline was signed off once, by run
 ``clean-base-2``, with an earlier clock stage. The views and the pin
-comparison of both outlines were built from ``release-3``. The Liberty models
+comparison of both outlines were built from ``release-3``. In the later
+release run ``release-5`` the narrow outline reads 0.640 ns of port-register
+skew in shift (four registers of channel 6) and 160.2 ps at two clock pins
+of channel 5; its setup, hold, func skew, fanout and layout checks pass, and
+its views read back (Liberty within 32.5 ps of the block). The Liberty models
 leave out the derate on input constraints (see above). The README keeps the current list.
