@@ -677,8 +677,13 @@ the third round's extraction:
   delayed its group by 0.13 to 0.33 ns through the longer input wire, which
   broke hold or the window (a trial of the round on ``release-4``'s
   third-round databases). The net's antenna diodes, placed along its old
-  route, are taken off it for the antenna repair after the reroute to place
-  again.
+  route, each go with the nearer group. A first version deleted them and
+  left the antenna repair after the reroute to place new ones; in run
+  ``release-5`` the base outline's round (8 diodes deleted) then crashed
+  with signal 11 inside OpenROAD's antenna repair (``dbInst::getBBox`` from
+  ``RepairAntennas::setDiodeLoc``), while the narrow one (3) and a trial
+  (12) did not. The cause was not found; no cell is deleted since, and that
+  version has not yet run.
 
 Each clock edit is judged before it is kept. Every net is estimated from
 placement before and after the edit, and the change in each register's

@@ -485,8 +485,12 @@ proc late_unsplit {buffer net} {
 # registers of channel 5's jitter buffer and two of its line slice 1,370 um apart, 0.222 ns of
 # slew at the slow corner; moved among them it left 0.190 ns, and each split delayed the
 # registers by 0.16 ns or more and broke hold). The net's antenna diodes, placed along its old
-# route, are taken off it, or the new routes would still reach them; the antenna repair after
-# the reroute adds what the new routes need. The clone may also be fed one buffer higher, from
+# route, each go with the nearer group. They were first taken off the net and deleted, and the
+# antenna repair after the reroute crashed with signal 11 in RepairAntennas::setDiodeLoc, in
+# dbInst::getBBox (run release-5, base, where clones took 8 diodes off; the narrow outline, with
+# 3, did not crash, nor did a trial that took 12 off); the cause was not found, and a deleted
+# cell that the router still held is only a guess. No cell is deleted since; this version was
+# not yet run. The clone may also be fed one buffer higher, from
 # the input net of the buffer that drives the buffer's input, which takes a stage's delay off its
 # group: the buffers above such a net are often a delay chain stacked at one spot, and a clone
 # fed beside its buffer delayed its group by 0.13 to 0.33 ns through the longer input wire, and
@@ -515,18 +519,12 @@ proc late_clone_groups {net} {
 }
 
 # Applies a clone: the buffer among the pins near, its clone among the pins far. Returns the
-# clone, the buffer's old place and the antenna diodes taken off the net.
+# clone, the buffer's old place and the antenna diodes moved to the clone's net.
 proc late_clone {net near far {input ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set driver [[$net getFirstOutput] getInst]
   if {$input eq ""} { set input [[$driver findITerm A] getNet] }
-  set diodes {}
-  foreach pin [$net getITerms] {
-    if {[[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
-    $pin disconnect
-    lappend diodes $pin
-  }
   set index 0
   while {[$block findInst clock_clone$index] ne "NULL" || [$block findNet clock_clone_net$index] ne "NULL"} { incr index }
   set clone [odb::dbInst_create $block [$driver getMaster] clock_clone$index]
@@ -539,6 +537,16 @@ proc late_clone {net near far {input ""}} {
     $pin connect $clone_net
   }
   lassign [clock_eco_location [lmap pin $far { $pin getInst }]] x y
+  lassign [clock_eco_location [lmap pin $near { $pin getInst }]] near_x near_y
+  set diodes {}
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [lmap coordinate [[$pin getInst] getLocation] { expr {$coordinate / double($dbu)} }] diode_x diode_y
+    if {hypot($diode_x - $x, $diode_y - $y) >= hypot($diode_x - $near_x, $diode_y - $near_y)} continue
+    $pin disconnect
+    $pin connect $clone_net
+    lappend diodes $pin
+  }
   $clone setOrient [$driver getOrient]
   $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $clone setPlacementStatus PLACED
@@ -548,10 +556,10 @@ proc late_clone {net near far {input ""}} {
   return [list $clone $old_place $diodes]
 }
 
+# The split's undo takes every load of the clone's net back, its diodes too.
 proc late_unclone {net clone old_place diodes} {
   late_unsplit $clone $net
   [[$net getFirstOutput] getInst] setLocation {*}$old_place
-  foreach pin $diodes { $pin connect $net }
 }
 
 # Slack is read before the first estimate replaces the extraction.
@@ -1042,10 +1050,9 @@ dict for {net_name iterms} $slow_nets {
         set cloned [late_clone $net $near $far $source]
       } $moves $best_score
       lassign $cloned clone old_place diodes
-      foreach pin $diodes { odb::dbInst_destroy [$pin getInst] }
       dict set relocated [[$driver getInst] getName] 1
       dict set rerouted $net_name 1
-      puts "  slew: $net_name, kept the clone [$clone getName] of [[$driver getInst] getName], [llength $diodes] antenna diodes removed"
+      puts "  slew: $net_name, kept the clone [$clone getName] of [[$driver getInst] getName], [llength $diodes] antenna diodes moved with it"
       # a pin still slow is now on one of two nets, which the splits below do not take apart
       continue
     } else {
