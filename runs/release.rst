@@ -458,9 +458,41 @@ constraints within 2.2 ps (tolerance 10).
 
 .. image:: release5_narrow_route.png
 
+Base outline. The fourth round put in one new buffer (left as it was) and
+started with 46 registers outside 0.55 ns of the mean (worst 0.688 ns) and
+14 clock pins over 0.14 ns (worst 0.208 ns). The late registers are the
+serializers of channels 4 and 5 (their byte queues, read and write
+positions, output and credit registers), as in ``release-3``. The net edits
+left 41 of them late, and the single-register moves brought the count to
+38 (worst 0.673 ns): most moves that would take a queue register far
+enough broke its paths by a nanosecond. The slow-pin edits kept four
+clones and three moves and predicted no clock pin over 0.14 ns (worst
+0.140 ns). After the reroute, OpenROAD crashed with signal 11 inside the
+antenna repair::
+
+    2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+    3# grt::RepairAntennas::setDiodeLoc(...)
+    4# grt::RepairAntennas::insertDiode(...)
+    5# grt::RepairAntennas::repairAntennas(odb::dbMTerm*)
+    Segmentation fault
+    make[1]: *** [flow/backend.mk:107: build/flow/base/9_eco4.odb] Error 1
+
+The round had written nothing, so the crash is not the accepted one at exit
+(README). The clones of that version take the slow net's antenna diodes off
+it and delete them, 8 in this round; the narrow round deleted 3 and a trial
+12 without a crash, so this is a guess at the cause, not a finding. The
+clones now keep the diodes, each with the nearer group (commit after
+``54f0f88``, not yet run). ``make signoff`` went on: its base sign-off
+target asked for the final database again and so started the fourth round
+a second time from the same input; that second attempt was still running
+when this record was written, and nothing of the base outline from
+``release-5`` (sign-off, own checks, views, pin comparison) was read.
+
 What was not run
 ----------------
 
 The kit's extra DRC rules were left out of the sign-off runs, as in every
 earlier run (README). ``release-1`` has no own checks and no views.
-``release-4``'s base sign-off ended before its layout checks (above).
+``release-4``'s base sign-off ended before its layout checks (above). ``release-5``'s base outline did not reach its final database in this
+record (above), and its narrow sign-off, own checks and views were run by
+hand on the release's database rather than read from ``make signoff``.

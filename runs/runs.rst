@@ -252,3 +252,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router); narrow sign-off DRC pass, base not reported
      - 4010 x 2007, 46.1%; 3354 x 2007, 55.4%
+   * - ``release-5``
+     - as ``route-shared-gates``, frozen RTL synthesized again
+     - ``make signoff`` from a clean clone of commit ``ac13ca5`` (floorplan order fixed, sign-offs one after the other), brought to ``54f0f88`` before the fourth round (fanout split, new buffers sized, clones, fallback moves); narrow SIGNOFF FAIL on shift port skew 0.640 ns and slew 160.2 ps (and the stale fanout row), own checks and views pass, run by hand on the release's database; base fourth round crashed in OpenROAD's antenna repair, no base figures read (record of the release runs)
+     - narrow +0.037
+     - narrow 0
+     - narrow +0.044
+     - 0
+     - narrow 0 (router), sign-off DRC pass
+     - 3354 x 2007, 55.43%
