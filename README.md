@@ -21,10 +21,11 @@ that decided something.
 
 Release 1.0 is `make signoff` of both outlines from a clean checkout. Its
 latest run, `release-5`, is a clean clone of commit `ac13ca5` brought to
-commit `54f0f88` before its fourth ECO round (`runs/release.rst`). It was
-still running when this README was written (base outline in its fourth
-round), so it gives the narrow outline's figures and not yet the base's.
-It signs off **neither outline so far**:
+commit `54f0f88` before its fourth ECO round (`runs/release.rst`). It
+signs off **neither outline**, and it gives the narrow outline's figures
+only: the base outline's fourth round crashed inside OpenROAD's antenna
+repair (signal 11), and the second attempt that `make signoff` started was
+still running when this README was written.
 
 - Narrow: `SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed;
   failed: clocks, electrical`, from the release's final database, run by
@@ -35,10 +36,16 @@ It signs off **neither outline so far**:
   1,257 um away). `electrical` fails only on the pending row of
   `release-4`'s fanout miss, which is now mended and has been taken out.
   Setup, hold, func port skew, DRC, LVS, IR drop, own checks and views pass.
-- Base: the last finished sign-off is `release-4`'s, which missed setup
+- Base: before the crash, the fourth round predicted no slow clock pin
+  but 38 registers of the serializers of channels 4 and 5 still 0.55 to
+  0.67 ns after the mean, which would miss port skew in shift (0.6) and,
+  at the output registers, in func (0.5), as in `release-3` (0.561 ns).
+  The last finished base sign-off is `release-4`'s, which missed setup
   (-0.335 ns) and one clock pin's slew (344.5 ps) and was killed for memory
-  before its layout checks; `release-3` missed on port skew only (0.561
-  ns). Its pending rows still name `release-4`.
+  before its layout checks. The base pending rows still name `release-4`.
+  The clones of the fourth round now keep the slow nets' antenna diodes
+  instead of deleting them, a guess at the crash's cause that has not yet
+  run.
 
 The placement of `release-4` did not repeat `release-3`'s: the floorplan
 script deleted some tie nets in the order of their memory addresses, so
