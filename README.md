@@ -38,8 +38,9 @@ still running when this README was written.
   Setup, hold, func port skew, DRC, LVS, IR drop, own checks and views pass.
 - Base: before the crash, the fourth round predicted no slow clock pin
   but 38 registers of the serializers of channels 4 and 5 still 0.55 to
-  0.67 ns after the mean, which would miss port skew in shift (0.6) and,
-  at the output registers, in func (0.5), as in `release-3` (0.561 ns).
+  0.67 ns after the mean, which, if the extraction agrees, misses port
+  skew in shift (0.6) and, at the output registers, in func (0.5), as in
+  `release-3` (0.561 ns).
   The last finished base sign-off is `release-4`'s, which missed setup
   (-0.335 ns) and one clock pin's slew (344.5 ps) and was killed for memory
   before its layout checks. The base pending rows still name `release-4`.
