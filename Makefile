@@ -66,39 +66,42 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --early $(flow_work)/7_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# From a clean checkout: synthesis once, then both outlines side by side through the flow to GDS
-# with their ECO rounds and the supply feed points (logs build/flow_OUTLINE.log). The full
-# sign-off runs then come one after the other, base first, with the base's own checks beside the
-# narrow sign-off, and the narrow's own checks last (logs build/signoff_OUTLINE.log and
-# build/own_checks_OUTLINE.log): in run release-4 the two sign-offs and the own checks side by
-# side ran the 47 GB machine out of memory and the base sign-off was killed before its layout
-# checks. Then the views of both and the pin comparison. Every step runs even when an earlier
-# one fails, and the target fails if any did.
+# From a clean checkout: synthesis once, then each outline on its own line of steps, the two side
+# by side: the flow to GDS with its ECO rounds and the supply feed points (log
+# build/flow_OUTLINE.log), the full sign-off run (build/signoff_OUTLINE.log), the own checks
+# (build/own_checks_OUTLINE.log) and the views (build/views_OUTLINE.log); then the pin comparison.
+# The narrow outline's fourth ECO round ends about an hour before the base's (run release-5), so
+# its sign-off, own checks and views run while the base's round does. The two sign-off runs never
+# overlap (a lock file): in run release-4 the two sign-offs and the own checks side by side ran
+# the 47 GB machine out of memory and the base sign-off was killed before its layout checks.
+# Every step after an outline's flow runs even when an earlier one fails, and the target fails if
+# any did.
 RELEASE_THREADS ?= 7
+SIGNOFF_JOBS ?= 8
 
 signoff: flow-synth
 	status=0; \
 	jobs=""; \
 	for outline in base narrow; do \
-	  $(MAKE) final power-sources OUTLINE=$$outline THREADS=$(RELEASE_THREADS) > build/flow_$$outline.log 2>&1 & \
+	  { $(MAKE) final power-sources OUTLINE=$$outline THREADS=$(RELEASE_THREADS) > build/flow_$$outline.log 2>&1 || exit 1; \
+	    step=0; \
+	    flock build/signoff.lock $(MAKE) signoff-run OUTLINE=$$outline > build/signoff_$$outline.log 2>&1 || step=1; \
+	    $(MAKE) own-checks OUTLINE=$$outline > build/own_checks_$$outline.log 2>&1 || step=1; \
+	    $(MAKE) views OUTLINE=$$outline > build/views_$$outline.log 2>&1 || step=1; \
+	    exit $$step; } & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	$(MAKE) signoff-run OUTLINE=base > build/signoff_base.log 2>&1 || status=1; \
-	$(MAKE) own-checks OUTLINE=base > build/own_checks_base.log 2>&1 & checks=$$!; \
-	$(MAKE) signoff-run OUTLINE=narrow > build/signoff_narrow.log 2>&1 || status=1; \
-	wait $$checks || status=1; \
-	$(MAKE) own-checks OUTLINE=narrow > build/own_checks_narrow.log 2>&1 || status=1; \
 	for outline in base narrow; do \
-	  grep -h "SIGNOFF\|^make.*Error" build/flow_$$outline.log build/signoff_$$outline.log build/own_checks_$$outline.log; \
-	  $(MAKE) views OUTLINE=$$outline || status=1; \
+	  grep -h "SIGNOFF\|^make.*Error" build/flow_$$outline.log build/signoff_$$outline.log build/own_checks_$$outline.log \
+	    build/views_$$outline.log; \
 	done; \
 	$(MAKE) views-compare-pins || status=1; \
 	exit $$status
 
 # The full sign-off run of one outline, on its final database, recorded in runs/signoff.csv.
 signoff-run: final power-sources
-	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --record --out build/signoff/$(OUTLINE)
+	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS) --record --out build/signoff/$(OUTLINE)
 
 signoff-outline: final power-sources
 	status=0; \

@@ -199,7 +199,7 @@ for `make model` only, Rumur.
 | `make early` | `signoff --early` on the placed database |
 | `make route`, `make final` | clock tree, a clock pass on global routes, and routing; four ECO rounds on the routed database (three with a clock pass, the last for design rules, late registers and slow clock pins); final database, netlist, GDS and picture |
 | `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
-| `make signoff` | from a clean checkout: synthesis once, then both outlines side by side (7 threads each, logs `build/flow_base.log` and `build/flow_narrow.log`) through the flow to GDS and the feed points; then the full `signoff run` of the base, the narrow's beside the base's own checks, and the narrow's own checks (logs `build/signoff_OUTLINE.log`, `build/own_checks_OUTLINE.log`); then the views of both and the pin comparison |
+| `make signoff` | from a clean checkout: synthesis once, then each outline on its own line of steps, the two side by side: the flow to GDS and the feed points (7 threads, log `build/flow_OUTLINE.log`), the full `signoff run` (8 cores; the two sign-off runs never overlap), the own checks and the views (logs `build/signoff_OUTLINE.log`, `build/own_checks_OUTLINE.log`, `build/views_OUTLINE.log`); then the pin comparison |
 | `make signoff-run` | the full `signoff run` of `OUTLINE` alone, recorded in `runs/signoff.csv` |
 | `make signoff-outline` | the flow to GDS, the feed points, the full `signoff run` and the own checks for `OUTLINE` alone |
 | `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report |
