@@ -636,6 +636,30 @@ the third round's extraction:
   higher, or through a shorter delay cell in the chain that an earlier
   round put ahead of it. A move only lands on a net with fewer than 8
   loads, the fanout limit.
+- Late units. The clock passes delay a unit's early branches with chains of
+  delay cells, and when the tree around them changes in a later round the
+  chains can overshoot. In run ``release-5`` (base) every register of the
+  serializers of channels 4 and 5 sat behind a chain of three
+  ``sg13g2_dlygate4sd3_1`` on a dozen clock gates, 0.55 to 0.69 ns after the
+  mean; their registers talk to each other, so each edit of one net, and a
+  shorter delay cell in one chain alone, broke hold against the nets beside
+  it by 0.2 to 1.9 ns. Before the edits of single nets, one delay cell of
+  every chain above the late units' registers therefore takes a shorter
+  master, all together, where every register below that cell belongs to
+  those units (a chain on the trunk delays other units too) and no unit
+  holds an SRAM (its chains set the SRAM's lead). This edit moves a few
+  hundred registers by about 0.3 ns at the slow corner and half that at the
+  fast one, so it is judged corner by corner: each moved register is read
+  path by path at each corner on the extraction, and every path keeps
+  0.02 ns once both its registers have moved by their estimated change at
+  that corner. The rule of the other edits, the slow move against either
+  corner's worst slack, read the serializers' hold paths into their jitter
+  buffers as broken (up to -0.101 ns at
+  ``g_channel[4].u_serializer/active_q_reg``, whose worst hold, 0.123 ns, is
+  at the fast corner). On ``release-5``'s third-round base database the
+  edit took 24 chain cells to ``sg13g2_dlygate4sd2_1``, moved 99 registers
+  and left 5 registers outside 0.55 ns (worst 0.569 ns) where 46 had been
+  (0.688 ns), as predicted on estimates.
 - Late registers alone. Those edits move every late register of a net
   together, by a whole tree buffer or delay step (0.3 ns or more). In run
   ``release-3`` that left the output registers of the serializers of
@@ -690,7 +714,15 @@ placement before and after the edit, and the change in each register's
 arrival and clock-pin slew is added to its extracted figure. An edit is kept
 when fewer registers lie outside the window and fewer pins over the slew
 bound, and every register that it moves keeps 0.02 ns of hold and setup on
-the paths that it launches and captures, read from the extraction. The first
+the paths that it launches and captures, read from the extraction. The
+edits of late registers count a pin as slow over 0.16 ns at the slow
+corner, as the single-register moves always did: about 120 ps at the
+typical corner, where sign-off holds 150 ps (a pin predicted at 0.213 ns
+read 160.2 ps at sign-off in run ``release-5``). The slow clock pins'
+section keeps 0.14 ns. This did not decide channel 6 of the narrow outline,
+whose late registers would all come into the window with one move that
+adds four pins over 0.16 ns as well (trial on ``release-5``'s third-round
+database). The first
 version of the round judged no edit: in run ``clean-base`` its moved pins
 made 3 registers 0.633 ns late and 9 clock pins 337.5 ps slow, and in run
 ``clean-base-2`` its edits, aimed at 0.45 ns, moved registers of the

@@ -343,25 +343,33 @@ proc late_register_slacks {} {
 # port) and slack in ns. Where a query returns its full count, a last entry with no register
 # stands for the paths beyond it, at the largest slack read.
 set pair_path_count 20
-proc late_register_pairs {names} {
+set pair_kinds {launch_hold -from min launch_setup -from max capture_hold -to min capture_setup -to max}
+# The paths of one kind from or to a register cell, as register at the other end and slack.
+proc late_read_paths {cell side delay args} {
   global pair_path_count
+  set paths [find_timing_paths $side $cell {*}$args -path_delay $delay -group_path_count $pair_path_count \
+    -endpoint_path_count $pair_path_count -sort_by_slack]
+  set list {}
+  set largest -1e9
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack eq "" || $slack > 1e6} continue
+    set pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+    if {[catch {get_full_name [get_cells -of_objects $pin]} other]} { set other "" }
+    lappend list $other $slack
+    set largest [expr {max($largest, $slack)}]
+  }
+  if {[llength $paths] >= $pair_path_count} { lappend list "" $largest }
+  return $list
+}
+proc late_register_pairs {names} {
+  global pair_kinds
   set pairs {}
   foreach name $names {
     set cell [get_cells $name]
     set list {}
-    foreach {kind side delay} {launch_hold -from min launch_setup -from max capture_hold -to min capture_setup -to max} {
-      set paths [find_timing_paths $side $cell -path_delay $delay -group_path_count $pair_path_count \
-        -endpoint_path_count $pair_path_count -sort_by_slack]
-      set largest -1e9
-      foreach path $paths {
-        set slack [get_property $path slack]
-        if {$slack eq "" || $slack > 1e6} continue
-        set pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
-        if {[catch {get_full_name [get_cells -of_objects $pin]} other]} { set other "" }
-        lappend list $kind $other $slack
-        set largest [expr {max($largest, $slack)}]
-      }
-      if {[llength $paths] >= $pair_path_count} { lappend list $kind "" $largest }
+    foreach {kind side delay} $pair_kinds {
+      foreach {other slack} [late_read_paths $cell $side $delay] { lappend list $kind $other $slack }
     }
     dict set pairs $name $list
   }
@@ -608,6 +616,171 @@ dict for {pin time} $extracted_arrivals {
   set ::late_bound_of($pin) [expr {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]] ? $port_late_bound : $late_bound}]
 }
 puts "Registers on port paths: [dict size $port_cells]"
+
+# LATE UNITS
+# Units whose registers the earlier rounds' chains made late are moved together. The clock
+# passes delay a unit's early branches with chains of delay cells, and when the tree around
+# them changes in a later round the chains can overshoot: in run release-5, base, the registers
+# of the serializers of channels 4 and 5 sat behind chains of three sg13g2_dlygate4sd3_1 on a
+# dozen clock gates, 0.55 to 0.69 ns after the mean. Their registers talk to each other, so
+# every edit of one net above broke hold against the nets beside it (0.2 to 1.9 ns), and so did
+# a shorter delay cell in one chain alone. Here one delay cell of every chain above the late
+# units' registers takes a shorter master, all together, judged on estimates as the edits below
+# are, with its timing read corner by corner. Only a chain
+# cell whose registers all belong to those units is taken: a chain on the trunk also delays
+# other units (a first version took one above u_ingress). A unit that holds an SRAM keeps its
+# chains, since they set the SRAM's lead.
+proc late_chain_cell {net} {
+  # the delay cell nearest the registers on the way up from a leaf net, or ""
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![late_tree_buffer [$driver getInst]]} { return "" }
+    set inst [$driver getInst]
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+# names of the registers below a tree cell
+proc late_registers_below {inst} {
+  set names {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      if {[late_tree_buffer $load]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[[$load getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend names [string map {\\ {}} [$load getName]]
+      }
+    }
+  }
+  return $names
+}
+proc late_unit_of {name} {
+  set slash [string last / $name]
+  return [expr {$slash > 0 ? [string range $name 0 [expr {$slash - 1}]] : ""}]
+}
+set means [lindex [late_score $extracted_arrivals $extracted_slews] 4]
+set delay_rank {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set late_units {}
+dict for {pin arrival} $extracted_arrivals {
+  if {$arrival - [dict get $means $::late_clock($pin)] <= $::late_bound_of($pin)} continue
+  set unit [late_unit_of [get_full_name [get_cells -of_objects $pin]]]
+  if {$unit ne ""} { dict set late_units $unit 1 }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set unit [late_unit_of [string map {\\ {}} [$inst getName]]]
+  if {[dict exists $late_units $unit]} {
+    puts "  units: $unit is late, holds an SRAM and keeps its chains"
+    dict unset late_units $unit
+  }
+}
+set cells {}
+set registers 0
+set bare 0
+dict for {pin arrival} $extracted_arrivals {
+  if {![dict exists $late_units [late_unit_of [get_full_name [get_cells -of_objects $pin]]]]} continue
+  incr registers
+  set cell [late_chain_cell [[sta::sta_to_db_pin $pin] getNet]]
+  if {$cell ne "" && ![dict exists $cells [$cell getName]]} {
+    set inside 1
+    foreach name [late_registers_below $cell] {
+      if {![dict exists $late_units [late_unit_of $name]]} { set inside 0; break }
+    }
+    dict set cells [$cell getName] [expr {$inside ? $cell : ""}]
+  }
+  if {$cell eq "" || [dict get $cells [$cell getName]] eq ""} { incr bare }
+}
+set chain_cells {}
+dict for {name cell} $cells { if {$cell ne ""} { dict set chain_cells $name $cell } }
+# The edit is judged corner by corner. The other edits take the slow corner's move against
+# the worst slack of either corner, which is safe for a move of one net; here a few hundred
+# registers move by 0.3 ns at the slow corner and about half that at the fast one, and that rule
+# read every hold path from the serializers into their jitter buffers as broken (run release-5's
+# third-round databases, base: up to -0.101 ns at g_channel[4].u_serializer/active_q_reg, whose
+# worst hold, 0.123 ns, is at the fast corner). Each register that the edit moves is read path by
+# path at each corner, and every path keeps timing_floor there once both its registers have
+# moved by their own estimated change at that corner.
+proc late_corner_arrivals {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow] && [dict exists $corners fast]} {
+        dict set found [get_full_name [get_cells -of_objects $pin]] [list [dict get $corners slow] [dict get $corners fast]]
+      }
+    }
+  }
+  return $found
+}
+set corner_pairs {}
+proc late_corner_paths {name} {
+  global corner_pairs pair_kinds
+  if {[dict exists $corner_pairs $name]} { return [dict get $corner_pairs $name] }
+  set cell [get_cells $name]
+  set list {}
+  foreach corner {slow fast} {
+    foreach {kind side delay} $pair_kinds {
+      foreach {other slack} [late_read_paths $cell $side $delay -corner $corner] { lappend list $corner $kind $other $slack }
+    }
+  }
+  dict set corner_pairs $name $list
+  return $list
+}
+# moves: name to {slow fast} in ns. Returns whether every path keeps the floor, printing the
+# registers that do not.
+proc late_corner_ok {moves} {
+  global timing_floor
+  set ok 1
+  global corner_pairs register_slacks
+  dict for {name move} $moves {
+    set worst 1e9
+    set where ""
+    if {![dict exists $corner_pairs $name]} {
+      # a register outside the units, moved by the estimate alone: judged as the other edits
+      # judge a register that they move, its slow move against either corner's worst slack
+      if {![dict exists $register_slacks $name]} continue
+      lassign [dict get $register_slacks $name] launch_hold launch_setup capture_hold capture_setup
+      set slow [lindex $move 0]
+      set worst [expr {$slow < 0 ? min($launch_hold + $slow, $capture_setup + $slow) : min($capture_hold - $slow, $launch_setup - $slow)}]
+      set where "either corner"
+    }
+    foreach {corner kind other slack} [expr {[dict exists $corner_pairs $name] ? [dict get $corner_pairs $name] : {}}] {
+      set index [expr {$corner eq "slow" ? 0 : 1}]
+      set own [lindex $move $index]
+      set theirs [expr {$other ne "" && [dict exists $moves $other] ? [lindex [dict get $moves $other] $index] : 0.0}]
+      if {$kind in {launch_hold capture_setup}} {
+        set value [expr {$slack + $own - $theirs}]
+      } else {
+        set value [expr {$slack - $own + $theirs}]
+      }
+      if {$value < $worst} { set worst $value; set where "$corner $kind" }
+    }
+    if {$worst < $timing_floor} {
+      puts [format "    %s would move %.3f ns (slow) and %.3f ns (fast), leaving %.3f ns of slack (%s)" $name \
+        [lindex $move 0] [lindex $move 1] $worst $where]
+      set ok 0
+    }
+  }
+  return $ok
+}
+set chain_cells {}
+dict for {name cell} $cells { if {$cell ne ""} { dict set chain_cells $name $cell } }
+puts "Late units: [dict keys $late_units]; $registers registers, $bare behind no chain of their own, [dict size $chain_cells] chain cells"
+# the registers of the units are read path by path on the extraction, before the first estimate
+if {[dict size $chain_cells]} {
+  dict for {pin arrival} $extracted_arrivals {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $late_units [late_unit_of $name]]} { late_corner_paths $name }
+  }
+  puts "Registers of the late units read path by path at each corner: [dict size $corner_pairs]"
+}
 estimate_parasitics -placement
 lassign [late_measure] base_arrivals base_slews
 set score [late_score $extracted_arrivals $extracted_slews]
@@ -649,8 +822,69 @@ proc late_format {trial} {
     [expr {[lindex $trial 5] * 1e9}] [lindex $trial 2] [lindex $trial 3]
 }
 
-# late registers by clock net
 set means [lindex $score 4]
+set best {}
+set best_score $score
+if {[dict size $chain_cells]} { set corner_base [late_corner_arrivals] }
+foreach target [lrange $delay_rank 0 end-1] {
+  set swaps {}
+  dict for {name cell} $chain_cells {
+    set master [$cell getMaster]
+    if {[lsearch -exact $delay_rank [$master getName]] > [lsearch -exact $delay_rank $target]} {
+      lappend swaps $cell $master [[ord::get_db] findMaster $target]
+    }
+  }
+  if {![llength $swaps]} continue
+  foreach {cell from to} $swaps { $cell swapMaster $to }
+  estimate_parasitics -placement
+  lassign [late_measure] now_arrivals now_slews
+  set trial [late_score [late_predict $extracted_arrivals $base_arrivals $now_arrivals] \
+    [late_predict $extracted_slews $base_slews $now_slews]]
+  set corner_moves {}
+  set moves {}
+  dict for {name times} [late_corner_arrivals] {
+    if {![dict exists $corner_base $name]} continue
+    set slow [expr {([lindex $times 0] - [lindex [dict get $corner_base $name] 0]) * 1e9}]
+    set fast [expr {([lindex $times 1] - [lindex [dict get $corner_base $name] 1]) * 1e9}]
+    if {abs($slow) <= 0.002 && abs($fast) <= 0.002} continue
+    dict set corner_moves $name [list $slow $fast]
+    if {[dict exists $register_slacks $name]} { dict set moves $name $slow }
+  }
+  foreach {cell from to} $swaps { $cell swapMaster $from }
+  estimate_parasitics -placement
+  # the paths were read on the extraction, before the first estimate
+  set timing [late_corner_ok $corner_moves]
+  puts [format "  units: %d chain cells as %s, %d registers moved: %s%s" [expr {[llength $swaps] / 3}] $target \
+    [dict size $corner_moves] [late_format $trial] [expr {$timing ? {} : {; breaks timing}}]]
+  if {!$timing || ![late_better $trial $best_score]} continue
+  set best [list $swaps $moves $target]
+  set best_score $trial
+}
+if {[llength $best]} {
+  lassign $best swaps moves target
+  late_keep {
+    foreach {cell from to} $swaps { $cell swapMaster $to }
+  } $moves $best_score
+  set means [lindex $score 4]
+  puts "  units: kept [expr {[llength $swaps] / 3}] chain cells as $target"
+} elseif {[dict size $chain_cells]} {
+  puts "  units: no edit kept"
+}
+
+# The edits of late registers below count a clock pin as slow over 0.16 ns at the slow corner,
+# as the single-register moves always did: about 120 ps at the typical corner, where sign-off
+# holds 150 ps (run release-5, narrow: a pin predicted at 0.213 ns read 160.2 ps there). The
+# round's 0.14 ns (about 105 ps) refused edits that bring late registers into the window for
+# a pin that sign-off would pass. It did not decide channel 6 of the narrow outline: the move
+# that would bring all its late registers in, those of clock_eco_net22438 onto the input net
+# of clock_eco21207, adds 4 pins over 0.16 ns as well (trial on release-5's third-round
+# database). The slow clock pins' own section below keeps 0.14 ns.
+set rounds_slew_bound $clock_pin_slew_bound
+set target_slew_bound [expr {$clock_pin_slew_bound - 0.01}]
+set clock_pin_slew_bound 0.16
+set score [late_score $extracted_arrivals $extracted_slews]
+
+# late registers by clock net
 set late_nets {}
 dict for {pin arrival} $extracted_arrivals {
   if {$arrival - [dict get $means $::late_clock($pin)] <= $::late_bound_of($pin)} continue
@@ -664,6 +898,17 @@ set emptied {}
 set added {}
 dict for {net_name iterms} $late_nets {
   set net [$block findNet $net_name]
+  # an edit above, such as the late units', may have brought the net into the window already
+  set means [lindex $score 4]
+  set beyond 0
+  foreach iterm $iterms {
+    set pin [late_sta_pin $iterm]
+    if {[dict get $extracted_arrivals $pin] - [dict get $means $::late_clock($pin)] > $::late_bound_of($pin)} { incr beyond }
+  }
+  if {!$beyond} {
+    puts "  late: $net_name, [llength $iterms] registers, now within the window"
+    continue
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![late_tree_buffer [$driver getInst]]} {
     puts "  late: $net_name, [llength $iterms] registers, driven by no tree buffer, left as it is"
@@ -843,7 +1088,7 @@ dict for {pin arrival} $extracted_arrivals {
 }
 set slow_alone {}
 dict for {pin slew} $extracted_slews {
-  if {$slew <= $clock_pin_slew_bound || ![dict exists $extracted_arrivals $pin]} continue
+  if {$slew <= $rounds_slew_bound || ![dict exists $extracted_arrivals $pin]} continue
   if {[lsearch -exact -index 0 $still_late $pin] >= 0} continue
   lappend slow_alone [list $pin 0.0]
 }
@@ -854,9 +1099,6 @@ puts "Registers late after the net edits: [llength $still_late], with slow clock
 # this section, base). These moves are judged against 0.16 ns, which reads about 120 ps at the
 # typical corner where sign-off's limit of 150 ps applies; a slow pin that they move must
 # land on a net with no pin over 0.13 ns.
-set rounds_slew_bound $clock_pin_slew_bound
-set target_slew_bound [expr {$clock_pin_slew_bound - 0.01}]
-set clock_pin_slew_bound 0.16
 set score [late_score $extracted_arrivals $extracted_slews]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry [concat [lsort -real -decreasing -index 1 $still_late] $slow_alone] {
