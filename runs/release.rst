@@ -488,6 +488,56 @@ a second time from the same input; that second attempt was still running
 when this record was written, and nothing of the base outline from
 ``release-5`` (sign-off, own checks, views, pin comparison) was read.
 
+Run ``release-6``
+-----------------
+
+``release-6`` is a clean clone of commit ``1d81ec8`` in an empty build
+folder. From that commit on, ``make signoff`` runs each outline's flow,
+sign-off, own checks and views on a line of its own, the two lines side by
+side, with a lock that keeps the two sign-off runs apart; the narrow
+outline's checks then run while the base outline's fourth round does. The
+clone was brought to commit ``858ebaa`` while both outlines were in their
+first ECO round, before either fourth round began; the commits between
+change only ``flow/eco_late.tcl`` and the plan.
+
+The fourth round gained the late units' edit (plan, ECO rounds): one delay
+cell of every chain above the late units' registers takes a shorter master,
+all together, judged corner by corner and path by path; and its edits of
+late registers count a clock pin as slow over 0.16 ns at the slow corner.
+Trials of that round on copies of ``release-5``'s third-round databases (3
+threads each):
+
+- base: the late units were the serializers of channels 4 and 5 and
+  ``u_ingress`` (339 registers). Their chains gave 24 cells whose registers
+  all belong to those units. Taken to ``sg13g2_buf_2`` the edit broke hold
+  (``g_channel[4].u_serializer/active_q_reg``, -0.024 ns at the fast
+  corner); taken to ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1`` it
+  held, and the second was kept: 99 registers about 0.30 ns earlier at the
+  slow corner and 0.13 ns at the fast one, 5 registers outside 0.55 ns
+  (worst 0.569 ns) where 46 had been (0.688 ns). The net edits after it
+  left none late, and the round predicted 0 registers outside 0.55 ns
+  (worst 0.476 ns) and 0 clock pins over 0.14 ns (worst 0.140 ns) at its
+  end, after two clones and a move for slew. Judged by the other edits'
+  rule, the slow corner's move against either corner's worst slack, the
+  same edit read up to -0.238 ns (a first version of this trial, run only to
+  the end of the late units' edit).
+- narrow: the late units are channel 5's and 6's jitter buffers, which hold
+  SRAMs and keep their chains, and six units whose late registers sit
+  behind no chain; the edit found nothing to take, and the net edits kept
+  the same three moves as ``release-5``'s round. The move that would have
+  brought channel 6's registers into the window adds 4 clock pins over
+  0.16 ns as well as over 0.14 ns, and stays refused.
+
+The base outline's placement, clock tree and first-round input repeated
+``release-5``'s to the last digit (databases identical to the clock tree's;
+round 1 started at -1.588 ns, -34.589 ns, -0.139 ns). The narrow outline's
+did not: its databases match ``release-5``'s through legalization, and its
+placement stage's detailed placement mirrored 27,009 cells where
+``release-5`` mirrored 27,005 (HPWL 4,284,835.6 against 4,284,835.4 um), so
+its later stages differ (round 1 started at -2.060 ns, -60.414 ns,
+-0.458 ns, against -2.084, -71.129 and -0.399). The cause inside OpenROAD's
+detailed placement was not looked for.
+
 What was not run
 ----------------
 
