@@ -659,7 +659,8 @@ the third round's extraction:
   at the fast corner). On ``release-5``'s third-round base database the
   edit took 24 chain cells to ``sg13g2_dlygate4sd2_1``, moved 99 registers
   and left 5 registers outside 0.55 ns (worst 0.569 ns) where 46 had been
-  (0.688 ns), as predicted on estimates.
+  (0.688 ns), as predicted on estimates; the net edits after it left none,
+  and the round predicted none at its end (worst 0.476 ns).
 - Late registers alone. Those edits move every late register of a net
   together, by a whole tree buffer or delay step (0.3 ns or more). In run
   ``release-3`` that left the output registers of the serializers of
