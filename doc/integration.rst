@@ -316,17 +316,16 @@ must fail on each.
 Open items
 ----------
 
-Neither outline is signed off by the release run ``release-3``. The base
-outline's port-register skew in func is 0.561 ns against 0.5, at the output
-registers of the serializers of channels 4 and 5; its clock-pin slew passes
-by 1.4 ps (148.6 ps), so a chip that re-times the block with other
-parasitics should expect those pins near the limit. The narrow outline's
-port-register skew is 0.531 ns in func and 0.663 ns in shift, and three
-clock pins read 174.9 ps. The base outline was signed off once, by run
-``clean-base-2``, with an earlier clock stage. The views and the pin
-comparison of both outlines were built from ``release-3``. In the later
-release run ``release-5`` the narrow outline reads 0.640 ns of port-register
-skew in shift (four registers of channel 6) and 160.2 ps at two clock pins
-of channel 5; its setup, hold, func skew, fanout and layout checks pass, and
-its views read back (Liberty within 32.5 ps of the block). The Liberty models
-leave out the derate on input constraints (see above). The README keeps the current list.
+Release 1.0 is run ``release-6``. Its base outline is signed off
+(``SIGNOFF PASS cirque_cep-base: 29 passed``), with 0.071 ns of margin on
+port-register skew in shift (0.529 ns against 0.6) and 46.3 ps on
+clock-pin slew (103.7 ps against 150); a chip that re-times the block with
+other parasitics should expect those figures to move. The narrow outline
+is not signed off: one port register,
+``g_channel[3].u_serializer/line_tx_valid_reg`` (the ``line_tx_valid[3]``
+output), is clocked 0.527 ns after the mean in func at the slow corner,
+against 0.5, and the run's sign-off also failed on a stale pending row for
+clock-pin slew, which passed at 143.3 ps (6.7 ps of margin). The views and
+the pin comparison of both outlines come from ``release-6``. The Liberty
+models leave out the derate on input constraints (see above). The README
+keeps the current list.

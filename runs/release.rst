@@ -497,8 +497,11 @@ sign-off, own checks and views on a line of its own, the two lines side by
 side, with a lock that keeps the two sign-off runs apart; the narrow
 outline's checks then run while the base outline's fourth round does. The
 clone was brought to commit ``858ebaa`` while both outlines were in their
-first ECO round, before either fourth round began; the commits between
-change only ``flow/eco_late.tcl`` and the plan.
+first ECO round, and to commit ``81a9722`` in their third, before either
+fourth round began; the commits between change only ``flow/eco_late.tcl``,
+the plan, this record and ``signoff/pending``, from which the base
+outline's two rows of ``release-4`` were taken out: a row with nothing
+under it fails sign-off, and the trial below predicted neither miss.
 
 The fourth round gained the late units' edit (plan, ECO rounds): one delay
 cell of every chain above the late units' registers takes a shorter master,
@@ -538,6 +541,66 @@ its later stages differ (round 1 started at -2.060 ns, -60.414 ns,
 -0.458 ns, against -2.084, -71.129 and -0.399). The cause inside OpenROAD's
 detailed placement was not looked for.
 
+Round inputs of ``release-6``, in ns, from the flow's own extraction::
+
+    base    round 1  -1.588 WNS  -34.589 TNS  -0.139 hold
+    base    round 2  -0.012 WNS   -0.012 TNS  -0.468 hold
+    base    round 3  -0.440 WNS   -2.078 TNS  -0.048 hold
+    base    round 4  +0.048 WNS   +0.000 TNS  +0.051 hold
+    narrow  round 1  -2.060 WNS  -60.414 TNS  -0.458 hold
+    narrow  round 2  -0.127 WNS   -0.360 TNS  -0.083 hold
+    narrow  round 3  +0.017 WNS   +0.000 TNS  +0.016 hold
+    narrow  round 4  +0.070 WNS   +0.000 TNS  +0.039 hold
+
+Base outline. The fourth round did what the trial did, edit for edit: the
+late units' edit took 24 chain cells to ``sg13g2_dlygate4sd2_1``, one net
+edit and two single-register moves followed, and two clones (their 8
+antenna diodes moved with them) and one move mended the slow pins. It
+predicted 0 registers outside 0.55 ns (worst 0.476 ns) and 0 clock pins
+over 0.14 ns (worst 0.140 ns). The antenna repair after the reroute ran
+twice (7 and 10 diodes) without a crash. The sign-off printed
+``SIGNOFF PASS cirque_cep-base: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``: setup +0.045 ns
+(``u_control/register_access_reg`` to ``u_bridge.held_read_data[31]``),
+hold +0.048 ns, port skew 0.422 ns in func and 0.529 ns in shift, clock-pin
+slew 103.7 ps, worst signal slew 0.485 ns against 0.595, IR drop 0.34%,
+DRC (main deck, 590 rules) and LVS clean, utilization 46.13%, 74,361 cells
+placed.
+
+Narrow outline. The late units' edit found 2 chain cells whose registers
+all belong to the late units and broke hold with each shorter master, so
+it kept nothing; the late units that hold SRAMs (channels 5 and 6's jitter
+buffers) kept their chains. The round started with 21 registers outside
+0.55 ns (worst 0.685 ns) and 21 clock pins over 0.14 ns (worst 0.213 ns),
+and predicted 6 registers (worst 0.590 ns) and 6 pins (worst 0.202 ns) at
+its end. The sign-off printed::
+
+    FAIL  clocks       15 of 17 items passed
+      fail pending/slew/*: nothing fails under the pending row cirque_cep-narrow:clocks:slew/*: remove the row
+      fail port_skew/func/slow_1p08V_125C/clk_core: 0.52736 ns (at most 0.5), g_channel[3].u_serializer/line_tx_valid_reg/CLK at 3.825, mean 3.298; 1 of 210 port registers over [open: ...]
+    SIGNOFF FAIL cirque_cep-narrow (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Clock-pin slew passed at 143.3 ps, and the pending row that
+``release-5`` had left for it failed the check; it has been taken out. Port
+skew in shift passed at 0.564 ns. The one register over in func,
+``g_channel[3].u_serializer/line_tx_valid_reg``, was predicted 0.48 ns
+after the mean, 0.03 ns beyond the round's bound for port registers, with
+no nearby net of its branch to move it to alone. Setup +0.048 ns, hold
++0.034 ns, IR drop 0.13%, DRC and LVS pass; utilization 55.39%, 76,297
+cells placed.
+
+Own checks and views. Narrow: four-state and scan shift pass, idle ratio
+11.70% (4.027 of 34.426 mW at the typical corner, on the sign-off's
+extraction), 98.35% of the flops behind clock gates, utilization 0.554 in
+the final floorplan check, no clock net over 8 loads, jitter-buffer leads
+0.674 to 0.777 ns at the slow corner; every view read back, the Liberty
+model within 31.5 ps of the block (tolerance 40), the hand-off constraints
+within 0.9 ps (tolerance 10). The base outline's own checks, views and the pin comparison were still running when this record was written.
+
+.. image:: release6_base_route.png
+
+.. image:: release6_narrow_route.png
+
 What was not run
 ----------------
 
@@ -545,4 +608,6 @@ The kit's extra DRC rules were left out of the sign-off runs, as in every
 earlier run (README). ``release-1`` has no own checks and no views.
 ``release-4``'s base sign-off ended before its layout checks (above). ``release-5``'s base outline did not reach its final database in this
 record (above), and its narrow sign-off, own checks and views were run by
-hand on the release's database rather than read from ``make signoff``.
+hand on the release's database rather than read from ``make signoff``. ``release-6``'s narrow sign-off was not run again
+without its stale slew row, so no run shows its verdict as it would read
+now (OPEN on port skew).
