@@ -124,23 +124,23 @@ with its own crossings as sources.
    :header-rows: 1
 
    * - Figure
-     - Base (``release-3``)
-     - Narrow (``release-3``)
+     - Base (``release-6``)
+     - Narrow (``release-6``)
    * - full load, sign-off (eight DS3 channels)
-     - 36.71 mW
-     - 36.51 mW
+     - 36.91 mW
+     - 36.27 mW
    * - full load, own check (standard cells)
-     - 34.86 mW
-     - 34.67 mW
+     - 35.06 mW
+     - 34.43 mW
    * - idle, own check (standard cells; all channels disabled, both clocks running)
-     - 3.61 mW, 10.37% of full load
-     - 4.21 mW, 12.15% of full load
+     - 3.56 mW, 10.14% of full load
+     - 4.03 mW, 11.70% of full load
    * - flops behind clock gates
      - 98.35%
      - 98.35%
    * - static drop, VDD and VSS
-     - 0.33% and 0.15%
-     - 0.35% and 0.15%
+     - 0.34% and 0.13%
+     - 0.13% and 0.13%
 
 The two full-load figures differ in what they count. Sign-off's is the whole
 block, SRAMs included, over its workload run. The own check's is the standard

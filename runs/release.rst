@@ -595,7 +595,16 @@ extraction), 98.35% of the flops behind clock gates, utilization 0.554 in
 the final floorplan check, no clock net over 8 loads, jitter-buffer leads
 0.674 to 0.777 ns at the slow corner; every view read back, the Liberty
 model within 31.5 ps of the block (tolerance 40), the hand-off constraints
-within 0.9 ps (tolerance 10). The base outline's own checks, views and the pin comparison were still running when this record was written.
+within 0.9 ps (tolerance 10). Base: four-state and scan shift pass, idle ratio
+10.14% (3.556 of 35.062 mW), 98.35% of the flops behind clock gates,
+utilization 0.461 in the final floorplan check, no clock net over 8 loads,
+jitter-buffer leads 0.622 to 0.780 ns; every view read back, the Liberty
+model within 30.9 ps of the block, the hand-off constraints within 3.0 ps.
+The pin comparison passed on the final databases and on the abstracts: 0
+of 223 west, north and south pins moved, and the 84 east pins moved
+656.16 um with the edge, in the same order and on the same layers.
+``make signoff`` ended 5 hours 23 minutes after it started, with exit status 1
+because the narrow sign-off failed.
 
 .. image:: release6_base_route.png
 

@@ -263,7 +263,7 @@ Area is the core; utilization counts cells and macros.
      - 3354 x 2007, 55.43%
    * - ``release-6``
      - as ``route-shared-gates``, frozen RTL synthesized again
-     - ``make signoff`` from a clean clone of commit ``1d81ec8`` (each outline on its own line, sign-offs kept apart by a lock), brought to ``81a9722`` before the fourth rounds (late units moved together, slow-pin bound 0.16 ns for late-register edits, base pending rows taken out): base SIGNOFF PASS (29 passed); narrow SIGNOFF FAIL on port skew 0.527 ns in func (one register, under its pending row) and the stale pending row for slew (143.3 ps, passes); own checks and views of both (record of the release runs)
+     - ``make signoff`` from a clean clone of commit ``1d81ec8`` (each outline on its own line, sign-offs kept apart by a lock), brought to ``81a9722`` before the fourth rounds (late units moved together, slow-pin bound 0.16 ns for late-register edits, base pending rows taken out): base SIGNOFF PASS (29 passed); narrow SIGNOFF FAIL on port skew 0.527 ns in func (one register, under its pending row) and the stale pending row for slew (143.3 ps, passes); own checks, views and pin comparison of both pass (record of the release runs)
      - sign-off +0.045 base, +0.048 narrow
      - 
      - sign-off +0.048 base, +0.034 narrow

@@ -107,18 +107,18 @@ The block is one level: there are no partitions, so the flat timing that
 | Skew at port registers, slow | 0.5 ns func, 0.6 ns shift | pass: 0.422 ns func (`u_ingress/rx_data[8]_reg`), 0.529 ns shift | **fail** in func: 0.527 ns (`g_channel[3].u_serializer/line_tx_valid_reg`, 1 of 210 registers); shift passes at 0.564 ns | sign-off of `release-6` |
 | Clock-pin slew, typical | at most 150 ps | pass: 103.7 ps | pass: 143.3 ps | sign-off of `release-6` |
 | Slew, capacitance, fanout | clean | pass: worst slew 0.485 ns against 0.595 (an SRAM input, slow), worst fanout 5 | pass: 0.488 ns against 0.595, worst fanout 6 | sign-off of `release-6` |
-| Clock insertion, clk_core | balanced | own checks of `release-6` still running when this table was written | slow 2.998 to 3.861 ns (mean 3.298), fast 1.250 to 1.635 ns (mean 1.382), extracted | own clock report on `release-6` |
+| Clock insertion, clk_core | balanced | slow 3.223 to 4.048 ns (mean 3.519), fast 1.357 to 1.772 ns (mean 1.483), extracted | slow 2.998 to 3.861 ns (mean 3.298), fast 1.250 to 1.635 ns (mean 1.382), extracted | own clock report on `release-6` |
 | Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 73,746 nets open, 0 violations) and antennas pass | sign-off routing (0 of 75,707 nets open, 0 violations) and antennas pass | `release-6` |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | still running | 8 of 8: 0.674 to 0.777 ns | own clock report on `release-6` |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.622 to 0.780 ns | 8 of 8: 0.674 to 0.777 ns | own clock report on `release-6` |
 | Utilization | base 46%, narrow 55% +- 0.5 | 46.13% | 55.39% | sign-off of `release-6` |
-| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation still running | same chains; shift passes | own checks on `release-6` |
+| Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | same chains; shift passes | own checks on `release-6` |
 | Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | pass: 400 cycles, 0 unknown samples | own check on `release-6` |
-| Idle power ratio | at most 15% | still running | 11.70% (4.027 of 34.426 mW) | own check on `release-6` |
-| Gated flops | at least 85% | still running | 98.35% (12,493 of 12,702) | own check on `release-6` |
+| Idle power ratio | at most 15% | 10.14% (3.556 of 35.062 mW) at the typical corner with sign-off's extraction | 11.70% (4.027 of 34.426 mW) | own check on `release-6` |
+| Gated flops | at least 85% | 98.35% (12,493 of 12,702) | 98.35% (12,493 of 12,702) | own check on `release-6` |
 | Static IR drop | at most 2% per rail (block share) | pass: 0.34% (VDD), 0.13% (VSS) | pass: 0.13% (VDD and VSS) | sign-off of `release-6` |
 | DRC, LVS | clean | DRC pass (3 of 3, main deck of 590 rules; the extra rules not run, see above); LVS 11 of 11 | same | sign-off of `release-6` |
-| Pins between outlines | west, north, south unmoved | still running when this table was written |  | `release-6` |
-| Hand-off views | built and read back | still running when this table was written | same views, pass: Liberty within 31.5 ps (tolerance 40), SDC within 0.9 ps | `release-6` |
+| Pins between outlines | west, north, south unmoved | final databases and abstracts: 0 of 223 west, north and south pins moved; 84 east pins moved 656.16 um with the edge, same order and layer |  | `release-6` |
+| Hand-off views | built and read back | GDS, LEF, Liberty at three corners (worst gap 30.9 ps against the block, tolerance 40), netlist, SPEF, SDC per mode (within 3.0 ps), each read back: pass | same views, pass: Liberty within 31.5 ps (tolerance 40), SDC within 0.9 ps | `release-6` |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
