@@ -617,6 +617,10 @@ The kit's extra DRC rules were left out of the sign-off runs, as in every
 earlier run (README). ``release-1`` has no own checks and no views.
 ``release-4``'s base sign-off ended before its layout checks (above). ``release-5``'s base outline did not reach its final database in this
 record (above), and its narrow sign-off, own checks and views were run by
-hand on the release's database rather than read from ``make signoff``. ``release-6``'s narrow sign-off was not run again
-without its stale slew row, so no run shows its verdict as it would read
-now (OPEN on port skew).
+hand on the release's database rather than read from ``make signoff``. ``release-6``'s narrow sign-off was run again by hand
+after ``make signoff`` ended, on the same final database with the pending
+file of commit ``2ac75aa`` (no slew row) and its own output folder
+(``signoff run signoff/cirque_cep.toml -D outline=narrow -j 6 --out
+build/signoff/narrow-pending6``). It printed ``SIGNOFF OPEN
+cirque_cep-narrow (not signed off): 29 passed; open: clocks``; that run is
+not recorded in ``runs/signoff.csv``.

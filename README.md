@@ -108,7 +108,7 @@ The block is one level: there are no partitions, so the flat timing that
 | Clock-pin slew, typical | at most 150 ps | pass: 103.7 ps | pass: 143.3 ps | sign-off of `release-6` |
 | Slew, capacitance, fanout | clean | pass: worst slew 0.485 ns against 0.595 (an SRAM input, slow), worst fanout 5 | pass: 0.488 ns against 0.595, worst fanout 6 | sign-off of `release-6` |
 | Clock insertion, clk_core | balanced | slow 3.223 to 4.048 ns (mean 3.519), fast 1.357 to 1.772 ns (mean 1.483), extracted | slow 2.998 to 3.861 ns (mean 3.298), fast 1.250 to 1.635 ns (mean 1.382), extracted | own clock report on `release-6` |
-| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 73,746 nets open, 0 violations) and antennas pass | sign-off routing (0 of 75,707 nets open, 0 violations) and antennas pass | `release-6` |
+| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 73,746 nets open, 0 violations) and antennas pass | global route overflow 0; sign-off routing (0 of 75,707 nets open, 0 violations) and antennas pass | `release-6` |
 | Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.622 to 0.780 ns | 8 of 8: 0.674 to 0.777 ns | own clock report on `release-6` |
 | Utilization | base 46%, narrow 55% +- 0.5 | 46.13% | 55.39% | sign-off of `release-6` |
 | Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate | same chains; shift passes | own checks on `release-6` |
@@ -147,9 +147,12 @@ What is open:
 - the stale pending row in `release-6`'s narrow sign-off. Clock-pin slew
   had missed in every earlier narrow release run (174.9, 170.6 and
   160.2 ps), so its row was kept, but this run passed it at 143.3 ps, and
-  a row with nothing under it fails sign-off. The row is gone now. No
-  sign-off has been run since to show the narrow verdict without it,
-  which would be OPEN on port skew;
+  a row with nothing under it fails sign-off. The row is gone now. A
+  second narrow sign-off was run by hand on the same final database,
+  with the corrected pending file and its own output folder, after
+  `make signoff` ended. It printed `SIGNOFF OPEN cirque_cep-narrow (not
+  signed off): 29 passed; open: clocks`, the verdict that `release-6`
+  would have given without the stale row;
 - the late registers and the clock-pin slew move from build to build, and
   the narrow outline's placement does not repeat from run to run
   (detailed placement's mirroring). The base outline passes with 0.071 ns
