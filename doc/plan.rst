@@ -289,14 +289,20 @@ Clocks, resets and gating
   synchronizer itself, so that requests are answered from the third edge after
   ``rst_core_n`` rises, as the interface note states.
 - Level 1: one ``sg13g2_slgcp_1`` per channel, fed by an enable flop in
-  ``cep_control``. The flop stands beside its gate and is clocked from the
-  ungated trunk at the balanced arrival of every other register, because in
-  shift ``scan_en`` makes every scan flop a port register. With the enable
-  flops on the root net (0.10 ns at the fast corner) the port-register skew
-  read 1.18 ns against 0.6 ns in the partial sign-off run of
-  ``route-gated-balance``. The branch clocks the channel's line
-  slice and jitter-buffer channel, the SRAM included. Two more level-1 gates
-  clock the egress buffer (writer, SRAM and reader) and the event counters.
+  ``cep_control``. The branch clocks the channel's line slice and
+  jitter-buffer channel, the SRAM included. Two more level-1 gates clock the
+  egress buffer (writer, SRAM and reader) and the event counters. The clock
+  stage gives each gate one copy for every clock region that holds at least
+  eight of its loads, each copy with the gate's enable and test enable, and
+  stands the copy at the centre of its loads. The enable flop stands beside
+  the original cell and is clocked from its region's tap at the common depth
+  of the tree, because in shift ``scan_en`` makes every scan flop a port
+  register. With the enable flops on the root net (0.10 ns at the fast
+  corner) the port-register skew read 1.18 ns against 0.6 ns in the partial
+  sign-off run of ``route-gated-balance``, and an enable flop clocked at its
+  gate's own input would sit 0.75 to 1.0 ns before the mean. The enable
+  leaves about 1 ns after the gate's clock edge and still has over 8 ns to
+  reach the furthest copy.
   Their enable flops are held open for 8 cycles after the unit's last
   activity: any channel clock running, a packet queued, in the read pipeline
   or on ``pkt_tx``, and for the counters also a synchronized register request
@@ -319,17 +325,29 @@ Clocks, resets and gating
   bridge run on the ungated trunk and gate their banks on their own activity.
   The serializers must answer requests on a disabled channel, and the
   ingress must take and discard words while every channel is disabled.
-- Clock tree. The tree builder builds each gated net on its own and counts
-  the subtree below each gate when it builds the net above it. It does not
-  balance a branch behind a level-1 gate against the trunk, so a flow stage
-  then adds delay from the top down: a clock net whose latest flop arrives
-  earlier than the target takes a chain of delay buffers ahead of its driver,
-  which moves its whole subtree, and its children are judged with that delay
-  counted. The target is the 98th percentile of the flops' arrivals at the
-  slow corner, so that a few far flops do not delay every other one. Two
-  rounds correct the estimates, and the new cells are legalized before each
-  measurement. Clock nets with more than 8 loads are split first, since
-  Liberty's fanout limit holds on clock nets too.
+- Clock trunk. An ungated trunk carries ``clk_core`` from its pin to one tap
+  per clock region. The taps stand on two spines along the centre lines of
+  the pin channels, the only rows that cross the jitter-buffer block, at the
+  centres of eight equal columns of the core, so a region is one column on
+  one side of the middle between the spines. Along a spine the trunk is a
+  binary tree with a ``sg13g2_buf_16`` at every branch point and repeaters on
+  segments over 550 um, and a stem from the clock pin rises in the centre
+  band and feeds both spines through branches of equal length. Every tap
+  sees the same stages and the same wire (taps within 60 ps of each other at
+  the slow corner in run ``trunk-1``). Branches without loads are left out.
+  Ungated registers and leaf gates hang on their region's tap.
+- Below the taps. The tree builder builds each gated net and each tap's net
+  on its own and counts the subtree below each gate when it builds the net
+  above it. A flow stage then adds delay from the top down: a clock net whose
+  latest flop arrives earlier than the target takes a chain of delay buffers
+  ahead of its driver, which moves its whole subtree, and its children are
+  judged with that delay counted. The target is the 98th percentile of the
+  flops' arrivals at the slow corner, so that a few far flops do not delay
+  every other one. Two rounds correct the estimates, and the new cells are
+  legalized before each measurement. Clock nets with more than 8 loads are
+  split first, since Liberty's fanout limit holds on clock nets too. The
+  delay that remains is the offset between registers behind zero, one and
+  two gates, and it is local to each region.
 - Clock on global routes. Placement estimates leave out the detours of the
   routed tree, so a stage after the tree global-routes the design and runs
   the ECO's clock pass (below) on the routes' estimates. Detailed routing
@@ -405,7 +423,9 @@ From west to east:
   the writer and reader.
 - Centre band: control under the APB pins, and the clock root by the south
   pins at x 1,000 to 1,200 um, where the ten level-1 gates and their enable
-  flops are placed by script before global placement.
+  flops are placed by script before global placement. The clock stage then
+  moves each gate and its copies to their loads, and the trunk's stem rises
+  at the block's west edge, 80 um outside the SRAMs.
 - Jitter-buffer block: two columns of four SRAMs at x 2,052.9 to 2,837.4 and
   2,907.3 to 3,691.8 um in the base outline, with a 70 um gap between the
   columns. In the narrow outline the block keeps its distance to the east

@@ -97,6 +97,29 @@ foreach clock [lsort [dict keys $arrivals]] {
 }
 if {!$port_rows} { lappend failures "no port register has a clock arrival" }
 
+# Registers furthest from their clock's mean at the slow corner, ports alone and all registers;
+# in shift every scan flop is a port register.
+proc furthest {pins arrivals clock count} {
+  set times {}
+  foreach pin $pins {
+    if {[dict exists $arrivals $clock $pin slow]} { lappend times [list [get_full_name $pin] [dict get $arrivals $clock $pin slow]] }
+  }
+  if {![llength $times]} { return {} }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / [llength $times]}]
+  set ranked [lsort -real -decreasing -index 1 [lmap entry $times {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 1]
+  }]]
+  return [lrange $ranked 0 [expr {$count - 1}]]
+}
+line ""
+line "FURTHEST FROM THE MEAN (clk_core, slow)"
+foreach {label pins} [list ports [dict keys $port_pins] all [dict keys [dict get $arrivals clk_core]]] {
+  foreach entry [furthest $pins $arrivals clk_core 5] {
+    lassign $entry name off time
+    line [format "%-5s %-60s %9s %9s" $label $name [ns $time] [ns $off]]
+  }
+}
+
 # JITTER-BUFFER USEFUL SKEW
 source $::env(PROJECT_ROOT)/flow/sram_lead.tcl
 

@@ -19,48 +19,13 @@ foreach inst [$block getInsts] {
 }
 puts "Jitter-buffer clock pins set aside: [dict size $jitter_sram_pins]"
 
-# CLOCK ROOT
-# The level-1 gates stay on the port's net at the clock root. Everything else on that net moves
-# behind one trunk buffer beside them, so that the tree builder takes the gates straight off the
-# root instead of clustering them with the trunk's leaves. Each gated branch then starts about
-# one buffer below the port, and its length balances the trunk's. The gates' enable flops stand
-# beside the gates but are clocked from the trunk and balanced with every other register: in
-# shift, scan_en reaches every scan flop, and with the enable flops on the root (0.10 ns at the
-# fast corner) the port-register skew read 1.18 ns against 0.6 (run route-gated-balance, partial
-# sign-off). The enable path to the gate loses that lead, which its short wire can spare.
-set root_net [[$block findBTerm clk_core] getNet]
-set root_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
-  if {![string match $LEVEL1_GATE_PATTERN [$inst getName]]} continue
-  dict set root_cells [$inst getName] 1
-}
-set trunk_pins {}
-set root_x 0
-set root_y 0
-foreach pin [$root_net getITerms] {
-  set inst [$pin getInst]
-  if {[dict exists $root_cells [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set root_x [expr {max($root_x, $x)}]
-    set root_y [expr {max($root_y, $y)}]
-    continue
-  }
-  lappend trunk_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]]
-}
-set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell sg13g2_buf_16 -net clk_core -load_pins $trunk_pins \
-  -location [list [expr {$root_x / double($dbu) + 10.0}] [expr {$root_y / double($dbu)}]] \
-  -buffer_name clock_trunk -net_name clk_core_trunk
-puts "Clock root: [dict size $root_cells] gates, [llength $trunk_pins] trunk sinks behind clock_trunk"
+source $::env(PROJECT_ROOT)/flow/clock_trunk.tcl
 
 # CLOCK NETS
-# The tree builder takes a net on one of its own buffer types as built already (CTS-0105), which
-# would leave the trunk without a tree, so the trunk buffer's type (sg13g2_buf_16) is kept off
-# its lists. Every net of the clock network is also named to it, from the ports down through the
-# trunk buffer and every clock gate.
+# The tree builder builds below the taps only, so the trunk keeps its matched stages. Every net
+# from a tap down through the clock gates is named to it, and clk_apb from its port.
 set clock_nets {}
-set pending [lmap port {clk_core clk_apb} { [$block findBTerm $port] getNet }]
+set pending [concat [dict values $tap_nets] [list [[$block findBTerm clk_apb] getNet]]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -107,11 +72,7 @@ set level1_gates [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match $LEVEL1_GATE_PATTERN [$inst getName]]} continue
   $inst getName
 }]]
-foreach name $level1_gates {
-  set gate [$block findInst $name]
-  if {[$gate getPlacementStatus] ni {FIRM LOCKED}} { error "$name has left the clock root" }
-}
-puts "Level-1 gates at the clock root: [llength $level1_gates]"
+puts "Level-1 gates and copies: [llength $level1_gates]"
 
 # USEFUL SKEW AT THE JITTER BUFFERS
 # Every buffered net of a channel branch above the leaf gates is a tap for the SRAM clock. Of the
@@ -198,14 +159,22 @@ foreach macro [lsort -dictionary [dict keys $jitter_sram_pins]] {
   set sta_name [string map {\\ {}} $macro]
   set gate [[[$block findNet [dict get $jitter_sram_pins $macro]] getFirstOutput] getInst]
 
-  # interface flops on this channel's own branch, and the taps above them
-  set flops {}
-  set taps {}
+  # interface flops on the copy of the channel's gate that clocks most of them, and the taps
+  # above them
+  set branches {}
   foreach flop [interface_flops $sta_name] {
     set branch [branch_taps [[sta::sta_to_db_inst [get_cells $flop]] findITerm CLK]]
-    if {[lindex $branch 0] ne [$gate getName]} continue
-    lappend flops $flop
-    foreach net [lindex $branch 1] { dict set taps [$net getName] $net }
+    if {[string first [$gate getName] [lindex $branch 0]] != 0} continue
+    dict lappend branches [lindex $branch 0] [list $flop [lindex $branch 1]]
+  }
+  set flops {}
+  set taps {}
+  if {[dict size $branches]} {
+    set copy [lindex [lsort -integer -decreasing -index 1 [lmap {name entries} $branches { list $name [llength $entries] }]] 0 0]
+    foreach entry [dict get $branches $copy] {
+      lappend flops [lindex $entry 0]
+      foreach net [lindex $entry 1] { dict set taps [$net getName] $net }
+    }
   }
   if {![llength $flops]} { error "$macro has no interface flops on its channel branch" }
 

@@ -38,6 +38,12 @@ set LEVEL1_GATE_PATTERN *u_gate*
 set CLOCK_ROOT_WEST 1000.0
 set CLOCK_ROOT_EAST 1200.0
 
+# CLOCK TRUNK
+set TRUNK_BUFFER sg13g2_buf_16
+set TRUNK_SEGMENT 550.0             ;# longest trunk wire between two buffers, in um
+set TRUNK_STEM_CLEARANCE 40.0       ;# stem distance outside the SRAM halo, in um
+set CLONE_MIN_LOADS 8               ;# level-1 gate loads in a region that earn a gate copy, one leaf cluster
+
 # SCAN
 set SCAN_CHAINS 8
 set SCAN_ENABLE_PORT scan_en

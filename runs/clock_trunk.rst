@@ -1,0 +1,151 @@
+Clock trunk and gates at their loads
+====================================
+
+Release 1.0 (run ``release-6``) kept all ten level-1 gates at the clock root by
+the south pins. A channel's gate then drove its line slice in the centre band
+and its jitter-buffer channel in a pin channel over up to 1.4 mm of gated wire,
+and the balance stage and four ECO rounds added delay after the fact. The
+narrow outline missed port skew in three release runs, each time at other
+registers.
+
+The revised tree (``flow/clock_trunk.tcl``, sourced by the clock stage) works
+from the floorplan by query:
+
+- Two spines run along the centre lines of the two pin channels, the only rows
+  that cross the jitter-buffer block. Each spine carries a binary tree over
+  eight equal columns of the core, with a ``sg13g2_buf_16`` at every branch
+  point and repeaters on segments over 550 um. A stem from the clock pin rises
+  in the centre band, west of the SRAM halo, and feeds both spines through
+  branches of equal length. Every tap therefore sees the same stages and the
+  same wire. Branches without loads are left out.
+- A level-1 gate keeps one copy for every tap region that holds at least eight
+  of its loads (one leaf cluster). Fewer loads join the nearest copy. Copies
+  share the gate's enable and test enable and stand at the centre of their
+  loads. The enable flop moves beside the original cell and is clocked from
+  its region's tap like every other register.
+- Ungated registers and leaf gates hang on their region's tap. The tree
+  builder builds below the taps only, and the balance, fanout and SRAM-lead
+  steps follow as before.
+
+Both trials started from the placed databases of ``release-6`` (stage
+``7_place``) with the platform's wire RC, at 4 threads.
+
+Trials
+------
+
+``trunk-1`` gave a gate a copy only for 24 loads or more in a region. The
+trunk arrived at its taps within 60 ps of each other at the slow corner
+(1.87 to 1.93 ns in the base outline), but a channel's jitter-buffer logic
+lies thinly along the 784 um SRAM edge, so most of it joined one far copy. The
+narrow outline's channel 4 had one copy with 146 loads, and its slice
+registers came out 0.43 ns late. ``trunk-2`` lowered the threshold to eight
+loads: 33 copies in the base outline and 32 in the narrow one, 16 taps each.
+
+.. list-table:: Clock at the slow corner, ``clk_core``, after the clock stage (placement estimates)
+   :header-rows: 1
+
+   * - Figure
+     - ``release-6`` base
+     - ``trunk-2`` base
+     - ``release-6`` narrow
+     - ``trunk-2`` narrow
+   * - register arrivals (ns)
+     - 3.266 to 4.309
+     - 3.674 to 4.510
+     - 2.840 to 3.856
+     - 3.827 to 4.322
+   * - mean arrival (ns)
+     - 3.687
+     - 4.205
+     - 3.434
+     - 4.066
+   * - port registers, furthest from the mean (ns)
+     - 0.309
+     - 0.199
+     - 0.579
+     - 0.256
+   * - every register, furthest from the mean (ns)
+     - 0.622
+     - 0.531
+     - 0.594
+     - 0.256
+   * - SRAM leads (ns)
+     - 0.636 to 0.790
+     - 0.657 to 0.767
+     - 0.524 to 0.743
+     - 0.632 to 0.744
+   * - setup WNS after the stage's repair (ns)
+     - +0.002
+     - -0.145
+     - +0.011
+     - +0.039
+
+.. list-table:: Clock on global routes (``flow/clock_route.tcl``), registers more than 0.3 ns from the mean
+   :header-rows: 1
+
+   * - Step
+     - ``release-6`` base
+     - ``trunk-2`` base
+     - ``release-6`` narrow
+     - ``trunk-2`` narrow
+   * - tree as built, early / late
+     - 470 / 3
+     - 143 / 80
+     - 1,172 / 708
+     - 0 / 0
+   * - after the first pass, routed again
+     - 698 / 4
+     - 84 / 0
+     - 2,895 / 2,155
+     - 86 / 0
+   * - after the second pass
+     - 90 / 4
+     - 0 / 0
+     - 1,402 / 1,118
+     - 0 / 0
+   * - delay cells for skew, both passes
+     - 691
+     - 160
+     - 2,822
+     - 43
+
+.. list-table:: Setup at global route, slow corner (ns)
+   :header-rows: 1
+
+   * - Figure
+     - ``release-6`` base
+     - ``trunk-2`` base
+     - ``release-6`` narrow
+     - ``trunk-2`` narrow
+   * - WNS / TNS before repair
+     - -0.825 / -15.1
+     - -0.787 / -7.79
+     - -0.994 / -8.77
+     - -1.026 / -10.15
+   * - WNS after repair
+     - -0.011
+     - -0.002
+     - +0.011
+     - -0.066
+   * - hold WNS after repair
+     - +0.024
+     - +0.048
+     - -0.214
+     - +0.028
+   * - overflow
+     - 0
+     - 0
+     - 0
+     - 0
+
+The insertion delay is about 0.5 ns longer, since the trunk takes nine stages
+of ``sg13g2_buf_16`` (1.9 ns at the slow corner in the base outline), but the
+stem's first 0.86 ns is common to every register. What matters is that the
+tree now holds when it is routed: the narrow outline's tree read within
+0.3 ns on global routes as built, where ``release-6`` had 1,880 registers
+outside. The base outline's early registers are one leaf group
+(``g_channel[1].u_jb/u_slot_state.g_row[2]``), which the clock pass mends.
+
+Not yet run on the new tree: detailed routing and the ECO rounds, extraction,
+sign-off, the idle ratio (the matched trunk runs ungated) and the clock-pin
+slew at the typical corner.
