@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 
 flow_work := $(FLOW_BUILD)/$(OUTLINE)
 flow_synth := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/cirque_cep/base
-flow_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
+flow_common := flow/load.tcl flow/layer_rc.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 flow_rtl = $(or $(VERILOG_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 export PROJECT_ROOT := $(CURDIR)

@@ -1,7 +1,5 @@
-source $::env(PROJECT_ROOT)/flow/settings.tcl
+source $::env(PROJECT_ROOT)/flow/load.tcl
 set stage [expr {[info exists ::env(SHIFT_STAGE)] ? $::env(SHIFT_STAGE) : "8_cts"}]
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
@@ -18,7 +16,7 @@ foreach macro [list $JITTER_MASTER $EGRESS_MASTER] {
 read_db $::env(BUILD_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_propagated_clock [all_clocks]
 
 set spef $::env(BUILD_DIR)/$stage.spef
