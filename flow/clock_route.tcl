@@ -14,8 +14,8 @@ file mkdir $reports
 # made in a session of their own and read here from SPEF, as the ECO reads its extraction:
 # a buffer cannot be inserted in a session whose estimates come from global routes (EST-0104).
 #
-# The estimates are written at nominal capacitance, and each corner's copy is scaled as
-# sign-off scales its extraction (flow/parasitics.tcl): read unscaled, the narrow outline's
+# Each corner's estimate is written with that corner's capacitance scale (flow/load.tcl), as
+# sign-off scales its extraction, and is read as written: read at nominal, the narrow outline's
 # tree read 0.28 ns early at its latest register (run clean-narrow). The pass runs twice, the
 # second time on routes and estimates made again with the first pass's cells in place, since
 # the first pass's own cells have no wire when it ends (run clean-narrow: a slew buffer moved
@@ -23,17 +23,11 @@ file mkdir $reports
 source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
 proc clock_estimate {database spef} {
-  global CORNER_CAPACITANCE_SCALES
   set ::env(ESTIMATE_DB) $database
   set ::env(ESTIMATE_SPEF) $spef
   exec openroad -no_init -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] -exit \
     $::env(PROJECT_ROOT)/flow/clock_estimate.tcl > [file rootname $spef]_estimate.log 2>@ stderr
-  foreach {corner scale} $CORNER_CAPACITANCE_SCALES {
-    set estimate [file rootname $spef]_$corner.spef
-    set scaled [file rootname $spef]_${corner}_scaled.spef
-    scale_spef_capacitance $estimate $scaled $scale
-    read_spef -corner $corner $scaled
-  }
+  read_corner_spefs $spef
 }
 
 clock_estimate $::env(BUILD_DIR)/8_cts.odb $::env(BUILD_DIR)/8_clock_input.spef
