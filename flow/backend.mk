@@ -13,7 +13,7 @@ ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
 
-backend_common := flow/load.tcl flow/settings.tcl constraints/func.sdc
+backend_common := flow/load.tcl flow/layer_rc.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 # Targets name the stage folder relative to the root, as the implementation flow does, so that
 # 7_place.odb is the same target in both files.
 backend_work := $(patsubst $(CURDIR)/%,%,$(abspath $(BUILD_DIR)))
@@ -22,7 +22,7 @@ export PROJECT_ROOT := $(CURDIR)
 export BUILD_DIR OUTLINE THREADS PYTHON_EXE FINISH_STAGE ECO_STAGE CLOCK_REPORT_STAGE SHIFT_STAGE
 
 .PHONY: backend-cts backend-global-route backend-route backend-finish backend-eco backend-clock-report backend-shift-hold \
-  backend-force
+  backend-layer-rc backend-correlate backend-correlate-case backend-force
 .DELETE_ON_ERROR:
 backend-force:
 
@@ -111,6 +111,39 @@ backend-eco: $(backend_work)/9_eco4.odb
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb
 	$(call backend_run,clock_report,clock_$(CLOCK_REPORT_STAGE))
+
+# LAYER RC
+# Fits flow/layer_rc.tcl, the wire figures of every stage's estimates, to both outlines' routed
+# stage and its nominal extraction; LAYER_RC_RUN names the run they come from. Every stage
+# runs again after it.
+backend-layer-rc:
+	@test -n "$(LAYER_RC_RUN)" || { echo "LAYER_RC_RUN is not set"; exit 1; }
+	for outline in base narrow; do \
+	  $(OPENROAD) -no_init -exit -python flow/fit_layer_rc.py table $(FLOW_BUILD)/$$outline/9_route.odb \
+	    $(FLOW_BUILD)/$$outline/9_eco_input.spef $(FLOW_BUILD)/$$outline/layer_rc.tsv || exit 1; \
+	done
+	$(PYTHON_EXE) flow/fit_layer_rc.py fit --run $(LAYER_RC_RUN) --parasitics flow/parasitics.tcl \
+	  --output flow/layer_rc.tcl base=$(FLOW_BUILD)/base/layer_rc.tsv narrow=$(FLOW_BUILD)/narrow/layer_rc.tsv
+
+# CORRELATION
+# Clock arrivals and setup slack of a routed stage on placement and global-route estimates
+# against its extraction at the slow corner; fails beyond 50 ps (arrivals, 95th percentile) or
+# 0.3 ns (WNS). The routed stage's extraction is the first ECO round's input.
+CORRELATE_STAGE ?= 9_route
+CORRELATE_SPEF ?= $(backend_work)/9_eco_input.spef
+
+backend-correlate: $(backend_work)/$(CORRELATE_STAGE).odb $(CORRELATE_SPEF)
+	CORRELATE_STAGE=$(CORRELATE_STAGE) CORRELATE_SPEF=$(abspath $(CORRELATE_SPEF)) \
+	  $(call backend_run,correlate,correlate_$(CORRELATE_STAGE))
+
+# The correlation must refuse an extraction that leaves the routed stage's nets bare: a copy of
+# one extracted net at each corner.
+backend-correlate-case: $(backend_work)/$(CORRELATE_STAGE).odb
+	mkdir -p $(backend_work)/cases
+	for corner in slow fast; do cp tests/cases/one_net.spef $(backend_work)/cases/one_net_$$corner.spef; done
+	! CORRELATE_STAGE=$(CORRELATE_STAGE) CORRELATE_SPEF=$(abspath $(backend_work))/cases/one_net.spef \
+	  FLOW_SCAN_FREE=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/correlate.tcl > $(backend_work)/correlate_case.log 2>&1
+	grep -q "nets without extracted parasitics in one_net.spef" $(backend_work)/correlate_case.log
 
 # SCAN SHIFT HOLD
 # The flow repairs with scan_en free, which covers shift paths; this reads a stage in shift mode.
