@@ -547,6 +547,15 @@ changes gave are in the record of run ``eco-clock``.
   rules and cut resistances) and read a scaled copy at each corner. Read with
   sign-off's own extraction of that layout, the flow's timer gives sign-off's
   -0.941 ns to the picosecond.
+- Wire estimates. Every stage before extraction estimates wire with layer
+  figures fitted to the routed layout and extraction of run ``release-6``
+  (both outlines), with the capacitance scaled by corner as the extraction
+  is. The platform's figures, fitted on small designs, read Metal5 at half
+  its capacitance and took the cuts into the wire resistance, and left
+  global route 1.6 ns (base) and 2.1 ns (narrow) of setup better than the
+  extraction. The fit leaves 0.27 and 0.39 ns. Clock arrivals on the
+  estimates still differ from the extracted ones by 160 to 330 ps at the
+  95th percentile (record of the wire estimates).
 - Port buffers. Sign-off asks for a buffer between each switching port and
   the logic, and 133 ports had none: inputs met their first register or gate
   directly, and port registers drove their pins. The placement stage now puts

@@ -270,3 +270,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass in both
      - 4010 x 2007, 46.13%; 3354 x 2007, 55.39%
+   * - ``corr-platform-*``, ``corr-fit-*``
+     - ``release-6``'s routed databases
+     - wire estimates at placement and global route against the first ECO round's extraction, with the platform's figures and with the fit of commit ``c6be78d``: WNS gap 1.573 ns (base) and 2.070 ns (narrow) before, 0.274 and 0.387 after; clock arrivals off by 220 and 159 ps (placement) and 327 and 182 ps (global route) at the 95th percentile after (record of the wire estimates)
+     - extracted -1.588 base, -2.060 narrow
+     - 
+     - 
+     - 
+     - 
+     - 

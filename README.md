@@ -209,5 +209,8 @@ for `make model` only, Rumur.
 | `make views` | the hand-off views of `OUTLINE` from its final database (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC per mode), each read back by the tool that uses it |
 | `make views-check-cases`, `make views-compare-pins-cases` | the bad cases of the view read-back and of the pin comparison, each of which must fail |
 | `make views-compare-pins` | pin comparison of both outlines' final databases and abstracts |
+| `make backend-correlate` | clock arrivals and setup slack of the routed stage on placement and global-route estimates against its extraction, at the slow corner; fails beyond 50 ps (arrivals, 95th percentile) or 0.3 ns (WNS) |
+| `make backend-correlate-case` | the correlation on an extraction of one net, which must fail |
+| `make backend-layer-rc` | fits `flow/layer_rc.tcl`, the wire figures of every stage (a generated, committed file), to both outlines' routed stage and its extraction; `LAYER_RC_RUN` names the run |
 
 Each flow stage reruns only when the content of its inputs changes.
