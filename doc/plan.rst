@@ -302,8 +302,7 @@ Clocks, resets and gating
   sign-off run of ``route-gated-balance``, and an enable flop clocked at its
   gate's own input would sit 0.75 to 1.0 ns before the mean. The enable
   leaves about 1 ns after the gate's clock edge and still has over 8 ns to
-  reach the furthest copy.
-  Their enable flops are held open for 8 cycles after the unit's last
+  reach the furthest copy. The egress and counter enable flops are held open for 8 cycles after the unit's last
   activity: any channel clock running, a packet queued, in the read pipeline
   or on ``pkt_tx``, and for the counters also a synchronized register request
   or a pending carry. The request comes one cycle ahead of the access it
