@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "8_cts"}]
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/$stage.odb
+load_stage $::env(BUILD_DIR)/$stage.odb {slow fast typ}
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
@@ -14,6 +14,7 @@ source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set spef $::env(BUILD_DIR)/$stage.spef
 if {[file exists $spef]} {
   read_corner_spefs $spef
+  read_spef -corner typ $spef
   set parasitics "extracted ($stage.spef, capacitance scaled for each corner)"
 } else {
   estimate_parasitics -placement
@@ -119,6 +120,29 @@ foreach {label pins} [list ports [dict keys $port_pins] all [dict keys [dict get
     line [format "%-5s %-60s %9s %9s" $label $name [ns $time] [ns $off]]
   }
 }
+
+# CLOCK-PIN SLEW
+# Sign-off holds every register's clock pin to 150 ps at the typical corner; a tree is accepted
+# at 120 ps, which leaves room for what routing adds.
+set typical [list [sta::find_scene typ]]
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [sta::Vertex_slew_scenes_string $vertex $edge $typical max 0 4])}]
+  }
+  lappend slews [list [get_full_name $pin] $worst]
+}
+set slews [lsort -real -decreasing -index 1 $slews]
+line ""
+line "CLOCK-PIN SLEW (typical corner, accepted at 120 ps, sign-off limit 150 ps)"
+line [format "register clock pins: %d, over 120 ps: %d, worst %.1f ps" [llength $slews] \
+  [llength [lmap entry $slews { if {[lindex $entry 1] <= 0.120} continue; set entry }]] [expr {[lindex $slews 0 1] * 1e3}]]
+foreach entry [lrange $slews 0 4] {
+  line [format "  %-60s %6.1f ps" [lindex $entry 0] [expr {[lindex $entry 1] * 1e3}]]
+}
+if {![llength $slews]} { lappend failures "no register clock pin has a slew" }
 
 # JITTER-BUFFER USEFUL SKEW
 source $::env(PROJECT_ROOT)/flow/sram_lead.tcl

@@ -4,19 +4,28 @@ source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Reads the stage's input database with both corners and the functional constraints.
-proc load_stage {database} {
-  global platform_dir sram_dir JITTER_MASTER EGRESS_MASTER DONT_USE_CELLS
-  define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach macro [list $JITTER_MASTER $EGRESS_MASTER] {
-    read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+# Liberty of each corner: the standard cells' file and the SRAMs' suffix.
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+
+# Reads the stage's input database with its corners (slow and fast unless named) and the
+# functional constraints.
+proc load_stage {database {corners {slow fast}}} {
+  global platform_dir sram_dir corner_libraries JITTER_MASTER EGRESS_MASTER DONT_USE_CELLS
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cells suffix
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    foreach macro [list $JITTER_MASTER $EGRESS_MASTER] {
+      read_liberty -corner $corner $sram_dir/lib/${macro}_$suffix.lib
+    }
   }
   read_db $database
   read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-  set_wire_estimates
+  set_wire_estimates $corners
   set_dont_use $DONT_USE_CELLS
 }
 
@@ -24,11 +33,12 @@ proc load_stage {database} {
 # Layer and wire figures fitted to this block's routed layout and extraction, in place of the
 # platform's, which were fitted on small designs (Metal5 at 0.086 fF/um, about half of what the
 # extraction gives here). Capacitance is scaled by corner as sign-off scales its extraction, so
-# that estimates written to SPEF already carry the corner.
-proc set_wire_estimates {} {
+# that estimates written to SPEF already carry the corner. The typical corner is nominal.
+proc set_wire_estimates {corners} {
   global LAYER_RC WIRE_RC_SIGNAL WIRE_RC_CLOCK CORNER_CAPACITANCE_SCALES
   source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
-  foreach {corner scale} $CORNER_CAPACITANCE_SCALES {
+  foreach corner $corners {
+    set scale [expr {[dict exists $CORNER_CAPACITANCE_SCALES $corner] ? [dict get $CORNER_CAPACITANCE_SCALES $corner] : 1.0}]
     foreach {layer resistance capacitance} $LAYER_RC {
       set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }

@@ -16,7 +16,7 @@ foreach macro [list $JITTER_MASTER $EGRESS_MASTER] {
 read_db $::env(BUILD_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-set_wire_estimates
+set_wire_estimates {slow fast}
 set_propagated_clock [all_clocks]
 
 set spef $::env(BUILD_DIR)/$stage.spef
