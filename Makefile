@@ -21,8 +21,8 @@ bench:
 
 # CI: sources, bench, coverage and mutants, the bad cases of the own checks that need no
 # layout, and beside them the flow through global placement with its database, floorplan and
-# early checks, each also shown to fail on a bad case. Both halves run to the end, and the
-# target fails if either did.
+# early checks and the build comparison, each also shown to fail on a bad case. Both halves run
+# to the end, and the target fails if either did.
 test:
 	status=0; \
 	$(MAKE) test-function & function=$$!; \
@@ -36,7 +36,8 @@ test-function: model-test
 
 ci-flow: FLOW_CHECK_DB = $(flow_work)/6_legal.odb
 ci-flow: flow-legal
-	$(MAKE) flow-database-check flow-database-check-cases flow-check flow-check-cases FLOW_CHECK_DB=$(FLOW_CHECK_DB)
+	$(MAKE) flow-database-check flow-database-check-cases flow-check flow-check-cases compare-builds-case \
+	  FLOW_CHECK_DB=$(FLOW_CHECK_DB) COMPARE_CASE_STAGE=6_legal
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --early $(FLOW_CHECK_DB) --out build/signoff/early
 
 include flow/flow.mk

@@ -19,7 +19,8 @@ export SYNTH_ODB := $(abspath $(flow_synth))/1_synth.odb
 export OUTLINE
 export REMOVE_ABC_BUFFERS := 1
 
-.PHONY: flow-synth flow-floorplan flow-legal flow-place flow-congestion flow-check flow-check-cases flow-image flow-clean flow-force
+.PHONY: flow-synth flow-floorplan flow-legal flow-place flow-congestion flow-check flow-check-cases flow-image flow-clean flow-force \
+  compare-builds compare-builds-case
 .DELETE_ON_ERROR:
 flow-force:
 
@@ -114,3 +115,33 @@ flow-compare-pins: $(FLOW_BUILD)/base/7_place.odb $(FLOW_BUILD)/narrow/7_place.o
 # The comparison must refuse a layout whose north pins have moved.
 flow-compare-pins-case: $(FLOW_BUILD)/base/7_place.odb
 	! $(OPENROAD) -no_init -exit -python flow/compare_pins.py $< tests/cases/pin_outside_window.def
+
+# BUILD COMPARISON
+# Two builds of one commit must give the same database at every stage. A database is compared by
+# its bytes, which repeat whenever its content does: release-5 and release-6 wrote equal files
+# from synthesis through legalization, and in the base outline through the third ECO round.
+BUILD_A ?= $(FLOW_BUILD)
+COMPARE_OUTLINES ?= base narrow
+COMPARE_CASE_STAGE ?= 7_place
+flow_stages := 2_floorplan 3_scan_swap 4_pdn 5_global_place 6_scan_stitch 6_legal 7_place 8_cts 8_clock 9_route \
+  9_eco 9_eco2 9_eco3 9_eco4 10_final
+compare_case := $(dir $(FLOW_BUILD))cases/compare
+
+compare-builds:
+	$(PYTHON_EXE) flow/compare_builds.py $(BUILD_A) $(BUILD_B) $(addprefix --outline ,$(COMPARE_OUTLINES)) --stages "$(flow_stages)"
+
+# The comparison must pass on a build against itself and fail on a copy of it whose database of
+# COMPARE_CASE_STAGE has one cell mirrored, naming that stage.
+compare-builds-case: $(flow_work)/$(COMPARE_CASE_STAGE).odb
+	rm -rf $(compare_case)
+	mkdir -p $(compare_case)/$(OUTLINE)
+	ln -s $(abspath $(FLOW_BUILD))/orfs $(abspath $(FLOW_BUILD))/synth.stamp $(compare_case)/
+	ln -s $(abspath $(flow_work))/*.odb $(abspath $(flow_work))/*.stamp $(compare_case)/$(OUTLINE)/
+	rm $(compare_case)/$(OUTLINE)/$(COMPARE_CASE_STAGE).odb
+	CHECK_DB=$(abspath $<) MIRRORED_DB=$(abspath $(compare_case))/$(OUTLINE)/$(COMPARE_CASE_STAGE).odb \
+	  $(OPENROAD) -no_init -exit tests/cases/mirror_one_cell.tcl > $(compare_case)/mirror.log 2>&1
+	$(PYTHON_EXE) flow/compare_builds.py $(FLOW_BUILD) $(FLOW_BUILD) --outline $(OUTLINE) --stages "$(flow_stages)" \
+	  > $(compare_case)/same.log
+	! $(PYTHON_EXE) flow/compare_builds.py $(FLOW_BUILD) $(compare_case) --outline $(OUTLINE) --stages "$(flow_stages)" \
+	  > $(compare_case)/mirrored.log
+	grep -x "first stage that differs: $(OUTLINE)/$(COMPARE_CASE_STAGE) (differs, from the same inputs)" $(compare_case)/mirrored.log
