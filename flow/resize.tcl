@@ -71,7 +71,123 @@ foreach round {1 2 3} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns 100 -sequence unbuffer,sizeup,swap -skip_gate_cloning
 detailed_placement
-optimize_mirroring
+
+# MIRRORING
+# What optimize_mirroring does depends on where the database objects lie in memory, so from one
+# placement it mirrored 27,004 to 27,009 cells from run to run. The same search is made here in
+# name order: a cell is flipped about its vertical axis when that shortens its nets, and the
+# passes end when one flips nothing.
+set block [ord::get_db_block]
+set pin_x [dict create]
+set extents [dict create]
+set length_x 0
+set length_y 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set xs [dict create]
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} continue
+    dict set xs $pin $x
+    lappend ys $y
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    dict set xs $port [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[dict size $xs] < 2} continue
+  set low [tcl::mathfunc::min {*}[dict values $xs]]
+  set high [tcl::mathfunc::max {*}[dict values $xs]]
+  dict set pin_x $net $xs
+  dict set extents $net [list $low $high]
+  set length_x [expr {$length_x + $high - $low}]
+  set length_y [expr {$length_y + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set length_before [expr {$length_x + $length_y}]
+
+# Each pin's offset from the cell's left edge, per master and orientation, is measured once on a
+# cell flipped and flipped back, since the shapes' mean rounds differently in the mirror image.
+set mirrored {R0 MY MY R0 MX R180 R180 MX}
+set offsets [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" || ![$master getSymmetryY]} continue
+  set orient [$inst getOrient]
+  lappend cells [list [$inst getName] $inst $orient]
+  if {[dict exists $offsets $master $orient] && [dict exists $offsets $master [dict get $mirrored $orient]]} continue
+  lassign [$inst getLocation] left bottom
+  foreach side [list [dict get $mirrored $orient] $orient] {
+    $inst setOrient $side
+    $inst setLocation $left $bottom
+    foreach pin [$inst getITerms] {
+      dict set offsets $master $side [$pin getMTerm] [expr {[lindex [$pin getAvgXY] 1] - $left}]
+    }
+  }
+}
+set cells [lsort -index 0 $cells]
+
+set passes 0
+set flips 1
+while {$flips} {
+  incr passes
+  set flips 0
+  foreach cell $cells {
+    set inst [lindex $cell 1]
+    lassign [$inst getLocation] left bottom
+    set side [dict get $mirrored [$inst getOrient]]
+    set pin_offsets [dict get $offsets [$inst getMaster] $side]
+    set moves [dict create]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [dict exists $pin_x $net $pin]} {
+        dict lappend moves $net $pin [expr {$left + [dict get $pin_offsets [$pin getMTerm]]}]
+      }
+    }
+
+    # Extents after the flip
+    set gain 0
+    set new_extents {}
+    foreach {net changes} $moves {
+      lassign [dict get $extents $net] low high
+      set new_low $low
+      set new_high $high
+      set edge 0
+      foreach {pin x} $changes {
+        set old [dict get $pin_x $net $pin]
+        if {$old <= $low || $old >= $high} { set edge 1 }
+        set new_low [expr {min($new_low, $x)}]
+        set new_high [expr {max($new_high, $x)}]
+      }
+      if {$edge} {
+        set xs [dict values [dict merge [dict get $pin_x $net] $changes]]
+        set new_low [tcl::mathfunc::min {*}$xs]
+        set new_high [tcl::mathfunc::max {*}$xs]
+      }
+      incr gain [expr {$new_high - $new_low - $high + $low}]
+      lappend new_extents $net [list $new_low $new_high]
+    }
+    if {$gain >= 0} continue
+
+    $inst setOrient $side
+    $inst setLocation $left $bottom
+    foreach {net changes} $moves {
+      foreach {pin x} $changes { dict set pin_x $net $pin $x }
+    }
+    foreach {net extent} $new_extents { dict set extents $net $extent }
+    incr length_x $gain
+    incr flips
+  }
+}
+set count 0
+foreach cell $cells {
+  if {[[lindex $cell 1] getOrient] ne [lindex $cell 2]} { incr count }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "Mirrored %d cells in %d passes, HPWL %.1f um before, %.1f um after" $count $passes \
+  [expr {$length_before / double($dbu)}] [expr {($length_x + $length_y) / double($dbu)}]]
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
