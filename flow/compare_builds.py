@@ -1,10 +1,15 @@
 import argparse
 import hashlib
 import os
+import re
 import sys
 import traceback
 
 SYNTH_DATABASE = "orfs/results/ihp-sg13g2/cirque_cep/base/1_synth.odb"
+
+# A stamp names its inputs by path, which differs between builds made elsewhere; their hashes and
+# the stage's settings are compared.
+HASHED = re.compile(r"^([0-9a-f]{64})  .*$")
 
 
 class Unreadable(Exception):
@@ -23,13 +28,13 @@ def checksum(path):
 
 
 def stage(build, database, stamp):
-    """The database's checksum and the stamp's text, each None where the build has no such file."""
+    """The database's checksum and the stamp's lines, each None where the build has no such file."""
     database = os.path.join(build, database)
     stamp = os.path.join(build, stamp)
     inputs = None
     if os.path.exists(stamp):
         with open(stamp) as handle:
-            inputs = handle.read()
+            inputs = [HASHED.sub(r"\1", line) for line in handle.read().splitlines()]
     return (checksum(database) if os.path.exists(database) else None), inputs
 
 
