@@ -752,3 +752,19 @@ count and its end), and only then writes its completion marker. The flow
 keeps a round that crashed only if the log shows that signal and the marker
 exists; any other failure stops it.
 
+Two builds of one commit must give the same database at every stage, so
+that a figure belongs to the commit and not to the run. In runs
+``release-5`` and ``release-6``, the narrow outline's placement stage did
+not repeat. ``optimize_mirroring``, the last step of detailed placement,
+gives a result that depends on where the database objects lie in memory,
+and the repair before it leaves that layout different from run to run. From
+one placed database it mirrored 27,004 to 27,009 cells, and every later
+stage followed. The placement stage therefore makes the same search in its
+own script, in name order. A placed cell is flipped about its vertical axis
+when that shortens its signal nets, in passes until one flips nothing. Two
+runs of the stage now write the same database in each outline, and the
+search ends about 0.1% shorter in HPWL than ``optimize_mirroring`` did. The
+databases repeat byte for byte when their content does, and ``make
+compare-builds`` compares two builds by them, stage by stage. Synthesis
+repeats too. The netlists of two checkouts differ only in the source paths
+that Yosys records, which the synthesized database leaves out.

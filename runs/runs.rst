@@ -270,3 +270,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass in both
      - 4010 x 2007, 46.13%; 3354 x 2007, 55.39%
+   * - ``repeat-base-1``, ``-2``, ``repeat-narrow-1``, ``-2``
+     - as ``release-6``
+     - placement stage twice per outline from ``release-6``'s legalized databases, 3 threads, cells mirrored in name order instead of by ``optimize_mirroring``: the two runs of each outline wrote the same database (record of repeatable builds)
+     - +0.066 base, +0.003 narrow
+     - 0.000
+     - -0.370 base, -0.477 narrow
+     - 
+     - 
+     - 4010 x 2007, 44%; 3354 x 2007, 52%

@@ -60,8 +60,11 @@ The base outline's placement, clock tree and ECO inputs repeated
 `release-5`'s to the last digit. The narrow outline's did not: its
 placement stage's detailed placement mirrored 4 more cells, so every stage
 after it differs, and the narrow figures of `release-5` and `release-6` are
-two draws rather than one design. The cause inside OpenROAD was not looked
-for.
+two draws rather than one design. The cause was found since. What
+OpenROAD's `optimize_mirroring` does depends on where the database objects
+lie in memory, so the placement stage now mirrors cells in its own script,
+in name order, and two runs of it give the same database in each outline
+(record of repeatable builds). No release has run with it yet.
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -154,10 +157,10 @@ What is open:
   signed off): 29 passed; open: clocks`, the verdict that `release-6`
   would have given without the stale row;
 - the late registers and the clock-pin slew move from build to build, and
-  the narrow outline's placement does not repeat from run to run
-  (detailed placement's mirroring). The base outline passes with 0.071 ns
-  of margin on port skew in shift and 46.3 ps on slew, and the narrow
-  outline's slew with 6.7 ps.
+  in `release-6` the narrow outline's placement did not repeat from run to
+  run (detailed placement's mirroring, since replaced). The base outline
+  passes with 0.071 ns of margin on port skew in shift and 46.3 ps on
+  slew, and the narrow outline's slew with 6.7 ps.
 
 Known weaknesses, found by reasoning or by the checks and not yet mended:
 the three mutants that survived the design's bench (the counters' hold
