@@ -209,7 +209,7 @@ for `make model` only, Rumur.
 | `make own-check-cases` | the bad cases of the own checks, each of which must fail |
 | `make clock-check-case` | the clock report on a copy of the final database with one clock net over 8 loads, which must fail |
 | `make flow-compare-pins` | pin comparison of the two placed outlines |
-| `make compare-builds BUILD_B=dir` | compares two builds (`BUILD_A`, by default `build/flow`) stage by stage, from synthesis to the final database of each outline, and fails on the first database that differs |
+| `make compare-builds BUILD_B=dir` | compares the databases of two builds (`BUILD_A`, by default `build/flow`) stage by stage, from synthesis to each outline's final database, names the first stage that differs and fails on any difference |
 | `make compare-builds-case` | the build comparison on a copy of the build with one cell of the placed database mirrored, which must fail |
 | `make views` | the hand-off views of `OUTLINE` from its final database (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC per mode), each read back by the tool that uses it |
 | `make views-check-cases`, `make views-compare-pins-cases` | the bad cases of the view read-back and of the pin comparison, each of which must fail |
