@@ -88,7 +88,7 @@ def main():
         if line in reported or "synth" in reported:
             continue
         reported.add(line)
-        cause = "from the same inputs" if inputs == "same" else f"inputs {inputs}"
+        cause = {"same": "from the same inputs", "differ": "inputs differ"}.get(inputs, "inputs unknown, no stamp")
         print(f"first stage that differs: {name} ({result}, {cause})")
     if differences:
         print(f"FAIL: {len(differences)} of {compared} stages differ")
