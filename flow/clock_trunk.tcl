@@ -77,6 +77,8 @@ foreach pin [$root_net getITerms] {
 # that region's tap like every other register.
 set tap_sinks {}
 set clone_count 0
+set drive_count 0
+set gate_drive_master [[ord::get_db] findMaster $GATE_DRIVER]
 foreach gate_name [lsort -dictionary [dict keys $gate_loads]] {
   set gate [$block findInst $gate_name]
   set groups {}
@@ -91,7 +93,13 @@ foreach gate_name [lsort -dictionary [dict keys $gate_loads]] {
     set loads [dict get $groups $tap]
     set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 3 }]] / [llength $loads]}]
-    dict set centres $tap [list $x $y]
+    # The centre of a group that lies on both sides of an SRAM falls on the SRAM, and the
+    # legalizer then parted a copy from its buffer by the SRAM's height (run trunk-4: 195 fF
+    # between them). The copy stands at the load nearest the centre instead.
+    set nearest [lindex [lsort -real -index 0 [lmap load $loads {
+      list [expr {abs([lindex $load 2] - $x) + abs([lindex $load 3] - $y)}] [lindex $load 2] [lindex $load 3]
+    }]] 0]
+    dict set centres $tap [lrange $nearest 1 2]
   }
   set members {}
   dict for {tap loads} $groups {
@@ -132,7 +140,23 @@ foreach gate_name [lsort -dictionary [dict keys $gate_loads]] {
     lassign [dict get $centres $tap] x y
     $copy setPlacementStatus PLACED
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
+
+    # A gate's output is weak: in run trunk-3 a copy drove 208 fF of wire to its first
+    # buffer, 1.3 ns of slew at the slow corner. A strong buffer beside each copy drives the
+    # copy's loads, so the gate sees one short wire.
+    set drive [odb::dbInst_create $block $gate_drive_master clock_gate_drive_$drive_count]
+    set drive_net [odb::dbNet_create $block clock_gate_drive_${drive_count}_net]
+    $drive_net setSigType CLOCK
+    foreach pin [$output getITerms] {
+      if {[$pin isOutputSignal]} continue
+      $pin disconnect
+      $pin connect $drive_net
+    }
+    [$drive findITerm A] connect $output
+    [$drive findITerm X] connect $drive_net
+    $drive setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $drive setPlacementStatus PLACED
+    incr drive_count
     dict lappend tap_sinks $tap [$copy findITerm CLK]
     puts [format "  %s at %s: %d loads, %.0f %.0f um" [$copy getName] $tap [llength [dict get $members $tap]] $x $y]
   }
@@ -146,7 +170,7 @@ foreach gate_name [lsort -dictionary [dict keys $gate_loads]] {
     $flop setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
   }
 }
-puts "Level-1 gates: [dict size $gate_loads], copies added: $clone_count"
+puts "Level-1 gates: [dict size $gate_loads], copies added: $clone_count, drive buffers: $drive_count"
 
 # Ungated registers and leaf gates join the tap of their region, the moved enable flops too.
 dict for {inst pin} $ungated_loads {
