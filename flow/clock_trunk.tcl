@@ -50,6 +50,75 @@ proc tap_of {x y} {
   return [tap_name [expr {$y < $spine_middle ? "south" : "north"}] $column]
 }
 
+# LEAF GATE COPIES
+# Global placement splits some registers banks far apart (run trunk-5: one leaf gate's six flops
+# at x 1,904 to 1,976 um and at 3,767 um), and a leaf gate then drives its bank over that wire.
+# A leaf gate whose loads spread over more than LEAF_SPREAD gets a copy for each region that
+# holds any of them, beside the load nearest the group's centre, with the gate's clock, enable
+# and test enable.
+proc load_spread {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc nearest_centre {pins} {
+  set points [lmap pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    list [um $x] [um $y]
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  return [lrange [lindex [lsort -real -index 0 [lmap point $points {
+    list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+  }]] 0] 1 2]
+}
+
+set leaf_copies 0
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
+  if {[string match $LEVEL1_GATE_PATTERN [$inst getName]]} continue
+  lappend leaf_gates $inst
+}
+foreach gate $leaf_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL" || [load_spread $output] <= $LEAF_SPREAD} continue
+  set groups {}
+  foreach pin [$output getITerms] {
+    if {[$pin isOutputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    dict lappend groups [tap_of [um $x] [um $y]] $pin
+  }
+  set regions [lsort -integer -decreasing -index 1 [lmap {tap pins} $groups { list $tap [llength $pins] }]]
+  foreach entry [lrange $regions 1 end] {
+    set tap [lindex $entry 0]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$tap"]
+    set copy_net [odb::dbNet_create $block "[$output getName]_$tap"]
+    $copy_net setSigType CLOCK
+    foreach term {CLK GATE SCE} { [$copy findITerm $term] connect [[$gate findITerm $term] getNet] }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach pin [dict get $groups $tap] {
+      $pin disconnect
+      $pin connect $copy_net
+    }
+    lassign [nearest_centre [dict get $groups $tap]] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+  lassign [nearest_centre [dict get $groups [lindex $regions 0 0]]] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+puts "Leaf gates copied per region: $leaf_copies copies"
+
 # CLOCK SINKS
 # Every pin on the clock port's net is a level-1 gate, a leaf gate or a register. The jitter-buffer
 # SRAM pins were set aside already and join their branch after the tree.
