@@ -9,7 +9,9 @@ rows S1 to S6, the first routed layout and its sign-off run added S7 to S9,
 the level-1 gates of the shared units added S10 to S12, and the closure of
 the base outline on the layout of run ``eco-clock`` added C1 to C5, and a
 review of the narrow outline's floorplan and clock changes, by reading the
-plan, added N1 to N4. Every case below failed on the plan as first written, and the
+plan, added N1 to N4. The clock distribution revised after release 1.0 was
+read against the requirements, the plan and the records of ``release-3``,
+``release-5`` and ``release-6``, and added K1 to K7. Every case below failed on the plan as first written, and the
 plan was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
@@ -292,3 +294,89 @@ flow step that covers the case.
      - One width (core 3,353.76 um, die 3,376.92 um) and the window in die
        coordinates, 2,515.6 um, inside the narrow edge's 2,532.7 um.
      - floorplan check of the pins on both final layouts
+   * - K1
+     - The revision first put each level-1 enable flop at its gate's tap. In
+       shift every scan flop is a port register, and every other register
+       sits below a gate, a strong buffer and a leaf gate (about 0.75 ns at
+       the slow corner), so all ten enable flops would miss the 0.6 ns bar.
+       The same arrangement at the root read 1.18 ns in run
+       ``route-gated-balance``.
+     - serious
+     - Each enable flop stands beside its gate and is clocked from its
+       region's tap like every other register. The enable leaves about 1 ns
+       after the gate's clock and still has over 8 ns to the furthest copy.
+     - shift port skew of the clock stage (own clock report, all registers)
+       in runs ``trunk-2``; sign-off shift port skew still to run
+   * - K2
+     - Release-5 and release-6 gave equal narrow databases through
+       legalization, then the placement stage's detailed placement mirrored
+       27,009 cells against 27,005, and the first ECO round's input
+       differed by 24 ps of WNS and 59 ps of hold, as much as the narrow
+       miss. Making the inputs repeat does not reach this step.
+     - serious
+     - The step is named: OpenROAD 26Q2's ``optimize_mirroring``, whose
+       result depends on where the database objects lie in memory. The
+       placement stage mirrors cells in its own script instead, in name
+       order. Synthesis already repeats (its netlist differs only in source
+       attributes naming the checkout). ``make compare-builds`` compares two
+       builds stage by stage.
+     - runs ``repeat-base-1`` and ``-2``, ``repeat-narrow-1`` and ``-2``
+       (identical placed databases), ``make-repeat-1`` and ``-2``; the build
+       comparison fails on a copy with one cell mirrored
+       (``compare-builds-case``, in CI)
+   * - K3
+     - The revision said that one register stayed late through three
+       versions of the ECO edits. The records show other registers in each
+       run: 0.531 ns func and 0.663 ns shift (``release-3``), 0.640 ns shift
+       (``release-5``), 0.527 ns func (``release-6``), so the shift bar over
+       every scan flop failed in two of three.
+     - minor
+     - The history is restated in the plan, and a tree is accepted only when
+       the port registers (func) and every scan flop (shift) lie within
+       0.3 ns of the mean at the clock stage.
+     - own clock report of the clock stage, ports and all registers
+   * - K4
+     - Wire estimates came from the platform's layer RC, fitted on small
+       designs (Metal5 0.086 fF/um against 0.206 extracted here, Metal1 nil).
+       The first ECO round started 1.6 to 2.3 ns of WNS below global route,
+       and the latest clock arrival moved 0.7 ns between the clock stage and
+       extraction (run ``clean-narrow``).
+     - serious
+     - Each layer's resistance and capacitance, signal and clock, is fitted
+       to both outlines' routed layout and extraction (a generated file with
+       its generator) and used at every stage that estimates wire, with
+       sign-off's corner scale on capacitance.
+     - runs ``corr-platform-*`` and ``corr-fit-*``: the gap between global
+       route's and extraction's WNS fell from 1.573 and 2.070 ns to 0.274
+       and 0.387 ns. Clock arrivals stay 159 to 327 ps apart at the 95th
+       percentile, against the 50 ps aimed at
+   * - K5
+     - All ten level-1 gates stood at the clock root by the south pins, so a
+       channel's gate drove its slice and its jitter-buffer channel over up
+       to 1,376 um of gated wire (1.80 ns of slew in the narrow outline, run
+       ``clean-narrow``), and the tree was balanced by delay added after
+       routing.
+     - serious
+     - An ungated trunk of equal stages and wire to 16 taps on the pin
+       channels' centre lines, and a copy of each level-1 gate for every
+       region with eight of its loads, standing at their centre. The copies
+       pass the equivalence and RTL checks (run ``trunk-2``, narrow, clock
+       stage netlist).
+     - clock on global routes of runs ``trunk-1`` and ``trunk-2``: no
+       narrow register outside 0.3 ns as built, against 1,880 in
+       ``release-6``
+   * - K6
+     - The narrow core is crowded around channel 4's jitter buffer and the
+       ingress: the trial of gate buffers there stopped on DPL-0036.
+     - moderate
+     - FLOOR_FIX
+     - FLOOR_COVER
+   * - K7
+     - Margins were thin where the checks passed (base shift port skew
+       0.071 ns, narrow clock-pin slew 6.7 ps in ``release-6``), and a
+       rebuild that differs by tens of picoseconds can flip a verdict.
+     - moderate
+     - Every sign-off figure keeps margin that survives a rebuild: port skew
+       0.05 ns under the bar in both modes, clock-pin slew 10 ps under 150,
+       setup and hold 0.03 ns.
+     - to be shown by the next release run of both outlines

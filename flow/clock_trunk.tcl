@@ -53,9 +53,10 @@ proc tap_of {x y} {
 # LEAF GATE COPIES
 # Global placement splits some registers banks far apart (run trunk-5: one leaf gate's six flops
 # at x 1,904 to 1,976 um and at 3,767 um), and a leaf gate then drives its bank over that wire.
-# A leaf gate whose loads spread over more than LEAF_SPREAD gets a copy for each region that
+# A leaf gate whose loads spread over more than leaf_spread (um) gets a copy for each region that
 # holds any of them, beside the load nearest the group's centre, with the gate's clock, enable
 # and test enable.
+set leaf_spread 400.0
 proc load_spread {net} {
   set xs {}
   set ys {}
@@ -90,7 +91,7 @@ foreach inst [$block getInsts] {
 }
 foreach gate $leaf_gates {
   set output [[$gate findITerm GCLK] getNet]
-  if {$output eq "NULL" || [load_spread $output] <= $LEAF_SPREAD} continue
+  if {$output eq "NULL" || [load_spread $output] <= $leaf_spread} continue
   set groups {}
   foreach pin [$output getITerms] {
     if {[$pin isOutputSignal]} continue

@@ -43,7 +43,6 @@ set TRUNK_BUFFER sg13g2_buf_16
 set TRUNK_SEGMENT 550.0             ;# longest trunk wire between two buffers, in um
 set TRUNK_STEM_CLEARANCE 40.0       ;# stem distance outside the SRAM halo, in um
 set GATE_DRIVER sg13g2_buf_16       ;# beside each level-1 gate copy; kept off the tree builder's list
-set LEAF_SPREAD 400.0                ;# load spread in um over which a leaf gate is copied per region
 set CLONE_MIN_LOADS 8               ;# level-1 gate loads in a region that earn a gate copy, one leaf cluster
 
 # SCAN

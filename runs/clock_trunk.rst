@@ -146,6 +146,64 @@ tree now holds when it is routed: the narrow outline's tree read within
 outside. The base outline's early registers are one leaf group
 (``g_channel[1].u_jb/u_slot_state.g_row[2]``), which the clock pass mends.
 
+Fitted wire estimates
+---------------------
+
+The layer figures fitted to ``release-6``'s extraction (record of the wire
+estimates) replaced the platform's while the tree was tried. ``trunk-3``
+ran ``trunk-2``'s tree on them, still from ``release-6``'s placements. A
+copy of channel 6's gate in the base outline stood at the centre of its
+loads, which lay on both sides of an SRAM, and the legalizer put the gate
+east of the SRAM and the tree's first buffer in the column gap, 900 um away
+(``trunk-4``: 0.195 pF and 1.22 ns of slew on the gate's output at the slow
+corner, and the channel's SRAM capture flops 0.76 ns late). ``trunk-5``
+puts a ``sg13g2_buf_16`` beside every copy, which drives the copy's loads,
+and stands each copy at the load nearest its group's centre.
+
+.. list-table:: ``trunk-5``, slow corner, fitted estimates, ``release-6``'s placements
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - copies and gate buffers
+     - 33, 43
+     - 32, 42
+   * - clock stage: port registers, furthest from the mean (ns)
+     - 0.250
+     - 0.256
+   * - clock stage: every register, furthest from the mean (ns)
+     - 0.452
+     - 0.475
+   * - clock stage: worst clock-pin slew, typical corner (ps)
+     - 271.4 (6 pins over 120)
+     - 101.4
+   * - global routes as built: registers early / late by 0.3 ns
+     - 101 / 68
+     - 100 / 24
+   * - after the second clock pass
+     - 0 / 24
+     - 0 / 12
+   * - delay cells for skew, both passes
+     - 155
+     - 75
+   * - setup WNS / TNS at global route before repair (ns)
+     - -2.455 / -213.2
+     - -1.891 / -107.5
+   * - setup WNS at global route after repair (ns)
+     - -0.315
+     - -0.135
+
+The setup figures are not comparable with ``trunk-2``'s: the fitted
+estimates read wire as the extraction does, and the placements were
+repaired on the platform's figures, which read it 1.6 to 2.1 ns short.
+
+The base outline's slow clock pins are leaf nets of channel 6's jitter
+buffer, whose banks global placement split across 1.8 mm (one leaf gate's
+six flops at x 1,904 to 1,976 um and 3,767 um). The clock pass splits such
+nets on global routes, and the slew at the typical corner is read again on
+the routed layout. A leaf gate is not yet copied per region.
+
 Not yet run on the new tree: detailed routing and the ECO rounds, extraction,
 sign-off, the idle ratio (the matched trunk runs ungated) and the clock-pin
 slew at the typical corner.
