@@ -329,3 +329,12 @@ clock-pin slew, which passed at 143.3 ps (6.7 ps of margin). The views and
 the pin comparison of both outlines come from ``release-6``. The Liberty
 models leave out the derate on input constraints (see above). The README
 keeps the current list.
+
+The clock distribution has been revised since release 1.0 and has not yet
+been through a release run. An ungated trunk now carries ``clk_core`` from
+its pin to 16 taps along the pin channels, and the level-1 gates stand at
+their loads (plan, clocks). On the clock stage's estimates the insertion
+delay at the slow corner grows by about 0.5 ns, so the clock latency in the
+next release's models and hand-off constraints will differ from
+``release-6``'s, and the idle power will be measured again, since the trunk
+runs in idle.

@@ -200,10 +200,99 @@ repaired on the platform's figures, which read it 1.6 to 2.1 ns short.
 
 The base outline's slow clock pins are leaf nets of channel 6's jitter
 buffer, whose banks global placement split across 1.8 mm (one leaf gate's
-six flops at x 1,904 to 1,976 um and 3,767 um). The clock pass splits such
-nets on global routes, and the slew at the typical corner is read again on
-the routed layout. A leaf gate is not yet copied per region.
+six flops at x 1,904 to 1,976 um and 3,767 um). ``trunk-6`` copies a leaf
+gate whose loads spread over 400 um once for every region that holds any of
+them, beside its loads (205 copies in the base outline, 212 in the narrow
+one; 124 and 112 leaf gates of 1,019 were so spread).
 
-Not yet run on the new tree: detailed routing and the ECO rounds, extraction,
-sign-off, the idle ratio (the matched trunk runs ungated) and the clock-pin
-slew at the typical corner.
+.. list-table:: ``trunk-6``, slow corner, fitted estimates, ``release-6``'s placements
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - level-1 copies, gate buffers, leaf copies
+     - 37, 47, 205
+     - 35, 45, 212
+   * - clock stage: port registers, furthest from the mean (ns)
+     - 0.209
+     - 0.409 (one early group, ``g_channel[1].u_jb/u_slot_state``)
+   * - clock stage: every register, furthest from the mean (ns)
+     - 0.442
+     - 0.530
+   * - clock stage: worst clock-pin slew, typical corner (ps)
+     - 117.9
+     - 86.9
+   * - global routes as built: registers early / late by 0.3 ns
+     - 85 / 57
+     - 304 / 24
+   * - after the second clock pass, early / late by 0.3 ns
+     - 0 / 0
+     - 35 / 0
+   * - delay cells for skew, both passes
+     - 202
+     - 341
+
+In the narrow outline the early registers that the clock pass leaves lie
+within 0.5 ns of the mean. They are left to the ECO rounds' clock pass,
+which adds delay ahead of a register more than 0.3 ns before the mean once
+the layout is extracted.
+
+Routed
+------
+
+``trunk-2``'s tree was also routed in both outlines with the routing stage
+of its commit (platform wire figures, no leaf copies) and extracted as the
+first ECO round extracts. The clock held: every port register within
+0.34 ns of the mean and every register within 0.43 ns, before any ECO round.
+``release-6``'s routed tree, read by the same report on its own
+extraction, had the narrow outline's registers 0.58 ns from the mean and
+519 clock pins over 120 ps.
+
+.. list-table:: Routed, extracted, before the ECO rounds, slow corner (own clock report; slew at typical)
+   :header-rows: 1
+
+   * - Figure
+     - ``release-6`` base
+     - ``trunk-2`` base
+     - ``release-6`` narrow
+     - ``trunk-2`` narrow
+   * - clk_core arrivals (ns)
+     - 3.057 to 3.903
+     - 3.496 to 4.325
+     - 2.758 to 3.841
+     - 3.584 to 4.309
+   * - port registers, furthest from the mean (ns)
+     - 0.382
+     - 0.315
+     - 0.489
+     - 0.336
+   * - every register, furthest from the mean (ns)
+     - 0.430
+     - 0.424
+     - 0.577
+     - 0.378
+   * - registers more than 0.3 ns early / late (first ECO round's count)
+     - 438 / 21
+     - 289 / 332
+     - 1,592 / 180
+     - 35 / 78
+   * - clock pins over 120 ps, worst (ps)
+     - 103, 356.1
+     - 16, 159.2
+     - 519, 523.1
+     - 5, 169.4
+   * - setup WNS of the first round's repair, start (ns)
+     - -1.588
+     - -1.264
+     - -1.627
+     - -0.565
+
+The remaining slow pins of ``trunk-2`` are leaf nets of spread banks (a
+framer candidate of channel 2, slot state of channel 7), which
+``trunk-6``'s leaf copies address. ``trunk-2``'s four ECO rounds were still
+running when this record was written.
+
+Not yet run on the new tree: the ECO rounds to the end, the final layout,
+sign-off, the idle ratio (the matched trunk runs ungated), and any of it on
+placements made with the fitted wire figures.

@@ -288,3 +288,12 @@ Area is the core; utilization counts cells and macros.
      - 
      - 
      - 4010 x 2007, 44%; 3354 x 2007, 52%
+   * - ``trunk-1`` .. ``trunk-6``
+     - as ``release-6``
+     - clock stage, clock pass on global routes and global route on ``release-6``'s placements with the matched trunk and gate copies; ``trunk-1`` and ``-2`` on the platform's wire figures, ``trunk-3`` to ``-6`` on the fitted ones; port registers within 0.21 ns (base) and 0.41 ns (narrow) of the mean at the clock stage of ``trunk-6``, clock-pin slew 117.9 and 86.9 ps typical (record of the clock trunk)
+     - global route after repair, ``trunk-6``: see the record
+     - 
+     - 
+     - 0
+     - 
+     - 4010 x 2007; 3354 x 2007
