@@ -110,15 +110,18 @@ if {[llength $jitter_macros] != 8} { error "expected 8 $JITTER_MASTER, found [ll
 set jitter_master [$db findMaster $JITTER_MASTER]
 set macro_width [um [$jitter_master getWidth]]
 set macro_height [um [$jitter_master getHeight]]
-# The narrow outline's west band holds less of the channels' logic, so its pin channels are
-# wider.
+# The narrow outline has less room west of the block for the channels' logic, so its pin
+# channels are wider, its columns stand apart with rows between them, and its east band, which
+# holds little but the port buffers, is narrower.
 set pin_channel [expr {$::env(OUTLINE) eq "narrow" ? $PIN_CHANNEL_NARROW : $PIN_CHANNEL}]
 set column_height [expr {4 * $macro_height + 2 * $pin_channel + $MACRO_HALO}]
 if {$column_height + 2 * $MACRO_HALO > $core_height} { error "jitter-buffer columns ($column_height um) do not fit the core height" }
 set block_bottom [expr {$core_bottom + round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
-set block_right [expr {$core_right - $EAST_BAND}]
+set east_band [expr {$::env(OUTLINE) eq "narrow" ? $EAST_BAND_NARROW : $EAST_BAND}]
+set column_gap [expr {$::env(OUTLINE) eq "narrow" ? $COLUMN_GAP_NARROW : $COLUMN_GAP}]
+set block_right [expr {$core_right - $east_band}]
 set column_left [list \
-  [expr {floor(($block_right - 2 * $macro_width - $COLUMN_GAP) / $site_width) * $site_width}] \
+  [expr {floor(($block_right - 2 * $macro_width - $column_gap) / $site_width) * $site_width}] \
   [expr {floor(($block_right - $macro_width) / $site_width) * $site_width}]]
 set row_offsets [list 0.0 \
   [expr {$macro_height + $pin_channel}] \

@@ -18,9 +18,11 @@ set JITTER_MASTER RM_IHPSG13_1P_1024x64_c2_bm_bist
 set EGRESS_MASTER RM_IHPSG13_2P_512x32_c2_bm_bist
 set MACRO_HALO 40.0
 set PIN_CHANNEL 150.0
-set PIN_CHANNEL_NARROW 190.0        ;# run clean-narrow: the lower channel filled to 0.81 to 0.90 at 150
+set PIN_CHANNEL_NARROW 230.0        ;# run floor-channels: the rows above and below the block stood empty at 190
 set COLUMN_GAP 70.0
+set COLUMN_GAP_NARROW 150.0         ;# run floor-gap: 70 um of rows between the columns, beside channel 4's SRAM
 set EAST_BAND 330.0
+set EAST_BAND_NARROW 150.0          ;# run floor-east: at 330 the band held cells on 3% of its rows
 set EGRESS_WEST 300.0
 
 # PINS
