@@ -391,12 +391,12 @@ height and takes the width that gives 55% with the same cells.
 The eight jitter buffers take 2.11 mm2 (784.48 x 336.46 um each) and the
 egress buffer 0.15 mm2 (685.49 x 219.77 um). The narrow outline gives up a
 strip of 656.16 um on the east edge (4,009.92 less 3,353.76 um of core
-width, as placed on the 0.48 um site grid). Everything that the floorplan
-script places from the east edge moves with it: the jitter-buffer block, the
-east band and the east pins. The egress buffer, the clock root with the
+width, as placed on the 0.48 um site grid). The east pins move with the
+edge, and the jitter-buffer block, which the floorplan script places from
+the east edge, moves 556 um west. The egress buffer, the clock root with the
 level-1 gates, and the west, north and south pins are placed from the west
 edge and stay. In the narrow outline the gap between the clock root's east
-end (x 1,200 um) and the jitter-buffer block shrinks from 853 to 197 um.
+end (x 1,200 um) and the jitter-buffer block shrinks from 853 to 297 um.
 
 From west to east:
 
@@ -408,15 +408,18 @@ From west to east:
   flops are placed by script before global placement.
 - Jitter-buffer block: two columns of four SRAMs at x 2,052.9 to 2,837.4 and
   2,907.3 to 3,691.8 um in the base outline, with a 70 um gap between the
-  columns. In the narrow outline the block keeps its distance to the east
-  edge and stands at x 1,396.7 to 2,181.2 and 2,251.1 to 3,035.6 um. In each column the
+  columns. In the narrow outline the columns stand 150 um apart, at x
+  1,496.6 to 2,281.1 and 2,431.1 to 3,215.6 um. In each column the
   lower SRAM of a pair is mirrored (pins up) and the upper one is not (pins
-  down), so the two face a pin channel of 150 um (190 um in the narrow
+  down), so the two face a pin channel of 150 um (230 um in the narrow
   outline). Pairs stand back to back
   with the 40 um halo between them. The pin channels hold the jitter-buffer
   channels' logic, the slot bus from the east and the byte links to the west.
-- East band: 330 um in both outlines, holding the ingress, the sequencer and
-  the ``pkt_tx`` output stage.
+- East band: 330 um in the base outline and 150 um in the narrow one, with
+  the buffers of the east pins. It was meant for the ingress and the
+  ``pkt_tx`` output stage, but global placement draws the ingress to the
+  jitter-buffer channels and the output stage to the egress buffer, and the
+  band's rows stay almost empty.
 
 The pin channel width comes from the logic it holds. A jitter-buffer channel
 has about 33,000 um2 of cells after synthesis (the area of the unit less its
@@ -430,13 +433,37 @@ outline the rest of their logic spills into the wide centre band. The narrow out
 band. In run ``clean-narrow`` the clock pass then filled the lower pin
 channel to 0.81 to 0.90 of its rows between x 1,800 and 2,700 um, and
 legalization after repair at global route could not place three cells there
-(DPL-0036). The narrow outline's pin channels are therefore 190 um wide, with
-110 um of rows, about 80% of what the two channels need. A channel of 220 um
-would hold them whole, but leaves only 50 um of rows above and below the
-block, and the routed runs at 190 um legalized every cell. The columns are then 1,768 um tall in the 2,007 um core,
-which leaves 80 um of rows above and below the block. At placement the lower
-channel then holds 49% more cells at the same density (0.55 to 0.73 of its
-rows, run ``narrow-channels``).
+(DPL-0036). The narrow outline's pin channels were therefore widened to 190
+um, with 110 um of rows, about 80% of what the two channels need, and at
+placement the lower channel held 49% more cells at the same density (0.55
+to 0.73 of its rows, run ``narrow-channels``).
+
+Maps of the narrow placement of ``release-6`` (run ``floor-maps``) still
+showed two crowded places. The lower pin channel held all of channel 4's
+logic, most of channel 5's, part of channel 1's and most of the ingress,
+on 0.61 of its rows with 0.87 in the densest 50 um window, where channel
+4's SRAM meets the column gap (0.96 after the clock stage). Between the
+clock root and the block, in the lower half of the core, cells covered 0.54
+of the rows against 0.38 in the base, and Metal2 was full in 39% of the
+GCells. Meanwhile the east band held cells on 3% of its rows and the strips
+above and below the block on 1 to 3%. The narrow outline therefore moves
+rows from those idle places to the crowded ones:
+
+- pin channels of 230 um, with 150 um of rows, leaving 40 um of rows above
+  and below the 1,846 um columns;
+- an east band of 150 um, which moves the block 180 um east;
+- columns 150 um apart, which opens 70 um of rows between them beside
+  channel 4's SRAM and joins the two pin channels.
+
+At placement (run ``floor-gap``) the lower channel then reads 0.49 with 0.66
+in its densest window (0.57 and 0.82 after the clock stage), the centre's
+lower half 0.46, and the largest part of the ingress (8,600 of 18,500 um2)
+stands in the rows between the columns, halfway between the two pin
+channels. Setup at placement is +0.064 ns and on global routes -0.094 ns,
+against +0.004 and -0.333 ns, and the global-route wire is 2% shorter. The
+clock tree of that run took 540 more hold buffers, so the narrow outline's
+final utilization is to be read against its 55.5% bound (record of the
+narrow floorplan runs).
 
 Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
 each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East

@@ -270,3 +270,39 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass in both
      - 4010 x 2007, 46.13%; 3354 x 2007, 55.39%
+   * - ``floor-maps``
+     - as ``release-6``
+     - density and global-route maps of ``release-6``'s placed and clock-stage databases, both outlines: the narrow lower pin channel at 0.61 of its rows (densest 50 um window 0.87), the centre's lower half at 0.54 (base 0.38), the east band at 3% (record of the narrow floorplan runs)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 3354 x 2007
+   * - ``floor-channels``, ``floor-east``, ``floor-gap-east``
+     - as ``release-6``
+     - narrow floorplan trials through placement and global routing (230 um pin channels; east band 150 um; east band 70 um with columns 150 um apart); not kept (record)
+     - +0.039, -0.010, +0.020 (global route -0.450, -0.101, -0.398)
+     - 0, -0.070, 0
+     - -0.519, -0.570, -0.418
+     - 0
+     - 
+     - 3354 x 2007, 52.2% placed
+   * - ``floor-control``
+     - as ``release-6``
+     - narrow outline placed again with ``release-6``'s scripts: a few cells mirrored otherwise, every placement and global-route figure the same (record)
+     - +0.004 (global route -0.333)
+     - 0.000 (global route -1.359)
+     - -0.477
+     - 0
+     - 
+     - 3354 x 2007, 52.2% placed
+   * - ``floor-gap``
+     - as ``release-6``
+     - narrow outline with 230 um pin channels, columns 150 um apart and a 150 um east band, through placement, global routing and the clock stages (``8_cts``, ``8_clock``): lower channel 0.49 (densest window 0.66), floorplan check and pin comparison pass; 540 more hold buffers than ``release-6`` at the clock tree; not routed (record)
+     - +0.064 (global route -0.094)
+     - 0.000 (global route -0.258)
+     - -0.441
+     - 0
+     - 
+     - 3354 x 2007, 52.2% placed, 54.6% after the clock tree
