@@ -29,8 +29,9 @@ All runs start from ``release-6``'s synthesis and use 4 threads in all.
   and every figure below agrees with it to the last digit but the wire
   length (29 um more).
 - ``floor-gap-clock``: ``floor-gap`` taken through the clock tree
-  (``8_cts``) and the clock pass on global routes (``8_clock``) with the
-  flow's scripts.
+  (``8_cts``), the clock pass on global routes (``8_clock``) and the routing
+  stage's global route with its repair (``make backend-global-route``) with
+  the flow's scripts.
 
 Where the narrow placement is crowded
 -------------------------------------
@@ -210,11 +211,29 @@ Before and after
    * - after the second clock pass: registers more than 0.3 ns from the mean, estimated
      - 2,520
      - 1,408
+   * - routing stage, global route: overflow, usage, wire length
+     - 0, 20.03%, 7.07 m
+     - 0, 19.47%, 6.94 m
+   * - the same: setup WNS, TNS before repair
+     - -0.994, -8.768 ns
+     - -0.598, -7.337 ns
+   * - the same after repair: setup WNS, TNS; hold
+     - +0.011, 0.000 ns; -0.214 ns
+     - -0.084, -0.084 ns; -0.104 ns
+   * - the same: largest move of the legalization after repair
+     - 407.9 um
+     - 49.1 um
 
 After the clock pass the densest bins are still in the lower channel at x
 2,062 to 2,212 um (0.93 to 0.98), with channel 5's logic, part of the
 ingress and the clock stage's buffers and delay cells, but there are fewer
-of them. Every legalization of the clock stages placed every cell.
+of them. Every legalization of the clock stages placed every cell. After
+the repair at global route, where ``clean-narrow`` stopped on DPL-0036, the
+largest move was 49 um against 408 um. One endpoint was left at -0.084 ns
+there, ``u_control/u_bridge.held_read_data[30]_reg``, a register read path
+of the control unit whose capture clock arrives 0.6 ns before its launch;
+it is also ``release-6``'s worst endpoint at placement, and the ECO rounds
+repair setup after routing.
 
 The floorplan check passes on ``floor-gap``'s placed database (utilization
 0.522 against 0.519 +- 0.020, pin channels, halos, pins, chains), and the

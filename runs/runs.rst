@@ -299,7 +299,7 @@ Area is the core; utilization counts cells and macros.
      - 3354 x 2007, 52.2% placed
    * - ``floor-gap``
      - as ``release-6``
-     - narrow outline with 230 um pin channels, columns 150 um apart and a 150 um east band, through placement, global routing and the clock stages (``8_cts``, ``8_clock``): lower channel 0.49 (densest window 0.66), floorplan check and pin comparison pass; 540 more hold buffers than ``release-6`` at the clock tree; not routed (record)
+     - narrow outline with 230 um pin channels, columns 150 um apart and a 150 um east band, through placement, global routing, the clock stages (``8_cts``, ``8_clock``) and the routing stage's global route (``floor-gap-clock``): lower channel 0.49 (densest window 0.66), floorplan check and pin comparison pass; 540 more hold buffers than ``release-6`` at the clock tree; after repair at global route -0.084 ns at one endpoint, largest legalization move 49 um (release-6 408 um) (record)
      - +0.064 (global route -0.094)
      - 0.000 (global route -0.258)
      - -0.441
