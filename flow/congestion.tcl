@@ -51,8 +51,8 @@ proc write_map {channel array_name} {
 }
 
 # DENSITY
-# Bins with less than a quarter of their area in rows are left out of the map: the SRAM
-# read-data registers stand in two rows just outside the halos, and such slivers read full.
+# Bins with less than half their area in rows are left out of the map: the SRAM read-data
+# registers stand in two rows just outside the halos, and such slivers read full.
 foreach row [$block getRows] {
   set box [$row getBBox]
   add_area row_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 set ranked {}
 foreach key [array names row_area] {
-  if {$row_area($key) < 0.25 * $bin * $bin} continue
+  if {$row_area($key) < 0.5 * $bin * $bin} continue
   set density($key) [expr {([info exists cell_area($key)] ? $cell_area($key) : 0.0) / $row_area($key)}]
   lappend ranked [list $key $density($key)]
 }
