@@ -461,9 +461,10 @@ lower half 0.46, and the largest part of the ingress (8,600 of 18,500 um2)
 stands in the rows between the columns, halfway between the two pin
 channels. Setup at placement is +0.064 ns and on global routes -0.094 ns,
 against +0.004 and -0.333 ns, and the global-route wire is 2% shorter. The
-clock tree of that run took 540 more hold buffers, so the narrow outline's
-final utilization is to be read against its 55.5% bound (record of the
-narrow floorplan runs).
+clock tree of that run took 540 more hold buffers, and the routed design
+fills 55.12% of the core against 55.04%, so the narrow outline's final
+utilization is to be read against its 55.5% bound (record of the narrow
+floorplan runs).
 
 Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
 each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East

@@ -5,8 +5,8 @@ The narrow outline has missed its clock margins in three release runs, and
 in run ``clean-narrow`` the legalizer could not place cells of channel 4's
 jitter buffer and of the ingress after the clock tree (DPL-0036). We mapped
 where its placement is crowded, moved the jitter-buffer block and opened its
-pin channels and column gap, and placed the outline again. The core, the
-cells and every pin stay as they were.
+pin channels and column gap, and built the outline again through routing.
+The core, the cells and every pin stay as they were.
 
 Runs
 ----
@@ -29,9 +29,9 @@ All runs start from ``release-6``'s synthesis and use 4 threads in all.
   and every figure below agrees with it to the last digit but the wire
   length (29 um more).
 - ``floor-gap-clock``: ``floor-gap`` taken through the clock tree
-  (``8_cts``), the clock pass on global routes (``8_clock``) and the routing
-  stage's global route with its repair (``make backend-global-route``) with
-  the flow's scripts.
+  (``8_cts``), the clock pass on global routes (``8_clock``), the routing
+  stage's global route with its repair (``make backend-global-route``) and
+  the routing stage itself (``9_route``) with the flow's scripts.
 
 Where the narrow placement is crowded
 -------------------------------------
@@ -223,6 +223,9 @@ Before and after
    * - the same: largest move of the legalization after repair
      - 407.9 um
      - 49.1 um
+   * - routed: router and antenna violations; design area
+     - 0, 0; 3,705,217 um2 (55.04%)
+     - 0, 0; 3,710,678 um2 (55.12%)
 
 After the clock pass the densest bins are still in the lower channel at x
 2,062 to 2,212 um (0.93 to 0.98), with channel 5's logic, part of the
@@ -243,13 +246,13 @@ or south pin and every east pin by 656.16 um with the edge.
 What was not checked
 --------------------
 
-- Routing, the ECO rounds and sign-off of the new floorplan, so port skew,
-  clock-pin slew and the final utilization are not known. The clock tree of
-  ``floor-gap`` took 540 more hold buffers than ``release-6``'s, 0.13 point
-  of utilization. If the later stages add as much as in ``release-6``
-  (3,663,892 to 3,728,868 um2, 55.39%), the final would read about 55.53%,
-  over the 55.5% limit. The rebuild must be read for this before it is
-  taken.
+- The ECO rounds and sign-off of the new floorplan, so port skew, clock-pin
+  slew and the final utilization are not known. The clock tree of
+  ``floor-gap`` took 540 more hold buffers than ``release-6``'s, and the
+  routed design is 5,461 um2 larger (0.08 point). If the ECO rounds add as
+  much as in ``release-6`` (3,705,217 to 3,728,868 um2, 55.39%), the final
+  would read about 55.47%, 0.03 point under the 55.5% limit. The rebuild
+  must be read for this before it is taken.
 - Why the clock tree's hold repair went deeper. It repaired about as many
   endpoints (1,327 against 1,304, three quarters of them scan inputs), but
   its worst hold before repair read -1.070 ns against -0.462 ns, at the scan

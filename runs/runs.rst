@@ -299,10 +299,10 @@ Area is the core; utilization counts cells and macros.
      - 3354 x 2007, 52.2% placed
    * - ``floor-gap``
      - as ``release-6``
-     - narrow outline with 230 um pin channels, columns 150 um apart and a 150 um east band, through placement, global routing, the clock stages (``8_cts``, ``8_clock``) and the routing stage's global route (``floor-gap-clock``): lower channel 0.49 (densest window 0.66), floorplan check and pin comparison pass; 540 more hold buffers than ``release-6`` at the clock tree; after repair at global route -0.084 ns at one endpoint, largest legalization move 49 um (release-6 408 um) (record)
+     - narrow outline with 230 um pin channels, columns 150 um apart and a 150 um east band, through placement, global routing, the clock stages (``8_cts``, ``8_clock``) and routing (``floor-gap-clock``): lower channel 0.49 (densest window 0.66), floorplan check and pin comparison pass; 540 more hold buffers than ``release-6`` at the clock tree; after repair at global route -0.084 ns at one endpoint, largest legalization move 49 um (release-6 408 um); routed with no router or antenna violation at 55.12%; no ECO round or sign-off (record)
      - +0.064 (global route -0.094)
      - 0.000 (global route -0.258)
      - -0.441
      - 0
      - 
-     - 3354 x 2007, 52.2% placed, 54.6% after the clock tree
+     - 3354 x 2007, 52.2% placed, 55.12% routed
