@@ -16,7 +16,7 @@ All runs start from ``release-6``'s synthesis and use 4 threads in all.
 - ``floor-maps``: density and global-route maps of ``release-6``'s placed
   databases (``7_place``) of both outlines and of their clock stages
   (``8_cts``, ``8_clock``). Density is placed cell area over row area in
-  50 um bins; bins with less than half their area in rows are left out of
+  50 um bins. Bins with less than half their area in rows are left out of
   the counts, since the SRAM read-data registers fill such slivers by design.
   GCell usage is the router's usage over capacity, which counts the layer
   adjustments and blockages, so an empty GCell reads about 0.5.
@@ -49,24 +49,25 @@ Two places stand out in ``release-6``'s narrow placement against the base.
   half of the core, cells cover 0.54 of the rows (base 0.38) and Metal2 is at
   capacity in 38.5% of the GCells (base 25.5%). This is where channels 0 and
   1 spill out of the lower channel, beside channel 4's line slice and the
-  control unit; after the clock stage it reads 0.63 and 44.7%.
+  control unit. After the clock stage it reads 0.63 and 44.7%.
 
 Global routing had no overflow in either outline, so congestion shows as
-usage rather than overflow: in the lower channel the 95th percentile of GCell
-usage is 0.912 and Metal3 is at capacity in 18.7% of the GCells.
+usage rather than overflow. In the lower channel the 95th percentile of GCell
+usage is 0.912, and Metal3 is at capacity in 18.7% of the GCells.
 
 Meanwhile the east band, 330 um wide, held cells on 3.1% of its rows (the
 serializers of channels 4 to 7 and the port buffers), and the strips above
 and below the block on 1.2% and 3.1%. The ingress never stood in the east
-band: global placement pulls it west along the slot bus, into the lower
+band. Global placement pulls it west along the slot bus, into the lower
 channel and its mouth (x 1,084 to 2,210 um, 10th to 90th percentile).
 
 What changed
 ------------
 
-Three narrow-only settings, read by ``flow/floorplan.tcl``; the base outline
-keeps its own, and its floorplan database is unchanged to the byte (sha256
-``4f837453...``, rebuilt and compared with ``release-6``'s).
+Three settings of the narrow outline alone are read by
+``flow/floorplan.tcl``. The base outline keeps its own, and its floorplan
+database is unchanged to the byte (sha256 ``4f837453...``, rebuilt and
+compared with ``release-6``'s).
 
 - ``PIN_CHANNEL_NARROW`` 190 to 230 um: 150 um of rows in each pin channel
   instead of 110. The 40 um taken from each strip above and below the block
@@ -156,7 +157,7 @@ changed the density little and read 0.3 ns worse on global routes, so
 ``floor-gap`` was kept.
 
 A fence for the ingress in the east band was tried on ``floor-east``'s
-power-grid database and dropped: global placement ignores a region without
+power-grid database and dropped. Global placement ignores a region without
 a group, and with the ingress in a group it stopped at the first iteration
 (GPL-0304, diverged).
 
@@ -234,8 +235,8 @@ of them. Every legalization of the clock stages placed every cell. After
 the repair at global route, where ``clean-narrow`` stopped on DPL-0036, the
 largest move was 49 um against 408 um. One endpoint was left at -0.084 ns
 there, ``u_control/u_bridge.held_read_data[30]_reg``, a register read path
-of the control unit whose capture clock arrives 0.6 ns before its launch;
-it is also ``release-6``'s worst endpoint at placement, and the ECO rounds
+of the control unit whose capture clock arrives 0.6 ns before its launch.
+It is also ``release-6``'s worst endpoint at placement, and the ECO rounds
 repair setup after routing.
 
 The floorplan check passes on ``floor-gap``'s placed database (utilization
