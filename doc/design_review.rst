@@ -369,8 +369,15 @@ flow step that covers the case.
      - The narrow core is crowded around channel 4's jitter buffer and the
        ingress: the trial of gate buffers there stopped on DPL-0036.
      - moderate
-     - FLOOR_FIX
-     - FLOOR_COVER
+     - The narrow pin channels widen from 190 to 230 um, the column gap from
+       70 to 150 um (70 um of rows beside channel 4's SRAM) and the east
+       band narrows from 330 to 150 um, where cells covered 3% of the rows.
+       The core, the cells and every pin stay.
+     - density and congestion maps of runs ``floor-maps`` and ``floor-gap``:
+       the lower channel's densest window from 0.87 to 0.66 placed and from
+       0.96 to 0.82 after the clock stage; largest legalizer move at the
+       routing stage 49 um against 408; final utilization still to be read
+       at sign-off
    * - K7
      - Margins were thin where the checks passed (base shift port skew
        0.071 ns, narrow clock-pin slew 6.7 ps in ``release-6``), and a

@@ -66,6 +66,40 @@ lie in memory, so the placement stage now mirrors cells in its own script,
 in name order, and two runs of it give the same database in each outline
 (record of repeatable builds). No release has run with it yet.
 
+Since release 1.0 the flow on `main` has changed in four places that no
+release run has yet taken to sign-off. The figures in the table below are
+therefore still `release-6`'s, and the design is not signed off as a whole.
+
+- Clock distribution (plan, clocks): an ungated trunk of equal stages and
+  wire from the `clk_core` pin to 16 taps on the pin channels' centre
+  lines, every level-1 gate copied per clock region and standing at its
+  loads behind a strong buffer, and leaf gates with banks spread over
+  400 um copied per region. On `release-6`'s placements no narrow register
+  was more than 0.5 ns from the mean on global routes after the clock
+  pass, and the pass added 75 (`trunk-5`) and 341 (`trunk-6`) skew cells
+  where `release-6`'s added 2,822 (record of the clock trunk). The copies
+  pass sign-off's `equiv`, `rtl` and `structure` checks on the narrow clock
+  stage's netlist (`trunk-2`).
+- Wire estimates (record of the wire estimates): every stage's layer RC is
+  fitted to both outlines' extraction, and the gap between global route's
+  and extraction's WNS fell from 1.6 and 2.1 ns to 0.27 and 0.39 ns on
+  `release-6`'s routed layouts. Clock arrivals still differ by 160 to
+  330 ps at the 95th percentile, against the 50 ps aimed at.
+- Repeatable builds (record of repeatable builds): the placement stage
+  mirrors cells in its own script, and two runs of it give the same
+  database in each outline; `make compare-builds` compares two builds
+  stage by stage.
+- Narrow floorplan (record of the narrow floorplan): pin channels of
+  230 um, a column gap of 150 um and an east band of 150 um give room
+  around channel 4's jitter buffer and the ingress. The lower channel's
+  densest window fell from 0.96 to 0.82 of its rows after the clock stage
+  (run `floor-gap`), with the core, the cells and every pin unchanged.
+
+`release-6`'s sign-off verdict for the narrow outline was `SIGNOFF FAIL`
+with 28 passed. The rerun by hand on the same database gave 29 passed
+because it ran without `--record`; with `--record` the count is 28 and the
+`record` check is not applicable.
+
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 Every figure in the table below comes from run `release-6` (commit
