@@ -347,6 +347,16 @@ Clocks, resets and gating
   split first, since Liberty's fanout limit holds on clock nets too. The
   delay that remains is the offset between registers behind zero, one and
   two gates, and it is local to each region.
+- Acceptance. In shift every scan flop is a port register, so the shift
+  bar covers every register of the clock. A tree is accepted only when, at
+  the slow corner, the port registers (func) and every scan flop (shift) lie
+  within 0.3 ns of the mean and no clock pin is over 120 ps at the typical
+  corner, with margin left for what routing adds to the 0.5 and 0.6 ns
+  bars and 150 ps. The tree before this one missed the narrow outline's bars
+  in three release runs, each time at other registers and with another
+  version of the ECO rounds' clock edits: 0.531 ns in func and 0.663 ns in
+  shift (``release-3``), 0.640 ns in shift (``release-5``), 0.527 ns in func
+  (``release-6``). The own clock report gives the figures of each stage.
 - Clock on global routes. Placement estimates leave out the detours of the
   routed tree, so a stage after the tree global-routes the design and runs
   the ECO's clock pass (below) on the routes' estimates. Detailed routing
