@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # LEVEL-1 CLOCK GATES
-# The level-1 gates stand by the clock root, each with the flop that drives its enable right
-# beside it, so that the enable path to the gate is short. They are placed on legal sites and
-# fixed before global placement.
+# Through placement the level-1 gates stand by the clock root, each with the flop that drives
+# its enable beside it, placed on legal sites and fixed, so that the enable logic gathers in the
+# centre band. The clock stage then copies the gates and moves them to their loads.
 set names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER} continue
