@@ -293,6 +293,119 @@ framer candidate of channel 2, slot state of channel 7), which
 ``trunk-6``'s leaf copies address. ``trunk-2``'s four ECO rounds were still
 running when this record was written.
 
+Integrated build
+----------------
+
+Run ``trunk-int`` built both outlines from the floorplan with everything
+above together: the fitted wire figures, the placement stage's own
+mirroring, the narrow floorplan of run ``floor-gap`` (narrow only) and the
+tree of ``trunk-6`` (commits ``1e1f098`` for the base outline and
+``95922c9`` for the narrow one, which differ only in the narrow
+floorplan), with ``make`` at 4 threads and 6 for routing. Figures are at the
+slow corner; the clock stage's are on placement estimates.
+
+.. list-table:: ``trunk-int``
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - placement stage setup WNS / hold WNS (ns)
+     - +0.032 / -0.376
+     - +0.015 / -0.440
+   * - clock stage: arrivals (ns)
+     - 3.941 to 4.710, mean 4.329
+     - 3.565 to 3.997, mean 3.854
+   * - clock stage: port registers / every register from the mean (ns)
+     - 0.292 / 0.388
+     - 0.227 / 0.290
+   * - clock stage: worst clock-pin slew, typical (ps)
+     - 117.9
+     - 83.1
+   * - global routes as built: registers over 0.3 ns early / late
+     - 121 / 57
+     - 0 / 0
+   * - after the second clock pass
+     - 3 / 53
+     - 14 / 0
+   * - setup WNS at global route, before and after its repair (ns)
+     - -2.844, -0.074
+     - -1.364, -0.274
+   * - routed and extracted, first ECO round's input: setup WNS / TNS, hold (ns)
+     - -0.229 / -0.544, -0.244
+     - still routing
+   * - routed and extracted: port registers / every register from the mean (ns)
+     - 0.526 / 0.602
+     - still routing
+
+.. list-table:: Clock cells by kind after the clock pass (``8_clock``)
+   :header-rows: 1
+
+   * - Kind
+     - ``release-6`` base
+     - ``trunk-int`` base
+     - ``release-6`` narrow
+     - ``trunk-int`` narrow
+   * - trunk buffers
+     - 
+     - 38
+     - 
+     - 37
+   * - level-1 gates and copies
+     - 10
+     - 47
+     - 10
+     - 45
+   * - buffers beside the level-1 gates
+     - 
+     - 47
+     - 
+     - 45
+   * - leaf gates and copies
+     - 1,020
+     - 1,224
+     - 1,019
+     - 1,234
+   * - tree builder's buffers and loads
+     - 5,648
+     - 5,944
+     - 5,610
+     - 5,901
+   * - balance stage
+     - 1,134
+     - 1,181
+     - 1,058
+     - 1,231
+   * - clock pass on global routes
+     - 774
+     - 228
+     - 2,897
+     - 61
+   * - fanout splits
+     - 22
+     - 22
+     - 24
+     - 24
+
+The narrow tree passes the acceptance bars at the clock stage (0.227 and
+0.290 ns against 0.3, 83.1 ps against 120). The base tree does not: one
+early leaf group of channel 1's slot state lies 0.388 ns before the mean.
+
+The first extracted round of the base outline started 0.155 ns below global
+route's WNS, where ``release-6``'s started 1.58 ns below it, so the fitted
+estimates hold for timing. The clock did not hold as well: the ingress
+registers came out 0.53 ns (ports) to 0.60 ns after the mean. Their path
+runs through two balance chains, one of three cells ahead of the south
+spine's east half and one of six cells below tap ``south_5``, 2.3 ns of
+added delay in all, because the ungated east regions are shallower than the
+gated ones. Each ``sg13g2_buf_2`` of such a chain reads about 0.16 ns as
+extracted against the 0.10 ns that the balance stage counts. The trunk is
+matched by construction, but the depth below the taps is not: ungated
+regions still take long chains, and their error grows with their length.
+The next step is to give an ungated region the same stages below its tap
+as a gated one (a strong buffer where a gate copy and its buffer stand), so
+that the balance stage is left with the leaf-gate offsets alone, and to
+keep the balance stage off the trunk's nets.
+
 Not yet run on the new tree: the ECO rounds to the end, the final layout,
-sign-off, the idle ratio (the matched trunk runs ungated), and any of it on
-placements made with the fitted wire figures.
+sign-off and the idle ratio (the matched trunk runs ungated).
