@@ -334,7 +334,14 @@ Clocks, resets and gating
   band and feeds both spines through branches of equal length. Every tap
   sees the same stages and the same wire (taps within 60 ps of each other at
   the slow corner in run ``trunk-1``). Branches without loads are left out.
-  Ungated registers and leaf gates hang on their region's tap.
+  Ungated registers and leaf gates of a region hang below a stage of their
+  own on the region's tap, a ``sg13g2_buf_1`` where a gate copy stands and
+  a ``sg13g2_buf_16`` where its buffer does, so that they reach the same
+  depth as the gated registers. Without it the balance stage padded the
+  ungated east regions with 2.3 ns of chains, and their estimate error grew
+  with their length (run ``trunk-int``). The trunk, the gate copies and
+  their buffers are fixed once placed, and the balance stage adds no delay
+  on the trunk's nets.
 - Below the taps. The tree builder builds each gated net and each tap's net
   on its own and counts the subtree below each gate when it builds the net
   above it. A flow stage then adds delay from the top down: a clock net whose

@@ -75,7 +75,8 @@ proc add_delay {net target added {stopped 0}} {
     set driver [$input_pin getInst]
     set gate [expr {[[$driver getMaster] getName] eq $::CLOCK_GATE_MASTER}]
     set child_stopped [expr {$stopped || ($gate && [string match $::LEVEL1_GATE_PATTERN [$driver getName]])}]
-    if {$early >= $balance_step} {
+    # The trunk keeps its matched stages: delay goes below the taps.
+    if {$early >= $balance_step && ![string match clock_trunk_* [$driver getName]]} {
       set driver_name [string map {\\ {}} [$driver getName]]
       lassign [$driver getLocation] x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -242,11 +242,41 @@ foreach gate_name [lsort -dictionary [dict keys $gate_loads]] {
 }
 puts "Level-1 gates: [dict size $gate_loads], copies added: $clone_count, drive buffers: $drive_count"
 
-# Ungated registers and leaf gates join the tap of their region, the moved enable flops too.
+# UNGATED REGIONS
+# Ungated registers and leaf gates, the moved enable flops too, sit below a stage of their own
+# in each region: a small buffer where a gate copy stands and a strong one where its buffer
+# does, so that they reach the same depth below the tap as the gated registers. Without it the
+# balance stage padded the ungated east regions by 2.3 ns of chains, whose error grew with
+# their length (run trunk-int: ingress registers 0.6 ns late as extracted).
+set ungated_groups {}
 dict for {inst pin} $ungated_loads {
   lassign [$inst getLocation] x y
-  dict lappend tap_sinks [tap_of [um $x] [um $y]] $pin
+  dict lappend ungated_groups [tap_of [um $x] [um $y]] $pin
 }
+set stage_master [[ord::get_db] findMaster sg13g2_buf_1]
+dict for {tap pins} $ungated_groups {
+  lassign [nearest_centre $pins] x y
+  set stage [odb::dbInst_create $block $stage_master clock_ungated_$tap]
+  set stage_net [odb::dbNet_create $block clock_ungated_${tap}_net]
+  $stage_net setSigType CLOCK
+  set drive [odb::dbInst_create $block $gate_drive_master clock_gate_drive_$drive_count]
+  set drive_net [odb::dbNet_create $block clock_gate_drive_${drive_count}_net]
+  $drive_net setSigType CLOCK
+  incr drive_count
+  [$stage findITerm X] connect $stage_net
+  [$drive findITerm A] connect $stage_net
+  [$drive findITerm X] connect $drive_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $drive_net
+  }
+  foreach cell [list $stage $drive] {
+    $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $cell setPlacementStatus PLACED
+  }
+  dict lappend tap_sinks $tap [$stage findITerm A]
+}
+puts "Ungated regions: [dict size $ungated_groups]"
 
 # TRUNK
 # Every branch point is a TRUNK_BUFFER, and a segment longer than TRUNK_SEGMENT gets repeaters
@@ -346,6 +376,32 @@ dict for {tap net} $tap_nets {
   puts [format "  tap %s: %d sinks" $tap [llength [dict get $tap_sinks $tap]]]
 }
 detailed_placement
+
+# The legalizer can find no room for a strong buffer beside a gate copy on a sliver of rows
+# and puts it far away (run trunk-7: 900 um, across an SRAM). A copy or stage that ends up over
+# 20 um from its buffer moves beside the buffer instead, since its own input net is built by
+# the tree builder wherever it stands.
+set rejoined 0
+foreach drive [$block getInsts] {
+  if {![string match clock_gate_drive_* [$drive getName]]} continue
+  set source [[[$drive findITerm A] getNet] getFirstOutput]
+  if {$source eq "NULL"} continue
+  set cell [$source getInst]
+  lassign [$drive getLocation] x y
+  lassign [$cell getLocation] cell_x cell_y
+  if {abs($x - $cell_x) + abs($y - $cell_y) <= 20 * $dbu} continue
+  $cell setPlacementStatus PLACED
+  $cell setLocation $x $y
+  incr rejoined
+}
+puts "Gate copies moved beside their buffers: $rejoined"
+if {$rejoined} { detailed_placement }
+# Later legalization moves other cells around the trunk, the gate copies and their buffers,
+# which keep their places.
 foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  set name [$inst getName]
+  set copy [expr {[[$inst getMaster] getName] eq $CLOCK_GATE_MASTER && [string match $LEVEL1_GATE_PATTERN $name]}]
+  if {$copy || [string match clock_trunk_* $name] || [string match clock_gate_drive_* $name] || [string match clock_ungated_* $name]} {
+    $inst setPlacementStatus FIRM
+  }
 }
