@@ -402,10 +402,98 @@ gated ones. Each ``sg13g2_buf_2`` of such a chain reads about 0.16 ns as
 extracted against the 0.10 ns that the balance stage counts. The trunk is
 matched by construction, but the depth below the taps is not: ungated
 regions still take long chains, and their error grows with their length.
-The next step is to give an ungated region the same stages below its tap
-as a gated one (a strong buffer where a gate copy and its buffer stand), so
-that the balance stage is left with the leaf-gate offsets alone, and to
-keep the balance stage off the trunk's nets.
+Runs ``trunk-7`` to ``trunk-9`` below give an ungated region the same
+stages below its tap as a gated one, so that the balance stage is left with
+the leaf-gate offsets alone, and keep the balance stage off the trunk's
+nets. ``trunk-int``'s routed figures belong to the tree before that change.
+
+Matched depth below the taps
+----------------------------
+
+Runs ``trunk-7`` to ``trunk-9`` start from ``trunk-int``'s placed databases
+(``7_place``) of both outlines. ``trunk-7`` gives each region's ungated
+registers and leaf gates a stage of their own on the tap, a
+``sg13g2_buf_1`` where a gate copy stands and a ``sg13g2_buf_16`` where its
+buffer does, and keeps the balance stage off the trunk's nets. The narrow
+tree tightened (0.193 and 0.254 ns), but a base copy's buffer again stood
+900 um from its gate after the stage's later legalizations. ``trunk-8``
+moved such a copy beside its buffer, which did not reach that case, and
+``trunk-9`` fixes the trunk, the copies and their buffers once placed.
+
+.. list-table:: Clock stage, slow corner, placement estimates (slew at typical)
+   :header-rows: 1
+
+   * - Figure
+     - ``trunk-int`` base
+     - ``trunk-9`` base
+     - ``trunk-int`` narrow
+     - ``trunk-9`` narrow
+   * - arrivals (ns)
+     - 3.941 to 4.710
+     - 3.411 to 3.741
+     - 3.565 to 3.997
+     - 3.251 to 3.512
+   * - mean (ns)
+     - 4.329
+     - 3.519
+     - 3.854
+     - 3.344
+   * - port registers from the mean (ns)
+     - 0.292
+     - 0.096
+     - 0.227
+     - 0.156
+   * - every register from the mean (ns)
+     - 0.388
+     - 0.222
+     - 0.290
+     - 0.168
+   * - worst clock-pin slew (ps)
+     - 117.9
+     - 118.1
+     - 83.1
+     - 83.1
+   * - balance cells, both rounds
+     - 1,525
+     - 1,371
+     - 1,651
+     - 1,408
+   * - setup WNS / TNS after the stage's repair (ns)
+     - -0.774 / -0.881
+     - -1.093 / -29.26
+     - -0.462 / -5.60
+     - -0.386 / -5.30
+
+On global routes the clock held as built: no register of either outline
+lay more than 0.3 ns from the mean, and both clock passes added no delay
+cell for skew (``release-6``: 691 base, 2,822 narrow).
+
+.. list-table:: ``trunk-9`` on global routes, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - arrivals as built (ns)
+     - 3.496 to 3.895, mean 3.623
+     - 3.334 to 3.601, mean 3.431
+   * - after the second clock pass (ns)
+     - 3.495 to 3.815, mean 3.622
+     - 3.340 to 3.717, mean 3.434
+   * - cells of both clock passes: resized, slew, skew, SRAM leads
+     - 1, 2, 0, 4
+     - 0, 3, 0, 0
+   * - setup WNS / TNS before repair (ns)
+     - -2.064 / -258.7
+     - -1.473 / -105.7
+   * - setup WNS after repair (ns)
+     - -0.089 (hold +0.049)
+     - -0.268 (hold +0.050)
+
+Both trees pass the acceptance bars at the clock stage. The mean insertion
+is now below ``release-6``'s (3.687 and 3.434 ns at its clock stage). The
+stage's own setup repair ends further from zero in the base outline, which
+global route's repair then takes up.
 
 Not yet run on the new tree: the ECO rounds to the end, the final layout,
 sign-off and the idle ratio (the matched trunk runs ungated).
