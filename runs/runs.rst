@@ -288,12 +288,12 @@ Area is the core; utilization counts cells and macros.
      - 
      - 
      - 4010 x 2007, 44%; 3354 x 2007, 52%
-   * - ``trunk-1`` .. ``trunk-6``
+   * - ``trunk-1`` .. ``trunk-9``, ``trunk-int``
      - as ``release-6``
-     - clock stage, clock pass on global routes and global route on ``release-6``'s placements with the matched trunk and gate copies; ``trunk-1`` and ``-2`` on the platform's wire figures, ``trunk-3`` to ``-6`` on the fitted ones; port registers within 0.21 ns (base) and 0.41 ns (narrow) of the mean at the clock stage of ``trunk-6``, clock-pin slew 117.9 and 86.9 ps typical (record of the clock trunk)
-     - global route after repair, ``trunk-6``: see the record
+     - clock stage, clock pass on global routes and global route with the matched trunk and gate copies; ``trunk-1`` to ``-6`` on ``release-6``'s placements (``-1``, ``-2`` on the platform's wire figures), ``trunk-int`` built from the floorplan with the fitted figures, own mirroring and the narrow floorplan (base routed to the first ECO round), ``trunk-7`` to ``-9`` on its placements; ``trunk-9``: port registers within 0.096 ns (base) and 0.156 ns (narrow) of the mean at the clock stage, clock-pin slew 118.1 and 83.1 ps typical, no skew cell on global routes (record of the clock trunk)
+     - global route after repair, ``trunk-9``: -0.089 base, -0.268 narrow
      - 
-     - 
+     - +0.049 base, +0.050 narrow
      - 0
      - 
      - 4010 x 2007; 3354 x 2007

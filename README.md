@@ -73,13 +73,20 @@ therefore still `release-6`'s, and the design is not signed off as a whole.
 - Clock distribution (plan, clocks): an ungated trunk of equal stages and
   wire from the `clk_core` pin to 16 taps on the pin channels' centre
   lines, every level-1 gate copied per clock region and standing at its
-  loads behind a strong buffer, and leaf gates with banks spread over
-  400 um copied per region. On `release-6`'s placements no narrow register
-  was more than 0.5 ns from the mean on global routes after the clock
-  pass, and the pass added 75 (`trunk-5`) and 341 (`trunk-6`) skew cells
-  where `release-6`'s added 2,822 (record of the clock trunk). The copies
-  pass sign-off's `equiv`, `rtl` and `structure` checks on the narrow clock
-  stage's netlist (`trunk-2`).
+  loads behind a strong buffer, leaf gates with banks spread over 400 um
+  copied per region, and the ungated registers of a region below a stage
+  that matches a gate copy's depth. On the placements of the integrated
+  build (run `trunk-9`), port registers lie within 0.096 ns (base) and
+  0.156 ns (narrow) of the mean at the clock stage and every register
+  within 0.222 and 0.168 ns, clock pins stay under 120 ps at the typical
+  corner, and on global routes the clock passes needed no skew cell where
+  `release-6`'s added 691 and 2,822 (record of the clock trunk). The
+  copies pass sign-off's `equiv`, `rtl` and `structure` checks on a clock
+  stage netlist (`trunk-2`, narrow). Routed, an earlier version of the
+  tree (`trunk-int`, base) started its first ECO round 0.155 ns below
+  global route's WNS, against 1.58 ns in `release-6`, but its ingress
+  registers came out 0.6 ns late through balance chains, which led to the
+  matched depth of `trunk-9`; `trunk-9` has not been routed.
 - Wire estimates (record of the wire estimates): every stage's layer RC is
   fitted to both outlines' extraction, and the gap between global route's
   and extraction's WNS fell from 1.6 and 2.1 ns to 0.27 and 0.39 ns on
