@@ -386,4 +386,7 @@ flow step that covers the case.
      - Every sign-off figure keeps margin that survives a rebuild: port skew
        0.05 ns under the bar in both modes, clock-pin slew 10 ps under 150,
        setup and hold 0.03 ns.
-     - to be shown by the next release run of both outlines
+     - the ``slack`` and ``clocks`` checks on the final layouts of run
+       ``trunk-2-final`` keep those margins in both outlines (port skew
+       0.17 ns or more under the bars, slew 30 ps, setup and hold
+       0.049 ns); the release run of both outlines is still to show it

@@ -290,8 +290,28 @@ extraction, had the narrow outline's registers 0.58 ns from the mean and
 
 The remaining slow pins of ``trunk-2`` are leaf nets of spread banks (a
 framer candidate of channel 2, slot state of channel 7), which
-``trunk-6``'s leaf copies address. ``trunk-2``'s four ECO rounds were still
-running when this record was written.
+``trunk-6``'s leaf copies address.
+
+``trunk-2`` then went through the four ECO rounds and the final stage in
+both outlines, with the scripts of its commit. Its final databases were
+judged by the ``signoff`` command's ``slack`` and ``clocks`` checks alone,
+through a scratch configuration that names them as the layout and holds
+the project's limits (run ``trunk-2-final``). This is not the project's
+sign-off, and no other check ran on these databases.
+
+.. code-block:: text
+
+   t2-base    PASS  slack   39 of 39;  PASS  clocks  16 of 16
+              setup +0.055 ns, hold +0.049 ns
+              port skew func 0.325 ns (u_ingress/rx_data[8]_reg), shift 0.412 ns, slew 119.39 ps
+   t2-narrow  PASS  slack   39 of 39;  PASS  clocks  16 of 16
+              setup +0.065 ns, hold +0.051 ns
+              port skew func 0.333 ns (u_ingress/rx_data[9]_reg), shift 0.333 ns, slew 91.85 ps
+
+The narrow outline's port skew, which missed in ``release-3``, ``-5`` and
+``-6`` (0.527 to 0.663 ns), read 0.333 ns in both modes, 0.17 ns under the
+func bar, and every figure keeps the margins that the plan asks of a
+release (0.05 ns of port skew, 10 ps of slew, 0.03 ns of setup and hold).
 
 Integrated build
 ----------------
@@ -495,5 +515,6 @@ is now below ``release-6``'s (3.687 and 3.434 ns at its clock stage). The
 stage's own setup repair ends further from zero in the base outline, which
 global route's repair then takes up.
 
-Not yet run on the new tree: the ECO rounds to the end, the final layout,
-sign-off and the idle ratio (the matched trunk runs ungated).
+Not yet run on the new tree: the project's sign-off of any version, the
+routing of ``trunk-9``, and the idle ratio (the matched trunk runs
+ungated).

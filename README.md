@@ -86,7 +86,14 @@ therefore still `release-6`'s, and the design is not signed off as a whole.
   tree (`trunk-int`, base) started its first ECO round 0.155 ns below
   global route's WNS, against 1.58 ns in `release-6`, but its ingress
   registers came out 0.6 ns late through balance chains, which led to the
-  matched depth of `trunk-9`; `trunk-9` has not been routed.
+  matched depth of `trunk-9`; `trunk-9` has not been routed. The first
+  version (`trunk-2`, on `release-6`'s placements) went through all four
+  ECO rounds to a final layout in both outlines, and the `signoff`
+  command's `slack` and `clocks` checks alone, run on those layouts
+  through a scratch configuration, passed in both: narrow port skew
+  0.333 ns in func and shift, base 0.325 and 0.412 ns, clock-pin slew 91.9
+  and 119.4 ps, setup +0.065 and +0.055 ns, hold +0.051 and +0.049 ns (run
+  `trunk-2-final`). That is no sign-off of the design.
 - Wire estimates (record of the wire estimates): every stage's layer RC is
   fitted to both outlines' extraction, and the gap between global route's
   and extraction's WNS fell from 1.6 and 2.1 ns to 0.27 and 0.39 ns on
