@@ -333,3 +333,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 
      - 3354 x 2007, 52.2% placed, 55.12% routed
+   * - ``trunk-2-final``
+     - as ``release-6``
+     - ``trunk-2``'s tree routed and taken through the four ECO rounds and the final stage in both outlines on ``release-6``'s placements; the ``signoff`` command's ``slack`` and ``clocks`` checks alone, through a scratch configuration with the project's limits, pass in both: port skew 0.325 and 0.412 ns (base, func and shift), 0.333 ns (narrow, both), slew 119.4 and 91.9 ps (record of the clock trunk); not a sign-off
+     - +0.055 base, +0.065 narrow
+     - 
+     - +0.049 base, +0.051 narrow
+     - 
+     - 
+     - 4010 x 2007; 3354 x 2007
