@@ -486,6 +486,7 @@ class JitterChannel:
         self.unit = []
         self.unit_index = 0
         self.last_sub = 6
+        self.ais_restart = True
         self.sent_parity = None
         self.previous_frame = 0
 
@@ -496,7 +497,6 @@ class JitterChannel:
         self.newest = None
         self.run = 0
         self.playing = False
-        self.idle_sub = 0
         for slot in range(self.slots):
             if slot != self.unit_slot:
                 self.valid[slot] = False
@@ -574,7 +574,10 @@ class JitterChannel:
             self.newest = seq
 
     def resync(self):
+        # Idle AIS starts again at subframe 0 only when the resynchronization stops playing
         self.resync_events += 1
+        if self.playing:
+            self.ais_restart = True
         self.clear_window()
 
     def receive(self, words):
@@ -632,10 +635,10 @@ class JitterChannel:
             self.start_unit(None, (self.last_sub + 1) % 7)
             return
 
-        self.start_unit(None, self.idle_sub)
-        self.idle_sub = (self.idle_sub + 1) % 7
+        self.start_unit(None, 0 if self.ais_restart else (self.last_sub + 1) % 7)
 
     def start_unit(self, bits, sub):
+        self.ais_restart = False
         if self.mode == "ds3":
             if sub == 0:
                 self.previous_frame = self.sent_parity or 0

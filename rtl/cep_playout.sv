@@ -54,7 +54,7 @@ module cep_playout (
   assign advance_request = boundary && start_ready;
   assign begin_slot = advance_grant;
   assign begin_fill = boundary && !start_ready;
-  assign next_subframe = (ais_restart || (subframe >= 3'd6)) ? 3'd0 : subframe + 3'd1;
+  assign next_subframe = ((ais_restart && begin_fill) || (subframe >= 3'd6)) ? 3'd0 : subframe + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +147,9 @@ module cep_playout (
 
   // UNIT SEQUENCE
   // A generated unit takes the next subframe at its start. A played slot names its own
-  // subframe in the OFFSET field of its last word, which is taken at its end.
+  // subframe in the OFFSET field of its last word, which is taken at its end. Idle AIS starts
+  // at subframe 0 after an enable and after a resynchronization that stops playing; every
+  // other generated unit, idle or missing, takes the subframe after the last one sent.
   logic generated;
   logic unit_end;
 
@@ -170,7 +172,7 @@ module cep_playout (
       end else if (unit_end) begin
         unit_busy <= 1'b0;
       end
-      if (resync_now) begin
+      if (resync_now && playing) begin
         ais_restart <= 1'b1;
       end else if (begin_slot || begin_fill) begin
         ais_restart <= 1'b0;

@@ -66,6 +66,11 @@ module cep_slot_state (
   logic [8:0]  stage1_wrapped;
 
   assign count = query_seq - (base_loaded ? play_seq : 16'd1);
+
+  // The distance is late from -32768 to -1, so the count from 0x8001 through 0xFFFF to 0; the
+  // count 0x8000 is the distance +32767, which is early.
+  logic count_late;
+  assign count_late = count[15] ^ (count[14:0] == 15'd0);
   assign count_low = base_loaded ? count[6:0] : 7'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,8 +88,8 @@ module cep_slot_state (
     if (do_query) begin
       stage1_lflag <= query_lflag;
       stage1_nobase <= !base_loaded && query_lflag;
-      stage1_late <= base_loaded && (count[15] || (count == 16'd0));
-      stage1_early <= base_loaded && !count[15] && ((count[14:7] != 8'd0) || (count[6:0] > last_slot));
+      stage1_late <= base_loaded && count_late;
+      stage1_early <= base_loaded && !count_late && (count[15] || (count[14:7] != 8'd0) || (count[6:0] > last_slot));
       stage1_count <= count_low;
       stage1_sum <= {1'b0, play_slot} + {1'b0, count_low};
       stage1_wrapped <= play_slot_less + {2'b00, count_low};
