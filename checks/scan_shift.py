@@ -16,7 +16,8 @@ CHAINS = 8
 MARGIN = 32
 LEVEL1_GATES = "*u_gate*"
 CLOCK_PORTS = ("clk_core", "clk_apb")
-LAGS_PS = (0, 3000)
+# clk_apb may rise up to 5 ns before or after clk_core in shift; both edges and the middle run
+LAGS_PS = (-5000, 0, 5000)
 OPEN_CLOCK = "open"
 
 INSTANCE = re.compile(r"^[ \t]*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -234,6 +235,10 @@ def compare_snapshots(snapshot_path, bits, chains):
 
 
 # SIMULATION
+def phase(lag):
+    return f"{lag} ps behind" if lag >= 0 else f"{-lag} ps ahead of"
+
+
 def simulate(args, out_dir, cycles):
     files = delayed_cell_models(out_dir) + SRAM_MODELS + [out_dir / "netlist.v", TESTBENCH]
     require_files(files)
@@ -252,7 +257,7 @@ def simulate(args, out_dir, cycles):
         code, seconds = run_logged(command, f"{prefix}.log", args.timeout)
         log = Path(f"{prefix}.log").read_text()
         if code != 0 or "TESTBENCH END" not in log:
-            raise CheckError(f"simulation with clk_apb {lag} ps behind ended early, see {prefix}.log")
+            raise CheckError(f"simulation with clk_apb {phase(lag)} clk_core ended early, see {prefix}.log")
         return lag, seconds
 
     with ThreadPoolExecutor(max_workers=len(LAGS_PS)) as pool:
@@ -330,7 +335,7 @@ def check(args, out_dir, report, failures):
         prefix = out_dir / f"lag_{lag}ps"
         shift = compare_shift(f"{prefix}_response.txt", bits, chains)
         held = compare_snapshots(f"{prefix}_snapshot.txt", bits, chains)
-        report.append(f"clk_apb {lag} ps behind clk_core, {len(bits)} cycles, {seconds:.0f} s:")
+        report.append(f"clk_apb {phase(lag)} clk_core, {len(bits)} cycles, {seconds:.0f} s:")
         for chain, (length, measured, errors, compared) in shift.items():
             wrong = held[chain]
             line = (f"  chain {chain}: latency {length} expected, {measured or 'none'} measured, "
@@ -343,7 +348,7 @@ def check(args, out_dir, report, failures):
                          f"holding {value} for {expected}")
             report.append(line)
             if errors or wrong:
-                failures.append(f"chain {chain} with clk_apb {lag} ps behind: {errors} bits wrong "
+                failures.append(f"chain {chain} with clk_apb {phase(lag)} clk_core: {errors} bits wrong "
                                 f"at scan_out, {len(wrong)} flop states wrong")
 
 

@@ -66,14 +66,23 @@ module scan_shift_tb;
   `include "scan_snapshot.svh"
 
   // CLOCKS
+  // A negative lag starts clk_core later instead, so clk_apb leads it.
   int apb_lag_ps = 0;
-
-  always #(HALF_PERIOD) clk_core = ~clk_core;
 
   initial begin
     void'($value$plusargs("apb_lag_ps=%d", apb_lag_ps));
-    #(apb_lag_ps / 1000.0);
-    forever #(HALF_PERIOD) clk_apb = ~clk_apb;
+    fork
+      begin
+        if (apb_lag_ps < 0)
+          #(-apb_lag_ps / 1000.0);
+        forever #(HALF_PERIOD) clk_core = ~clk_core;
+      end
+      begin
+        if (apb_lag_ps > 0)
+          #(apb_lag_ps / 1000.0);
+        forever #(HALF_PERIOD) clk_apb = ~clk_apb;
+      end
+    join
   end
 
   // SHIFT

@@ -49,15 +49,20 @@ set_output_delay {*}$apb_outside -max 5.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # CLOCK CROSSINGS
-# The tester may run the two shift clocks with any phase, so they stay unrelated in shift.
-# Chain 7 crosses from clk_core to clk_apb once, behind a lockup latch, and that step and
-# the functional crossings are bounded at one period of the capturing clock.
+# Shift needs clk_apb to rise within 5 ns of clk_core at the pins, either way. Chain 7 steps
+# from clk_core to clk_apb once, through a lockup latch that opens at the clk_core fall, so that
+# step is timed on the shared edge with the window as uncertainty between the clocks: 5 ns on
+# setup (clk_apb early) and on hold (clk_apb late), over each clock's own.
+set_clock_uncertainty -setup 5.6 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_clock_uncertainty -hold 5.05 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+
+# The functional crossings keep their one-period bound and have no hold check, as in func. They
+# start at the core inputs and at every register but the lockup latch, the only level-sensitive one.
+set core_launch [concat $core_inputs [all_registers -clock clk_core -edge_triggered]]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
-# Hold between unrelated clocks has no meaning. With the shift clocks in phase, the lockup
-# latch gives the crossing half a period of hold margin.
+set_max_delay 20.0 -ignore_clock_latency -from $core_launch -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_false_path -hold -from $core_launch -to [get_clocks clk_apb]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asynchronous inputs released through synchronizers, so their recovery is

@@ -57,8 +57,9 @@ Clocks and resets
      - released through the block's own synchronizers
      - held off by ``scan_mode``
 
-The two clocks need no phase relation. The block keeps its own crossings, and
-the chip must not time paths between the clocks. A reset of one domain alone is
+In functional mode the two clocks need no phase relation. The block keeps its
+own crossings, and the chip must not time paths between the clocks. Scan shift
+bounds their phase (Scan). A reset of one domain alone is
 allowed at any time, and its effect is given in the interface note.
 
 Port timing
@@ -153,7 +154,12 @@ Scan
 
 Eight scan chains of equal length run from ``scan_in[i]`` to ``scan_out[i]``,
 shifted with ``scan_en`` high and ``scan_mode`` high at 50 MHz on both clocks.
-The ``clk_apb`` flops end chain 7 behind a lockup latch. In functional use
+The ``clk_apb`` flops end chain 7 behind a lockup latch, which is open while
+``clk_core`` is low. In shift, ``clk_apb`` must rise within 5 ns of
+``clk_core`` at the pins, before or after it. Each chain then moves one bit
+per cycle, and its latency is its number of flops. Outside that window the
+first ``clk_apb`` flop can take the bit that the last ``clk_core`` flop took in
+the same cycle, and chain 7 comes out one bit short. In functional use
 ``scan_en`` and ``scan_mode`` must be held low.
 
 Hand-off views
