@@ -159,8 +159,12 @@ Transmit. When ``line_tx_req[c]`` is high in cycle n, ``line_tx_valid[c]`` is
 high in cycle n+3 with one bit on ``line_tx_data[c]``. Requests may come in
 every cycle, and ``line_tx_valid[c]`` is high in no other cycle. This holds on a
 disabled channel too, where every bit is 1. An enabled channel that has no bit
-ready also answers with 1 and sets ``EVENTS.UNDERRUN``. Requests are answered
-from the third clock edge after ``rst_core_n`` rises.
+ready also answers with 1 and sets ``EVENTS.UNDERRUN``. After an enable,
+requests are answered with 1, without ``UNDERRUN``, until the first bit of the
+slot of AIS sent after the enable, which answers a request made at most 20
+clk_core cycles after ``STATUS.ACTIVE`` rises. Requests are answered from the
+third clock edge after ``rst_core_n`` rises. Requests sampled at the first and
+second clock edges after ``rst_core_n`` rises are not answered.
 
 Packet format
 -------------
@@ -285,8 +289,9 @@ see.
 
 P-bits. In frame, the modulo-2 sum of the 4704 information bits of each
 M-frame is compared with P1 and P2 of the next M-frame. Every M-frame in which
-P1 or P2 differs adds one to ``PBIT_ERRORS``. The first M-frame compared is
-the first that starts after the lock. R is 0 at the lock and is first
+P1 or P2 differs adds one to ``PBIT_ERRORS``. The first comparison is of the
+information bits of the first M-frame that starts after the lock with P1 and
+P2 of the M-frame after it. R is 0 at the lock and is first
 updated at the X2 bit that follows it.
 
 E3 (G.751, 34.368 Mb/s). A frame has 1536 bits in four sets of 384; a
@@ -296,7 +301,8 @@ the last 10 bits with the alignment word at every bit. At a match it checks
 the same place 1536 and 3072 bits later, and declares in-frame when both hold.
 When a check fails, the search goes on from the next bit. The marked bit is the
 first bit of quarter-frame 2 of the frame whose alignment word completed the
-lock, 759 bits after the lock's last alignment bit. In frame, four wrong
+lock, 759 bits after the lock's last alignment bit. R follows every A bit
+from bit 11 of the frame that completed the lock. In frame, four wrong
 alignment words in a row declare out-of-frame and the search restarts at the
 next bit.
 
@@ -315,9 +321,11 @@ and is counted only as malformed, with no L or sequence check.
    word 25 with nbytes 4 (E3). A packet that breaks a rule is malformed and is
    counted in ``RX_MALFORMED`` at its eop, or when a new sop cuts it off. A
    word with no packet open and no sop is discarded and counted as malformed
-   for its channel. A packet longer than its mode allows writes no more than a
+   for its channel. A word for a channel that is not active is counted
+   nowhere. A packet longer than its mode allows writes no more than a
    slot's payload and is malformed.
-#. L. A packet with L set is counted in ``RX_LFLAG`` and not kept.
+#. L. A packet with L set is counted only in ``RX_LFLAG``, in or out of the
+   window, and clears the run count. It is not kept.
 #. Sequence. The channel's base is the sequence number of the first slot that
    playout has not yet begun to read. d = (SEQ - base) modulo 2\ :sup:`16`,
    read as a signed number. A packet is accepted when 0 <= d <= SLOTS - 2,
@@ -355,10 +363,13 @@ A channel starts to play when the number of slots from the base up to and
 including the newest sequence number accepted or received with L (in window)
 reaches ``START_DEPTH``. The start, and the stop at a resynchronization, take
 effect at the end of the slot's worth of AIS being sent, so they come at most
-one slot late. The channel then plays one slot after another. A committed slot plays
-its payload. A slot with no committed packet plays as missing and counts in
-``PLAY_MISSING``. Before playing, after a resynchronization and while a slot is
-missing, the channel sends:
+one slot late. After an enable the channel sends one slot of AIS before it can
+play, even when START_DEPTH is reached before its first request. The channel
+then plays one slot after another, and playout begins to read a slot at most
+64 bits before the slot's first bit is sent. A committed slot plays its
+payload. A slot with no committed packet plays as missing and counts in
+``PLAY_MISSING`` when playout begins to read it. Before playing, after a
+resynchronization and while a slot is missing, the channel sends:
 
 * DS3: framed AIS. X-bits are 1, C-bits are 0, F-bits and M-bits are correct,
   and the information bits are 1010... starting with 1 after each overhead
@@ -376,16 +387,18 @@ start of the last subframe 0.
 ``fill_level`` gives, in 64-bit words, the slots from the base up to and
 including the newest sequence number accepted or received with L (in window),
 times the slot's words (11 for DS3, 12 for E3), plus the words of the slot
-being played that are not yet read. It is 0 while the channel is not active
-and saturates at 1023.
+being played that are not yet read. The slot being played is the last slot
+that playout has begun to read. A missing slot counts the words it has not yet
+sent. ``fill_level`` follows the event that changes it within 16 clk_core
+cycles. It is 0 while the channel is not active and saturates at 1023.
 
 Registers
 ---------
 
-The APB port is APB3. An access completes after a number of wait states that
-is not fixed (up to about 12 clk_apb cycles). An unmapped address completes
-with ``apb_pslverr`` high, read data 0, and no effect. Writes to read-only
-registers are ignored without an error. The register file runs on
+The APB port is APB3. The number of wait states is not fixed, and an access
+outside the resets completes after at most 12 wait states. An unmapped address
+completes with ``apb_pslverr`` high, read data 0, and no effect. Writes to
+read-only registers are ignored without an error. The register file runs on
 ``clk_core``.
 
 Global registers:
@@ -441,11 +454,19 @@ Channel c has its registers at 0x100 x (c + 1):
        RX_MALFORMED, RX_LFLAG, PLAY_MISSING, PBIT_ERRORS, in that order
 
 Unused CTRL bits read 0. START_DEPTH 0 acts as 1, and a value above SLOTS - 1
-acts as SLOTS - 1. RESYNC_COUNT 0 acts as 1. STATUS.FAR_LOSS is the L bit of the
-last packet that reached the sequence check. REMOTE_DEFECT is the R status that
-the packetizer sends. An EVENTS bit is set by its event and cleared by writing 1.
-The counters are 32 bits and wrap around. Counters and events are cleared by a
-core reset and by a write, never by a disable.
+acts as SLOTS - 1. RESYNC_COUNT 0 acts as 1. Every packet except one that ends
+on its control word sets STATUS.FAR_LOSS to its L bit. REMOTE_DEFECT is the R
+status that the packetizer sends. While a channel is not active, IN_FRAME,
+REMOTE_DEFECT, PLAYING and FAR_LOSS read 0, and MODE keeps the mode of the last
+enable. An EVENTS bit is set by its event and cleared by writing 1. EVENTS
+bits, counters and STATUS follow the cycle of their cause within 10 clk_core
+cycles. The counters are 32 bits and wrap around. Counters and events are
+cleared by a core reset and by a write, never by a disable.
+
+A packet is complete in the egress buffer at most 40 clk_core cycles after its
+last line bit, and is offered by then when the stream is idle. TX_PACKETS
+counts it then. TX_DROPS counts a packet when its first write finds no free
+slot.
 
 Enable and disable
 ------------------
@@ -513,7 +534,7 @@ Collisions
      - slots are taken in round-robin order; a channel that finds no free slot
        drops that packet (``TX_DROPS``), and its sequence number is used
    * - egress packets of several channels completed
-     - sent in the order their control words were written, one word per cycle
+     - sent in the order they are complete, one word per cycle
        while ``pkt_tx_ready`` is high
    * - disable during a packet in flight
      - as in Enable and disable
