@@ -12,9 +12,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# scan_mode holds the resets off behind their synchronizers. scan_en is left free and timed
-# as an input at the shift clock, because its change between shift and capture is timed in
-# no other mode; both values are covered, so every scan input and clock gate is timed too.
+# Both reset ports are held high and scan_mode holds every other reset off. scan_en is left
+# free and timed as an input at the shift clock, because its change between shift and capture
+# is timed in no other mode; both values are covered, so every scan input and clock gate is
+# timed too.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

@@ -55,7 +55,7 @@ Clocks and resets
    * - ``rst_core_n``, ``rst_apb_n``
      - active-low resets, asserted asynchronously
      - released through the block's own synchronizers
-     - held off by ``scan_mode``
+     - held high, and ``scan_mode`` holds every other reset off
 
 The two clocks need no phase relation. The block keeps its own crossings, and
 the chip must not time paths between the clocks. A reset of one domain alone is

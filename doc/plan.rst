@@ -275,10 +275,11 @@ Clocks, resets and gating
   four-phase handshake), the held address, write data and read data, which are
   qualified by them and have no reset, and the resets.
 - ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
-  through a reset synchronizer in their own domain. ``scan_mode`` bypasses the
-  synchronizers and holds the resets off. The core half of the bridge is
-  cleared synchronously by a copy of ``rst_apb_n`` synchronized into
-  ``clk_core`` on assertion and release.
+  through a reset synchronizer in their own domain. Both reset ports are held
+  high during scan shift, because they clear the synchronizers' flops, which
+  are on the scan chains. ``scan_mode`` holds every other reset off. The core
+  half of the bridge is cleared synchronously by a copy of ``rst_apb_n``
+  synchronized into ``clk_core`` on assertion and release.
 - The synchronized core reset drives one release flop per region: each
   channel's line slice, each jitter-buffer channel, the egress buffer, the
   ingress and the control unit. Each flop is cleared with the synchronizer and

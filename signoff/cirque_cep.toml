@@ -65,12 +65,12 @@ names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "ap
 reason = "no writable register has these bits (CTRL uses 0, 1, 8 to 14 and 16 to 19; EVENTS uses 0 to 3)"
 
 # CROSSINGS
-# In shift, scan_mode bypasses the reset synchronizers and holds both resets off.
+# In shift, both reset ports are held high and scan_mode holds every other reset off.
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "rst_apb_n"]
-reason = "scan_mode holds every reset off in shift, so the raw reset reaches the synchronizers only"
+reason = "both reset ports are held high during scan shift, and scan_mode holds every other reset off, so the raw reset reaches the synchronizers only"
 
 [[crossing]]
 scheme = "reset"
