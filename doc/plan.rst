@@ -552,13 +552,15 @@ corner, 8.0 ns with the 5% derate. Of the 9.7 ns cycle this leaves about
 1.7 ns for the wire to the capture flops and their setup, so the read data is
 captured in flops beside the SRAM with no logic in front. The SRAM's clock pin
 is taken from its channel branch ahead of the interface flops, by 0.5 to
-0.8 ns at the slow corner, which the read path gains.
+0.8 ns at the slow corner, which the read path gains. The same lead is taken
+from setup at the SRAM inputs, so a path from an interface flop to the SRAM
+has 8.9 to 9.2 ns of the 9.7 ns cycle, less the SRAM's setup time.
 
 SRAM hold. The SRAM inputs need 0.85 to 1.16 ns of hold at the slow corner
-and about 0.4 ns at the fast corner. The same lead of the SRAM clock counts
-against hold at its inputs, which the interface flops launch. The address,
-data and enable flops therefore sit on the same branch as the SRAM, and hold
-repair adds delay on those nets only.
+and about 0.4 ns at the fast corner. The same lead adds as much to hold slack
+at the SRAM inputs, which the interface flops launch. The address, data and
+enable flops sit on the same branch as the SRAM, and hold repair adds delay on
+those nets only.
 
 Idle power. Idle means every channel disabled with both clocks running. The
 eight channel gates then stop the line slices and jitter-buffer channels,
