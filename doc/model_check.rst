@@ -40,8 +40,7 @@ reading. The first three affect the vectors.
 - With fewer than 85 candidates, every candidate restarts from its start
   values when the block rotates, and the 19,040-bit count restarts at each
   rotation and at each loss of frame.
-- The M-bit loss rule is evaluated at each M3 bit. The F-bit and M-frame
-  histories start empty at the lock.
+- The F-bit and M-frame histories start empty at the lock.
 - The newest sequence number moves at the control word of an accepted or
   in-window L packet, with the L and sequence counts and the run count. A
   packet that then turns out malformed has still loaded the base, if it was

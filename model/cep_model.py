@@ -247,12 +247,13 @@ class Ds3Framer:
             if sum(self.f_history) >= 3:
                 return self.loss(index)
         elif block == 0 and sub in DS3_M:
-            self.m_wrong |= b != DS3_M[sub]
+            wrong = b != DS3_M[sub]
+            self.m_wrong |= wrong
+            if wrong and sum(self.m_history) + self.m_wrong >= 2:
+                return self.loss(index)
             if sub == 6:
-                self.m_history = (self.m_history + [self.m_wrong])[-4:]
+                self.m_history = (self.m_history + [self.m_wrong])[-3:]
                 self.m_wrong = False
-                if sum(self.m_history) >= 2:
-                    return self.loss(index)
         elif block == 0 and sub < 2:
             self.x_bits.append(b)
             if sub == 1:

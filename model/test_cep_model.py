@@ -171,7 +171,27 @@ def test_ds3_loss_on_two_of_four_mframes():
     stream = cep.ds3_line(40000, seed=1, invert=errors)
     framer, _ = cep.line_to_packets("ds3", stream, 85)
     assert framer.locks[0] < errors[0]
-    assert framer.losses[0] == cep.ds3_overhead_index(frames[1], 6, 0)
+    assert framer.losses[0] == errors[1]
+
+
+@pytest.mark.parametrize("subframe", [4, 5])
+def test_ds3_mbit_loss_at_deciding_bit(subframe):
+    """Bad input tried: the loss expected at the M3 bit of the deciding M-frame."""
+    first = cep.ds3_overhead_index(3, 6, 0)
+    deciding = cep.ds3_overhead_index(5, subframe, 0)
+    stream = cep.ds3_line(40000, seed=1, invert=[first, deciding])
+    framer, _ = cep.line_to_packets("ds3", stream, 85)
+    assert framer.locks[0] < first
+    assert framer.losses[0] == deciding
+
+
+def test_ds3_two_wrong_mbits_in_one_mframe_count_once():
+    """Bad input tried: a third wrong M-bit added in M-frame 4."""
+    errors = [cep.ds3_overhead_index(3, subframe, 0) for subframe in (4, 5, 6)]
+    stream = cep.ds3_line(40000, seed=1, invert=errors)
+    framer, _ = cep.line_to_packets("ds3", stream, 85)
+    assert framer.locks[0] < errors[0]
+    assert framer.losses == []
 
 
 def test_ds3_remote_defect_flag():
