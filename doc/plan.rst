@@ -275,10 +275,11 @@ Clocks, resets and gating
   four-phase handshake), the held address, write data and read data, which are
   qualified by them and have no reset, and the resets.
 - ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
-  through a reset synchronizer in their own domain. ``scan_mode`` bypasses the
-  synchronizers and holds the resets off. The core half of the bridge is
-  cleared synchronously by a copy of ``rst_apb_n`` synchronized into
-  ``clk_core`` on assertion and release.
+  through a reset synchronizer in their own domain. Both reset ports are held
+  high during scan shift, because they clear the synchronizers' flops, which
+  are on the scan chains. ``scan_mode`` holds every other reset off. The core
+  half of the bridge is cleared synchronously by a copy of ``rst_apb_n``
+  synchronized into ``clk_core`` on assertion and release.
 - The synchronized core reset drives one release flop per region: each
   channel's line slice, each jitter-buffer channel, the egress buffer, the
   ingress and the control unit. Each flop is cleared with the synchronizer and
@@ -551,13 +552,15 @@ corner, 8.0 ns with the 5% derate. Of the 9.7 ns cycle this leaves about
 1.7 ns for the wire to the capture flops and their setup, so the read data is
 captured in flops beside the SRAM with no logic in front. The SRAM's clock pin
 is taken from its channel branch ahead of the interface flops, by 0.5 to
-0.8 ns at the slow corner, which the read path gains.
+0.8 ns at the slow corner, which the read path gains. The same lead is taken
+from setup at the SRAM inputs, so a path from an interface flop to the SRAM
+has 8.9 to 9.2 ns of the 9.7 ns cycle, less the SRAM's setup time.
 
 SRAM hold. The SRAM inputs need 0.85 to 1.16 ns of hold at the slow corner
-and about 0.4 ns at the fast corner. The same lead of the SRAM clock counts
-against hold at its inputs, which the interface flops launch. The address,
-data and enable flops therefore sit on the same branch as the SRAM, and hold
-repair adds delay on those nets only.
+and about 0.4 ns at the fast corner. The same lead adds as much to hold slack
+at the SRAM inputs, which the interface flops launch. The address, data and
+enable flops sit on the same branch as the SRAM, and hold repair adds delay on
+those nets only.
 
 Idle power. Idle means every channel disabled with both clocks running. The
 eight channel gates then stop the line slices and jitter-buffer channels,
