@@ -35,7 +35,7 @@ scan-shift-case-gate:
 scan-shift-case-lockup:
 	$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
 	  --edits tests/cases/scan_shift_lockup_bypassed.txt \
-	  --expect 'chain 7 with clk_apb 5000 ps behind' \
+	  --expect 'chain 7 with clk_apb 8000 ps behind' \
 	  --out $(check_sim_dir)/check-scan-shift-cases/lockup_bypassed
 
 scan-shift-case-swap:

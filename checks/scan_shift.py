@@ -16,8 +16,8 @@ CHAINS = 8
 MARGIN = 32
 LEVEL1_GATES = "*u_gate*"
 CLOCK_PORTS = ("clk_core", "clk_apb")
-# clk_apb may rise up to 5 ns before or after clk_core in shift; both edges and the middle run
-LAGS_PS = (-5000, 0, 5000)
+# clk_apb may rise from 4 ns before to 8 ns after clk_core in shift; both edges and the middle run
+LAGS_PS = (-4000, 0, 8000)
 OPEN_CLOCK = "open"
 
 INSTANCE = re.compile(r"^[ \t]*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)

@@ -50,12 +50,12 @@ set_output_delay {*}$apb_outside -max 5.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # CLOCK CROSSINGS
-# Shift needs clk_apb to rise within 5 ns of clk_core at the pins, either way. Chain 7 steps
+# Shift needs clk_apb to rise from 4 ns before to 8 ns after clk_core at the pins. Chain 7 steps
 # from clk_core to clk_apb once, through a lockup latch that opens at the clk_core fall, so that
-# step is timed on the shared edge with the window as uncertainty between the clocks: 5 ns on
-# setup (clk_apb early) and on hold (clk_apb late), over each clock's own.
-set_clock_uncertainty -setup 5.6 -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_clock_uncertainty -hold 5.05 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+# step is timed on the shared edge with the window as uncertainty between the clocks: 4 ns on
+# setup (clk_apb early) and 8 ns on hold (clk_apb late), over each clock's own.
+set_clock_uncertainty -setup 4.6 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_clock_uncertainty -hold 8.05 -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
 # The functional crossings keep their one-period bound and have no hold check, as in func. They
 # start at the core inputs and at every register but the lockup latch, the only level-sensitive one.

@@ -155,8 +155,8 @@ Scan
 Eight scan chains of equal length run from ``scan_in[i]`` to ``scan_out[i]``,
 shifted with ``scan_en`` high and ``scan_mode`` high at 50 MHz on both clocks.
 The ``clk_apb`` flops end chain 7 behind a lockup latch, which is open while
-``clk_core`` is low. In shift, ``clk_apb`` must rise within 5 ns of
-``clk_core`` at the pins, before or after it. Each chain then moves one bit
+``clk_core`` is low. In shift, ``clk_apb`` must rise from 4 ns before to 8 ns
+after ``clk_core`` at the pins. Each chain then moves one bit
 per cycle, and its latency is its number of flops. Outside that window the
 first ``clk_apb`` flop can take the bit that the last ``clk_core`` flop took in
 the same cycle, and chain 7 comes out one bit short. In functional use
