@@ -1012,7 +1012,8 @@ module cirque_cep_tb;
     return payload;
   endfunction
 
-  // Fault codes: 0 none, 1 overlong, 2 short, 3 bad nbytes, 4 channel change, 5 cut by the next sop after 10 words
+  // Fault codes: 0 none, 1 overlong, 2 short, 3 bad nbytes, 4 channel change, 5 cut by the next sop after 10 words,
+  // 6 eop on word 12
   function automatic void far_packet(int c, int mode, int seq, bit lflag, int offset, bit [0:767] payload,
                                      int fault, int gap_after, int gap_cycles);
     ingress_entry_t entry;
@@ -1023,6 +1024,7 @@ module cirque_cep_tb;
     if (fault == 1) words = words + 2;
     if (fault == 2) words = words - 3;
     if (fault == 5) words = 10;
+    if (fault == 6) words = 12;
     for (int w = 0; w < words; w++) begin
       entry = '0;
       entry.chan = c;
@@ -1033,7 +1035,7 @@ module cirque_cep_tb;
       else
         for (int k = 0; k < 4; k++)
           entry.data[31 - 8 * k -: 8] = (4 * (w - 1) + k < bytes) ? payload[(4 * (w - 1) + k) * 8 +: 8] : 8'hA5;
-      if (w == words - 1 && fault != 1 && fault != 2) entry.nbytes = mode ? 4 : 1;
+      if (w == words - 1 && fault != 1 && fault != 2 && fault != 6) entry.nbytes = mode ? 4 : 1;
       if (fault == 3 && w == 7) entry.nbytes = 3;
       if (fault == 4 && w >= 12) entry.chan = (c + 5) % 8;
       ingress_queue.push_back(entry);
@@ -1214,6 +1216,73 @@ module cirque_cep_tb;
                              segment_checked, first_wrong / 10000, first_wrong % 10000));
     return t;
   endfunction
+
+  // DS3 AIS subframe decode
+  // Subframes whose first bits are equal send the same AIS unit (0, 1 and 5, or 4 and 6 and, with
+  // P-bits 0, 2 and 3), so one unit decodes to a set and only the order of units names each one.
+  function automatic bit [6:0] ais_subframes(int c, int t, int parity);
+    bit [6:0] found;
+    bit same;
+    found = '0;
+    if (t < 0 || t + DS3_BITS > tx_count[c] || t + DS3_BITS > HISTORY) return found;
+    for (int s = 0; s < 7; s++) begin
+      same = 1;
+      for (int i = 0; i < DS3_BITS && same; i++)
+        if (!(i == 0 && (s == 2 || s == 3) && parity < 0) && tx_history[c][t + i] != ais_bit(s, i, parity[0]))
+          same = 0;
+      found[s] = same;
+    end
+    return found;
+  endfunction
+
+  function automatic string subframe_text(bit [6:0] found);
+    string text;
+    if (found == 0) return "-";
+    text = "";
+    for (int s = 0; s < 7; s++) if (found[s]) text = {text, $sformatf("%0d", s)};
+    return $countones(found) == 1 ? text : {"(", text, ")"};
+  endfunction
+
+  // Information bits sent from the unit at from up to the unit at to
+  function automatic bit info_parity(int c, int from, int to);
+    bit sum;
+    sum = 0;
+    for (int t = from; t < to; t++) if ((t - from) % 85 != 0) sum ^= tx_history[c][t];
+    return sum;
+  endfunction
+
+  // First bit of the AIS that follows the ones after an enable, -1 until it shows
+  function automatic int ais_opening(int c, int from);
+    for (int t = from; t < tx_count[c]; t++) if (tx_history[c][t] == 0) return t - 2;
+    return -1;
+  endfunction
+
+  // Units from bit t must decode as subframes first, first + 1 and on, modulo 7. previous is the
+  // P-bit value until the walk reaches a subframe 0 (-1 takes either), and last_zero the first bit
+  // of the subframe 0 before t (-1 when none was sent since the enable).
+  task automatic check_ais_order(int c, int t, int first, int count, int previous, int last_zero, string name);
+    int subframe;
+    int wrong;
+    bit [6:0] found;
+    string seen;
+    string expected;
+    wrong = 0;
+    seen = "";
+    expected = "";
+    for (int k = 0; k < count; k++) begin
+      subframe = (first + k) % 7;
+      if (subframe == 0) begin
+        previous = last_zero < 0 ? 0 : info_parity(c, last_zero, t + k * DS3_BITS);
+        last_zero = t + k * DS3_BITS;
+      end
+      found = ais_subframes(c, t + k * DS3_BITS, previous);
+      seen = {seen, " ", subframe_text(found)};
+      expected = {expected, $sformatf(" %0d", subframe)};
+      if (!found[subframe]) wrong++;
+    end
+    $display("NOTE %s: channel %0d AIS units decode as%s", name, c, seen);
+    check(wrong == 0, $sformatf("%s: channel %0d AIS units from bit %0d decode as%s, expected%s", name, c, t, seen, expected));
+  endtask
 
   // APB MASTER
   // One process runs the APB protocol for every caller, so the access sequence is compiled once.
@@ -2259,6 +2328,45 @@ module cirque_cep_tb;
       expect_counter(c, RX_GOOD, kept_count[c], "RX_GOOD");
     end
     group_end("window d = SLOTS - 2 played in place");
+
+    // half-range edge with one channel enabled, DS3 across the sequence wrap, then E3
+    group_start();
+    for (int c = 0; c < CHANNELS; c++) disable_channel(c);
+    for (int mode = 0; mode < 2; mode++) begin
+      int base;
+      int early_before;
+      int early_between;
+      int early_after;
+      int late_between;
+      int late_after;
+      string name;
+      name = mode ? "E3" : "DS3";
+      base = mode ? 5000 : 40000;
+      enable_channel(0, mode, 4, 15, SOURCE_NONE, 0, 0);
+      read_counter(0, RX_GOOD, good_before);
+      read_counter(0, RX_LATE, late_before);
+      read_counter(0, RX_EARLY, early_before);
+      far_good(0, base, 0);
+      far_packet(0, mode, (base + 32767) % 65536, 0, 0, random_payload(), 0, 0, 0);
+      wait_ingress_idle(1000);
+      wait_cycles(20);
+      read_counter(0, RX_LATE, late_between);
+      read_counter(0, RX_EARLY, early_between);
+      check(early_between == early_before + 1 && late_between == late_before,
+            $sformatf("%s d = +32767: RX_EARLY %0d to %0d, RX_LATE %0d to %0d", name, early_before, early_between,
+                      late_before, late_between));
+      far_packet(0, mode, (base + 32768) % 65536, 0, 0, random_payload(), 0, 0, 0);
+      wait_ingress_idle(1000);
+      wait_cycles(20);
+      read_counter(0, RX_LATE, late_after);
+      read_counter(0, RX_EARLY, early_after);
+      check(late_after == late_between + 1 && early_after == early_between,
+            $sformatf("%s d = -32768: RX_LATE %0d to %0d, RX_EARLY %0d to %0d", name, late_between, late_after,
+                      early_between, early_after));
+      expect_counter(0, RX_GOOD, good_before + 1, {name, " RX_GOOD of the base packet"});
+      disable_channel(0);
+    end
+    group_end("window d = +32767 early, d = -32768 late");
   endtask
 
   // TEST: RESETS
@@ -2862,6 +2970,11 @@ module cirque_cep_tb;
   // TEST: FILL
   task automatic test_fill();
     int first [CHANNELS];
+    int start [CHANNELS];
+    int taken [CHANNELS];
+    int step [CHANNELS];
+    int waited;
+    int opening;
     int low [CHANNELS];
     int high [CHANNELS];
     int seq;
@@ -2969,6 +3082,96 @@ module cirque_cep_tb;
             $sformatf("channel %0d PLAY_MISSING %0d, %0d missing slots played", c, value, segment_missing));
     end
     group_end("fill level with packets on time, L packets and AIS");
+
+    // DS3 AIS order across a resynchronization: one that comes in the fourth idle unit (channel 2),
+    // one inside the first idle unit (channel 3), and one that stops playing in a slot with
+    // OFFSET 4 (channel 4)
+    group_start();
+    for (int c = 2; c <= 4; c++) begin
+      disable_channel(c);
+      apb_write(channel_reg(c, EVENTS), 32'hF);
+      line_requests(c, 1, 0);
+    end
+    enable_channel(4, 0, 1, 1, SOURCE_NONE, 0, 0);
+    first[4] = tx_epoch_start[4];
+    far_good(4, 703, 1);
+    far_good(4, 704, 1);
+    enable_channel(2, 0, 20, 1, SOURCE_NONE, 0, 0);
+    enable_channel(3, 0, 20, 1, SOURCE_NONE, 0, 0);
+
+    // Each channel steps through its own cases in one loop, with the packets sent on line positions.
+    for (int c = 2; c <= 4; c++) begin
+      step[c] = 0;
+      start[c] = -1;
+    end
+    waited = 0;
+    while ((step[2] < 3 || step[3] < 2 || step[4] < 3) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      if (step[3] == 0) begin
+        start[3] = ais_opening(3, tx_epoch_start[3]);
+        if (start[3] >= 0) begin
+          far_good(3, 900, 0);
+          far_packet(3, 0, 899, 0, 0, random_payload(), 0, 0, 0);
+          step[3] = 1;
+        end
+      end else if (step[3] == 1 && ingress_last_seq[3] == 899) begin
+        taken[3] = tx_count[3] - start[3];
+        step[3] = 2;
+      end
+      if (step[2] == 0) begin
+        start[2] = ais_opening(2, tx_epoch_start[2]);
+        if (start[2] >= 0) step[2] = 1;
+      end else if (step[2] == 1 && tx_count[2] >= start[2] + 7 * DS3_BITS / 2) begin
+        far_good(2, 900, 0);
+        far_packet(2, 0, 899, 0, 0, random_payload(), 0, 0, 0);
+        step[2] = 2;
+      end else if (step[2] == 2 && ingress_last_seq[2] == 899) begin
+        taken[2] = tx_count[2] - start[2];
+        step[2] = 3;
+      end
+      if (step[4] == 0 && waited % 100 == 0) begin
+        start[4] = find_payload(4, first[4], slot_payload[4][0], DS3_BITS);
+        if (start[4] >= 0) step[4] = 1;
+      end else if (step[4] == 1 && tx_count[4] >= start[4] + DS3_BITS + 20) begin
+        far_packet(4, 0, 705 + 300, 0, 0, random_payload(), 0, 0, 0);
+        far_packet(4, 0, 40003, 0, 40003 % 7, random_payload(), 6, 0, 0);
+        for (int k = 0; k < 8; k++) expect_slot(4, 0, 0, 0);
+        for (int k = 8; k < 14; k++) far_good(4, 40003 + k, 1);
+        step[4] = 2;
+      end else if (step[4] == 2 && ingress_last_seq[4] == 40003) begin
+        taken[4] = tx_count[4] - start[4] - DS3_BITS;
+        step[4] = 3;
+      end
+    end
+    check(waited < 20000, $sformatf("AIS order cases stalled at steps %0d %0d %0d", step[2], step[3], step[4]));
+    wait_tx(2, start[2] + 9 * DS3_BITS, 10000);
+    wait_tx(3, start[3] + 8 * DS3_BITS, 10000);
+    wait_tx(4, start[4] + 11 * DS3_BITS + 40, 10000);
+    $display("NOTE fill AIS order: resynchronizing packets taken at bit %0d of idle unit 3, bit %0d of idle unit 0, %s",
+             taken[2] - 3 * DS3_BITS, taken[3], $sformatf("bit %0d of slot 704", taken[4]));
+    check(taken[2] > 3 * DS3_BITS + 100 && taken[2] < 4 * DS3_BITS - 150, "channel 2 resynchronized outside idle unit 3");
+    check(taken[3] < DS3_BITS - 150, "channel 3 resynchronized after idle unit 0");
+    check(taken[4] < DS3_BITS - 150, "channel 4 resynchronized after slot 704");
+    check_ais_order(2, start[2], 0, 9, 0, -1, "fill AIS order, resynchronization in idle unit 3");
+    check_ais_order(3, start[3], 0, 8, 0, -1, "fill AIS order, resynchronization in idle unit 0");
+
+    // The M-frame before the missing run opens at the last idle subframe 0 before slot 703.
+    opening = ais_opening(4, first[4]);
+    check(opening >= 0 && (start[4] - opening) % DS3_BITS == 0,
+          $sformatf("channel 4 slot 703 at bit %0d, not a whole unit after the AIS at %0d", start[4], opening));
+    opening += 7 * DS3_BITS * (((start[4] - opening) / DS3_BITS - 1) / 7);
+    check_ais_order(4, start[4] + 2 * DS3_BITS, 5, 8, -1, opening, "fill AIS order, missing slots after a resynchronization");
+    void'(check_segment(4, first[4], 0, 11, 0, 1, "fill AIS order, playout across a resynchronization"));
+    check(segment_checked == 11, $sformatf("channel 4 checked %0d of 11 slots across the resynchronization", segment_checked));
+    for (int c = 2; c <= 4; c++) begin
+      apb_read(channel_reg(c, EVENTS), data);
+      check(data[2] == 1, $sformatf("channel %0d EVENTS.RESYNC not set", c));
+      apb_read(channel_reg(c, STATUS), data);
+      check(data[4] == (c == 4), $sformatf("channel %0d STATUS %h after the resynchronization", c, data));
+      line_requests(c, 0, 0);
+    end
+    group_end("fill DS3 AIS order across a resynchronization");
   endtask
 
   // TEST: GATING
