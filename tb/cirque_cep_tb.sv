@@ -3095,7 +3095,14 @@ module cirque_cep_tb;
     enable_channel(4, 0, 1, 1, SOURCE_NONE, 0, 0);
     first[4] = tx_epoch_start[4];
     far_good(4, 703, 1);
-    far_good(4, 704, 1);
+
+    // Odd parity over slots 703 and 704 makes the P-bits after the next subframe 0 ones.
+    payload = random_payload();
+    parity = 0;
+    for (int i = 0; i < DS3_BITS; i++) if (i % 85 != 0) parity ^= payload[i] ^ slot_payload[4][0][i];
+    if (!parity) payload[1] = !payload[1];
+    far_packet(4, 0, 704, 0, 704 % 7, payload, 0, 0, 0);
+    expect_slot(4, 1, payload, 704 % 7);
     enable_channel(2, 0, 20, 1, SOURCE_NONE, 0, 0);
     enable_channel(3, 0, 20, 1, SOURCE_NONE, 0, 0);
 
