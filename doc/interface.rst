@@ -374,8 +374,8 @@ resynchronization and while a slot is missing, the channel sends:
 * DS3: framed AIS. X-bits are 1, C-bits are 0, F-bits and M-bits are correct,
   and the information bits are 1010... starting with 1 after each overhead
   bit. P1 and P2 are the modulo-2 sum of the information bits sent in the
-  previous M-frame (0 when there is none). AIS starts at subframe 0 after an
-  enable and after a resynchronization that stops playing. Every other slot
+  previous M-frame (0 when there is none). Idle AIS starts at subframe 0 after
+  an enable and after a resynchronization that stops playing. Every other slot
   of AIS, idle or missing, takes the subframe after the last one sent, across
   a resynchronization too.
 * E3: all ones.
