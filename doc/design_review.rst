@@ -11,8 +11,10 @@ the base outline on the layout of run ``eco-clock`` added C1 to C5, and a
 review of the narrow outline's floorplan and clock changes, by reading the
 plan, added N1 to N4. The clock distribution revised after release 1.0 was
 read against the requirements, the plan and the records of ``release-3``,
-``release-5`` and ``release-6``, and added K1 to K7. Every case below failed on the plan as first written, and the
-plan was changed. The last column names the bench run (``+test=NAME``) or the
+``release-5`` and ``release-6``, and added K1 to K7. Faults found in the RTL
+and the shift constraints after layout, by reading them against the interface
+note and the integration notes, added D1 to D3. Every case below failed on the
+plan or the design as first written, and it was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
 .. list-table::
@@ -390,3 +392,33 @@ flow step that covers the case.
        ``trunk-2-final`` keep those margins in both outlines (port skew
        0.17 ns or more under the bars, slew 30 ps, setup and hold
        0.049 ns); the release run of both outlines is still to show it
+   * - D1
+     - A packet at d = +32767 after a base was counted late. The sequence
+       check forms d + 1, and its top bit was read as the sign of d.
+     - moderate
+     - Late is d + 1 from 0x8001 through 0xFFFF to 0. The count 0x8000
+       (d = +32767) is early.
+     - ``window``: d = +32767 and d = -32768 after a base, DS3 and E3, with
+       the counters read
+   * - D2
+     - DS3 AIS restarted at subframe 0 at every resynchronization, also while
+       not playing and for a missing slot, so the far end saw an M-frame of
+       the wrong length.
+     - serious
+     - Idle AIS restarts at subframe 0 only after an enable or a
+       resynchronization that stops playing. Every other unit of AIS takes
+       the subframe after the last one sent.
+     - ``fill``: a resynchronization in idle AIS and in the first idle unit,
+       and missing slots after a resynchronization while playing, each
+       decoded from the line bits
+   * - D3
+     - The shift constraints let the two shift clocks run at any phase and
+       bounded chain 7's lockup step as an unrelated crossing. With
+       ``clk_apb`` about 12 ns behind, the first ``clk_apb`` flop samples
+       the latch while it changes.
+     - moderate
+     - The integration notes give the window (``clk_apb`` from 4 ns before
+       to 8 ns after ``clk_core``). The lockup step is timed on the shared
+       edge with the window as inter-clock uncertainty, setup and hold.
+     - sign-off ``slack`` in shift; the own scan shift check at 4 ns ahead,
+       in phase and 8 ns behind
