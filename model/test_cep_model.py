@@ -285,6 +285,58 @@ def test_window_wraps():
     assert channel.receive(packet_words(65534)) == "late"
 
 
+def test_window_half_range():
+    """Bad input tried: the sign taken from d + 1, which reads +32767 as late."""
+    channel = cep.JitterChannel("ds3", resync_count=15)
+    assert channel.receive(packet_words(40000)) == "good"
+    assert channel.receive(packet_words((40000 + 32767) & 0xFFFF)) == "early"
+    assert channel.receive(packet_words((40000 + 32768) & 0xFFFF)) == "late"
+    assert channel.counters["rx_early"] == 1 and channel.counters["rx_late"] == 1
+
+
+def unit_subframes(channel, units):
+    """Plays whole units and returns the subframe each one was sent as."""
+    subframes = []
+    for _ in range(units):
+        channel.play_bit()
+        subframes.append(channel.last_sub)
+        for _ in range(SUBFRAME_BITS - 1):
+            channel.play_bit()
+    return subframes
+
+
+def test_ds3_ais_order_across_idle_resync():
+    """Bad input tried: idle AIS restarted at subframe 0 by every resynchronization."""
+    channel = cep.JitterChannel("ds3", start_depth=20, resync_count=1)
+    sent = unit_subframes(channel, 3)
+    for _ in range(SUBFRAME_BITS // 2):
+        channel.play_bit()
+    assert channel.receive(packet_words(900)) == "good"
+    assert channel.receive(packet_words(899)) == "late"
+    assert channel.resync_events == 1
+    for _ in range(SUBFRAME_BITS - SUBFRAME_BITS // 2):
+        channel.play_bit()
+    sent += unit_subframes(channel, 5)
+    assert sent == [0, 1, 2, 3, 4, 5, 6, 0][:3] + [4, 5, 6, 0, 1]
+
+
+def test_ds3_missing_slots_after_resync_run_on():
+    """Bad input tried: missing slots after a resynchronization restarted at subframe 0."""
+    channel = cep.JitterChannel("ds3", start_depth=1, resync_count=1)
+    payload = [0] * SUBFRAME_BITS
+    assert channel.receive(cep.Packet(700, 0, 0, 4, payload, 0, 0, False).words()) == "good"
+    channel.play_bit()
+    assert channel.last_sub == 4
+    assert channel.receive(packet_words(1000)) == "early"
+    assert channel.resync_events == 1
+    channel.query(2000, 0)
+    assert channel.commit(False) == "malformed"
+    for _ in range(SUBFRAME_BITS - 1):
+        channel.play_bit()
+    assert unit_subframes(channel, 3) == [5, 6, 0]
+    assert channel.counters["play_missing"] >= 3
+
+
 @pytest.mark.parametrize("count", [1, 3, 8])
 def test_resync_after_run(count):
     """Bad input tried: count early packets sent before the late one."""
