@@ -49,6 +49,16 @@ def number(settings, name):
         raise Unreadable(f"setting {name} is missing or not a number")
 
 
+def base_outline_width(settings):
+    words = settings.get("BASE_OUTLINE", [])
+    if not words:
+        return None
+    try:
+        return float(words[0])
+    except ValueError:
+        raise Unreadable("setting BASE_OUTLINE is not a width and a height")
+
+
 def load_database(path):
     db = odb.dbDatabase.create()
     if path.endswith(".odb"):
@@ -214,8 +224,9 @@ class Checker:
         (self.miss if orientation_misses else self.good)(f"macro orientation and pairs: {orientation_misses}")
 
         # pins
-        base_width = core_width * (number(self.settings, "UTILIZATION_NARROW") / number(self.settings, "UTILIZATION_BASE")
-                                   if self.outline == "narrow" else 1.0)
+        base_width = base_outline_width(self.settings) or core_width * (
+            number(self.settings, "UTILIZATION_NARROW") / number(self.settings, "UTILIZATION_BASE")
+            if self.outline == "narrow" else 1.0)
         window = number(self.settings, "PIN_WINDOW_FRACTION") * number(self.settings, "UTILIZATION_BASE") \
             / number(self.settings, "UTILIZATION_NARROW") * base_width
         pins = {}

@@ -78,6 +78,9 @@ if {[llength $BASE_OUTLINE] == 2} {
   lassign $BASE_OUTLINE base_width core_height
 }
 set narrow_width [expr {ceil($base_width * $UTILIZATION_BASE / $UTILIZATION_NARROW / $site_width) * $site_width}]
+if {$NARROW_WIDTH ne ""} {
+  set narrow_width $NARROW_WIDTH
+}
 set core_width [expr {$::env(OUTLINE) eq "narrow" ? $narrow_width : $base_width}]
 puts [format "Cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "Core %.2f x %.2f um (base width %.2f, narrow width %.2f)" $core_width $core_height $base_width $narrow_width]

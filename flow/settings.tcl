@@ -8,6 +8,7 @@ set ASPECT_RATIO 2.0                ;# width over height
 set AREA_GROWTH 1.12                ;# clock tree, hold and repair buffers on top of the scan netlist
 set CORE_MARGIN 11.34
 set BASE_OUTLINE {4010.40 2007.18}  ;# frozen base core width and height in um, empty to size from synthesis
+set NARROW_WIDTH 3315.84            ;# narrow core width in um, empty to scale from the base; run release-7
 set PIN_WINDOW_FRACTION 0.75
 
 # CHIP GRID
