@@ -229,6 +229,8 @@ class Checker:
             if self.outline == "narrow" else 1.0)
         window = number(self.settings, "PIN_WINDOW_FRACTION") * number(self.settings, "UTILIZATION_BASE") \
             / number(self.settings, "UTILIZATION_NARROW") * base_width
+        # The western three quarters of this outline's own edges bind too
+        window = min(window, number(self.settings, "PIN_WINDOW_FRACTION") * (die.xMax() - die.xMin()) / dbu)
         pins = {}
         layer_misses, side_misses, window_misses = [], [], []
         for term in block.getBTerms():
@@ -257,12 +259,12 @@ class Checker:
             layer = box.getTechLayer().getName()
             if layer != self.settings[f"{side.upper()}_LAYER"]:
                 layer_misses.append(f"{name} on {layer}")
-            if side in ("north", "south") and x / dbu > window:
-                window_misses.append(f"{name} at x {x / dbu:.1f}")
+            if side in ("north", "south") and box.xMax() / dbu > window:
+                window_misses.append(f"{name} to x {box.xMax() / dbu:.2f}")
         (self.miss if side_misses else self.good)(f"pin sides: {len(side_misses)} misses {side_misses[:5]}")
         (self.miss if layer_misses else self.good)(f"pin layers: {len(layer_misses)} misses {layer_misses[:5]}")
         (self.miss if window_misses else self.good)(
-            f"north and south pins beyond x {window:.1f} um: {len(window_misses)} {window_misses[:5]}")
+            f"north and south pins beyond x {window:.2f} um: {len(window_misses)} {window_misses[:5]}")
         west = sorted((name for name in pins if side_of(name) == "west"), key=lambda name: pins[name][1])
         wanted = [f"{signal}[{channel}]" for channel in range(8) for signal in LINE_GROUP]
         (self.good if west == wanted else self.miss)("west pins in channel order, channel 0 at the south end")
