@@ -399,7 +399,9 @@ from the synthesized cell area, with 12% added for the clock tree, hold and
 repair buffers. At the freeze it was fixed from the routed design of
 ``route-pipelined``: 3,702,749 um2 of cells and macros after routing, divided
 by 46%, at 2:1, rounded to whole rows and sites. The narrow outline keeps the
-height and takes the width that gives 55% with the same cells.
+height and takes the width at which its own final cells and macros fill 55%.
+In run ``release-7`` they took 3,660,487 um2, and the width scaled from the
+base target (3,353.76 um) gave 54.38%, so the width is now 3,315.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -409,13 +411,13 @@ height and takes the width that gives 55% with the same cells.
      - Narrow
    * - core (um)
      - 4,009.9 x 2,007.2
-     - 3,353.8 x 2,007.2
+     - 3,315.8 x 2,007.2
    * - core area (mm2)
      - 8.05
-     - 6.73
+     - 6.66
    * - die (um)
      - 4,033.1 x 2,029.9
-     - 3,376.9 x 2,029.9
+     - 3,338.5 x 2,029.9
    * - macros (mm2)
      - 2.26
      - 2.26
@@ -425,13 +427,13 @@ height and takes the width that gives 55% with the same cells.
 
 The eight jitter buffers take 2.11 mm2 (784.48 x 336.46 um each) and the
 egress buffer 0.15 mm2 (685.49 x 219.77 um). The narrow outline gives up a
-strip of 656.16 um on the east edge (4,009.92 less 3,353.76 um of core
-width, as placed on the 0.48 um site grid). The east pins move with the
-edge, and the jitter-buffer block, which the floorplan script places from
-the east edge, moves 556 um west. The egress buffer, the clock root with the
+strip of 694.08 um on the east edge (4,009.92 less 3,315.84 um of core
+width, on the 0.48 um site grid). The east pins move with the edge, and the
+jitter-buffer block, which the floorplan script places from the east edge,
+moves 594 um west. The egress buffer, the clock root with the
 level-1 gates, and the west, north and south pins are placed from the west
 edge and stay. In the narrow outline the gap between the clock root's east
-end (x 1,200 um) and the jitter-buffer block shrinks from 853 to 297 um.
+end (x 1,200 um) and the jitter-buffer block shrinks from 853 to 259 um.
 
 From west to east:
 
@@ -506,13 +508,13 @@ floorplan runs).
 Pins. West pins are on Metal3 in channel order, channel 0 at the south end,
 each group in the order rx_data, rx_valid, tx_req, tx_data, tx_valid. East
 pins are on Metal3. North pins (APB and ``fill_level``) and south pins
-(clocks, resets, scan) are on Metal2. The floorplan script and the
-floorplan check hold them to x 2,515.6 um in die coordinates (0.75 x 46/55
-of the base width), and the last north pin stands at x 2,505.6 um. The
-western three quarters of the narrow edge end at x 2,532.7 um of the die
-(0.75 x 3,376.92) and at x 2,526.8 um in terms of the core (11.52 + 0.75 x
-3,353.76), so every north and south pin lies inside them in both outlines
-and keeps its place. 40 west, 84 east, 161 north and 22 south pins.
+(clocks, resets, scan) are on Metal2. The floorplan script places them
+within x 2,515.6 um in die coordinates (0.75 x 46/55 of the base width), and
+the furthest reaches x 2,459.2 um (``fill_level[79]``). The western three
+quarters of the narrow edge end at x 2,503.9 um (0.75 x 3,338.52), so every
+north and south pin lies inside them in both outlines and keeps its place.
+The floorplan check holds each pin's far edge to the smaller of the two
+bounds. 40 west, 84 east, 161 north and 22 south pins.
 
 Power grid. Metal1 follow-pin rails, TopMetal1 straps north to south of 4 um
 width at a 75.6 um pitch over the whole core (the block's supply pins), and
