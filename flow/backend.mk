@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_eco4
+FINISH_STAGE ?= 9_eco5
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
@@ -106,7 +106,17 @@ $(backend_work)/9_eco4.stamp: backend-force $(backend_work)/9_eco3.odb
 $(backend_work)/9_eco4.odb: $(backend_work)/9_eco4.stamp
 	$(call backend_run_eco,9_eco4,ECO_STAGE=9_eco3 ECO_OUTPUT=9_eco4,eco_late)
 
-backend-eco: $(backend_work)/9_eco4.odb
+# A fifth round repairs design rules on a fresh extraction of the fourth round's layout. The
+# fourth round judges its new buffers on no wire (EST-0027), and in run release-7 its routed
+# database left jitter-buffer A_DIN nets at 0.86 ns of slew against 0.595. The round only sizes
+# for setup, and writes the database unchanged when nothing is left to repair.
+$(backend_work)/9_eco5.stamp: backend-force $(backend_work)/9_eco4.odb
+	$(call backend_stamp,flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/parasitics.tcl flow/clock_eco.tcl flow/sram_lead.tcl $(backend_common) $(backend_work)/9_eco4.odb,OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco5.odb: $(backend_work)/9_eco5.stamp
+	$(call backend_run_eco,9_eco5,ECO_STAGE=9_eco4 ECO_OUTPUT=9_eco5 ECO_SIZE_ONLY=1)
+
+backend-eco: $(backend_work)/9_eco5.odb
 
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb
