@@ -808,6 +808,14 @@ made 3 registers 0.633 ns late and 9 clock pins 337.5 ps slow, and in run
 serializers' byte queues up to 0.7 ns earlier and broke hold on 19 paths
 (-0.223 ns).
 
+A fifth round repairs design rules once more, on a fresh extraction of the
+fourth round's layout, and only sizes for setup. The fourth round judges its
+own new buffers on no wire (OpenROAD reports EST-0027 there), and in run
+``release-7`` its routed base layout left the ``A_DIN[57]`` net of the
+jitter buffers of channels 2 and 3, one net that runs from one column to the
+other, at 0.86 ns of slew against 0.595. A layout with nothing left to
+repair passes through the round unchanged.
+
 Two more faults of ``eco-clock`` are fixed at their cause in placement:
 
 - SRAM read data. Each SRAM data output drives one register, and global
