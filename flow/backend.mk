@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_eco5
+FINISH_STAGE ?= 9_eco6
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
@@ -116,7 +116,16 @@ $(backend_work)/9_eco5.stamp: backend-force $(backend_work)/9_eco4.odb
 $(backend_work)/9_eco5.odb: $(backend_work)/9_eco5.stamp
 	$(call backend_run_eco,9_eco5,ECO_STAGE=9_eco4 ECO_OUTPUT=9_eco5 ECO_SIZE_ONLY=1)
 
-backend-eco: $(backend_work)/9_eco5.odb
+# Then every SRAM input that still reads over 0.45 ns of slew as extracted gets a buffer of its
+# own in front of the pin (flow/eco_pins.tcl): after the fifth round of run release-7 two more
+# A_DIN nets across the base outline's pin channel read 0.80 ns.
+$(backend_work)/9_eco6.stamp: backend-force $(backend_work)/9_eco5.odb
+	$(call backend_stamp,flow/eco_pins.tcl flow/antenna.tcl flow/extract.tcl flow/parasitics.tcl $(backend_common) $(backend_work)/9_eco5.odb,OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco6.odb: $(backend_work)/9_eco6.stamp
+	$(call backend_run_eco,9_eco6,ECO_STAGE=9_eco5 ECO_OUTPUT=9_eco6,eco_pins)
+
+backend-eco: $(backend_work)/9_eco6.odb
 
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb
