@@ -5,8 +5,8 @@ module idle_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0008_0400;
 
   // CLOCKS AND DUT
-  real core_period_ns;
-  real apb_period_ns;
+  real core_period_ns = 10.0;
+  real apb_period_ns = 20.0;
   real settle_ns;
   real window_ns;
   string dump_file;
@@ -50,16 +50,18 @@ module idle_tb;
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in(8'h00), .scan_out(scan_out)
   );
 
+  // Each clock runs in a block of its own: Verilator 5.046 stopped with an internal error
+  // (V3Localize) on the two forked loops with one netlist of this block and not with another.
   initial begin
-    if (!$value$plusargs("core_period_ns=%f", core_period_ns)) core_period_ns = 10.0;
-    if (!$value$plusargs("apb_period_ns=%f", apb_period_ns)) apb_period_ns = 20.0;
-    fork
-      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
-      begin
-        #(apb_period_ns * 0.37);
-        forever #(apb_period_ns / 2.0) clk_apb = ~clk_apb;
-      end
-    join_none
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
+  end
+
+  always #(core_period_ns / 2.0) clk_core = ~clk_core;
+
+  initial begin
+    #(apb_period_ns * 0.37);
+    forever #(apb_period_ns / 2.0) clk_apb = ~clk_apb;
   end
 
   // APB READ
