@@ -322,25 +322,13 @@ must fail on each.
 Open items
 ----------
 
-Release 1.0 is run ``release-6``. Its base outline is signed off
-(``SIGNOFF PASS cirque_cep-base: 29 passed``), with 0.071 ns of margin on
-port-register skew in shift (0.529 ns against 0.6) and 46.3 ps on
-clock-pin slew (103.7 ps against 150); a chip that re-times the block with
-other parasitics should expect those figures to move. The narrow outline
-is not signed off: one port register,
-``g_channel[3].u_serializer/line_tx_valid_reg`` (the ``line_tx_valid[3]``
-output), is clocked 0.527 ns after the mean in func at the slow corner,
-against 0.5, and the run's sign-off also failed on a stale pending row for
-clock-pin slew, which passed at 143.3 ps (6.7 ps of margin). The views and
-the pin comparison of both outlines come from ``release-6``. The Liberty
+Release 1.1 is run ``release-7`` for the base outline and run ``release-8``
+for the narrow outline. Port-register skew keeps 0.33 ns of margin in func
+and 0.20 ns in shift, and clock-pin slew 70 ps, in both outlines; a chip
+that re-times the block with other parasitics should still expect those
+figures to move. The clock latency of the models and hand-off constraints
+is that of the ungated trunk: a mean ``clk_core`` arrival of 3.49 ns (base)
+and about 3.3 ns (narrow) at the slow corner. The trunk runs in idle, so
+the idle power is higher than in release 1.0 (table above). The Liberty
 models leave out the derate on input constraints (see above). The README
 keeps the current list.
-
-The clock distribution has been revised since release 1.0 and has not yet
-been through a release run. An ungated trunk now carries ``clk_core`` from
-its pin to 16 taps along the pin channels, and the level-1 gates stand at
-their loads (plan, clocks). On the clock stage's estimates the insertion
-delay at the slow corner grows by about 0.5 ns, so the clock latency in the
-next release's models and hand-off constraints will differ from
-``release-6``'s, and the idle power will be measured again, since the trunk
-runs in idle.

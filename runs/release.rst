@@ -610,6 +610,116 @@ because the narrow sign-off failed.
 
 .. image:: release6_narrow_route.png
 
+Run ``release-7``
+-----------------
+
+``release-7`` is a clean clone of commit ``f4dd7bb`` in an empty build
+folder: the RTL with the window's half range and the DS3 AIS order mended
+(design review D1 and D2), and the flow with the clock trunk, the fitted
+wire figures, the own mirroring and the wider narrow channels, none of them
+through a release before. Synthesis ran once and each outline's
+``make final power-sources`` ran with 7 threads, side by side. The clone was
+then brought to commit ``e580965`` for the sign-offs; the commits between
+change no input of a flow stage (the shift constraints, the bench, the
+model, the documents and ``signoff/pending``, whose only row was taken out).
+
+The clock trunk held through routing and extraction. The first ECO round
+read every ``clk_core`` register within 0.27 ns (base) and 0.31 ns (narrow)
+of the mean and met setup without repair in both outlines, where
+``release-6`` started its rounds 1.6 to 2.3 ns short::
+
+    Clock before the ECO: clk_core 12634 registers, slow arrivals 3.322 to 3.754 ns, mean 3.487 ns
+    Clock ECO: 0 tree buffers resized, 1 buffers for slew, 0 cells for skew, 0 for SRAM leads
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 101 hold buffers.
+
+The fourth round started with no register outside 0.55 ns (worst 0.256 ns
+base, 0.398 ns narrow) and made no clock edit. The narrow outline's
+sign-off printed ``SIGNOFF PASS cirque_cep-narrow: 29 passed`` (setup
++0.189 ns, hold +0.037 ns, port skew 0.211 ns in func and 0.398 ns in
+shift, clock-pin slew 80.6 ps), and its own checks passed but one: the
+final floorplan check read 54.38% of the core against 55% +- 0.5::
+
+    MISS utilization 0.544 against 0.550 +- 0.005 (narrow, final)
+
+The narrow width had been scaled from the base target of 46%, and the new
+tree left fewer cells than the skew cells of ``release-6`` (the base read
+45.66%). The narrow core is now sized from the narrow layout's own final
+area (plan, floorplan), and the narrow outline was built again as run
+``release-8``. The narrow figures of this run are not the release's.
+
+The base sign-off failed on slew at two jitter-buffer inputs::
+
+    fail slew/func/slow_1p08V_125C: 7 pins over; worst g_channel[3].u_jb/u_sram.u_macro/A_DIN[57] 0.859 ns (at most 0.5952)
+
+``A_DIN[57]`` of channels 2 and 3 is one net from a ``sg13g2_buf_8`` at
+x 1,969 um across the pin channel between the two SRAMs and on to a buffer
+at x 2,771 um. The fourth round had read it within its limit; its repair of
+the neighbouring ``A_DIN`` nets judged its new buffers with no wire
+(EST-0027), and the net came out of the reroute at 0.86 ns. A fifth round
+that repairs design rules on a fresh extraction of the fourth round's
+layout (commit ``ab8dd1d``) went on from the fourth round's database in the
+same build: it found 10 violations, put in 9 buffers and routed clean. Its
+sign-off failed again, on other bits of the same bus::
+
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst g_channel[3].u_jb/u_sram.u_macro/A_DIN[60] 0.8039 ns (at most 0.5952)
+
+The write data of the jitter buffers is one net per bit for the two SRAMs
+that face each other across a pin channel, and every reroute in that
+crowded channel moves their slew by tenths of a nanosecond, so a round that
+judges its edits before routing cannot settle them. The stage after the
+fifth round (``flow/eco_pins.tcl``, commit ``67f1257``) reads the fifth
+round's extraction and puts a ``sg13g2_buf_4`` in front of every SRAM input
+over 0.45 ns. The extraction listed 41 such pins, the sign-off's worst among
+them (``A_DIN[60]`` at 0.802 and 0.804 ns); all 41 buffers were legalized
+in place and the nets routed with no violation. That layout was signed
+off::
+
+    SIGNOFF PASS cirque_cep-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst SRAM input then read 0.527 ns against 0.595 at the slow corner.
+Sign-off's shift mode timed chain 7's lockup step with the phase window at
++0.668 ns of setup (slow) and +3.638 ns of hold (fast).
+
+.. list-table:: Base outline, ``release-6`` and ``release-7``
+   :header-rows: 1
+
+   * - Figure
+     - ``release-6``
+     - ``release-7``
+   * - setup, hold (ns, worst over modes and corners)
+     - +0.045, +0.048
+     - +0.069, +0.050
+   * - port skew, func and shift, slow (ns)
+     - 0.422, 0.529
+     - 0.173, 0.254
+   * - clock-pin slew, typical (ps)
+     - 103.7
+     - 79.5
+   * - clk_core insertion, slow (ns)
+     - 3.223 to 4.048
+     - 3.316 to 3.739
+   * - skew cells added by the clock passes
+     - 691
+     - 0
+   * - worst SRAM input slew, slow (ns, limit 0.595)
+     - 0.485
+     - 0.527
+   * - placed cells, utilization
+     - 74,361, 46.13%
+     - 71,456, 45.67%
+   * - power at full load, sign-off (mW)
+     - 36.91
+     - 34.74
+
+Run ``release-8``
+-----------------
+
+``release-8`` is a clean clone of commit ``adbc36f`` (the narrow core at
+3,315.84 um) in an empty build folder, the narrow outline alone with 7
+threads, brought to commit ``8dec47b`` (the fifth round) before its final
+stage.
+
 What was not run
 ----------------
 

@@ -342,3 +342,12 @@ Area is the core; utilization counts cells and macros.
      - 
      - 
      - 4010 x 2007; 3354 x 2007
+   * - ``release-7``
+     - window's half range and DS3 AIS order mended (commit ``f4dd7bb``)
+     - clean clone of commit ``f4dd7bb``, both outlines through four ECO rounds with the clock trunk (no setup repair needed at the first extracted round, no skew cell), brought to ``e580965`` for sign-off: narrow SIGNOFF PASS (29 passed) but 54.38% utilization against 55% +- 0.5; base failed sign-off on SRAM ``A_DIN`` slew (0.859 ns against 0.595), then took a fifth round and SRAM pin buffers (commit ``67f1257``) on the same build: base SIGNOFF PASS (29 passed) (record of the release runs)
+     - global route after repair +0.001 base, -0.094 narrow; sign-off +0.069 base, +0.189 narrow
+     - 
+     - sign-off +0.050 base, +0.037 narrow
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass in both
+     - 4010 x 2007, 45.67%; 3354 x 2007, 54.38%
