@@ -372,9 +372,7 @@ def simulator(top, sources, directory, jobs):
     for path in sources:
         digest.update(path.encode())
         digest.update(open(path, "rb").read())
-    # Verilator 5.046 stops with an internal error in its localize pass (V3Localize) on the
-    # bench's forked clock loops with some netlists (the base of run release-7), so the pass is off.
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace", "-fno-localize",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
                "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--build-jobs", str(jobs),
                "-MAKEFLAGS", "OPT_FAST=-O1", "--Mdir", os.path.join(directory, top),

@@ -3230,22 +3230,31 @@ module cirque_cep_tb;
   endtask
 
   // MAIN
+  // Each clock runs in a block of its own: Verilator 5.046 stopped with an internal error
+  // (V3Localize) on two forked loops here when the bench drove one of the final netlists.
+  bit clocks_ready = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
     apb_period_ns = 2.0 * period_ns;
-    fork
-      forever begin
-        #(period_ns / 2.0);
-        clk_core = ~clk_core;
-      end
-      begin
-        #(apb_period_ns * 0.16);
-        forever begin
-          #(apb_period_ns / 2.0);
-          clk_apb = ~clk_apb;
-        end
-      end
-    join_none
+    clocks_ready = 1;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(apb_period_ns * 0.16);
+    forever begin
+      #(apb_period_ns / 2.0);
+      clk_apb = ~clk_apb;
+    end
   end
 
   // Each test runs in its own process, which keeps every generated coroutine small.
