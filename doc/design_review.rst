@@ -378,8 +378,8 @@ flow step that covers the case.
      - density and congestion maps of runs ``floor-maps`` and ``floor-gap``:
        the lower channel's densest window from 0.87 to 0.66 placed and from
        0.96 to 0.82 after the clock stage; largest legalizer move at the
-       routing stage 49 um against 408; final utilization still to be read
-       at sign-off
+       routing stage 49 um against 408; final utilization 54.99% at the
+       narrower core of run ``release-8``
    * - K7
      - Margins were thin where the checks passed (base shift port skew
        0.071 ns, narrow clock-pin slew 6.7 ps in ``release-6``), and a
@@ -388,10 +388,9 @@ flow step that covers the case.
      - Every sign-off figure keeps margin that survives a rebuild: port skew
        0.05 ns under the bar in both modes, clock-pin slew 10 ps under 150,
        setup and hold 0.03 ns.
-     - the ``slack`` and ``clocks`` checks on the final layouts of run
-       ``trunk-2-final`` keep those margins in both outlines (port skew
-       0.17 ns or more under the bars, slew 30 ps, setup and hold
-       0.049 ns); the release run of both outlines is still to show it
+     - the sign-offs of runs ``release-7`` (base) and ``release-8``
+       (narrow) keep them: port skew 0.17 ns or more under the bars, slew
+       64 ps, setup 0.069 ns and hold 0.050 ns or more
    * - D1
      - A packet at d = +32767 after a base was counted late. The sequence
        check forms d + 1, and its top bit was read as the sign of d.

@@ -125,23 +125,23 @@ with its own crossings as sources.
    :header-rows: 1
 
    * - Figure
-     - Base (``release-6``)
-     - Narrow (``release-6``)
+     - Base (``release-7``)
+     - Narrow (``release-8``)
    * - full load, sign-off (eight DS3 channels)
-     - 36.91 mW
-     - 36.27 mW
+     - 34.74 mW
+     - 32.87 mW
    * - full load, own check (standard cells)
-     - 35.06 mW
-     - 34.43 mW
+     - 32.87 mW
+     - 31.00 mW
    * - idle, own check (standard cells; all channels disabled, both clocks running)
-     - 3.56 mW, 10.14% of full load
-     - 4.03 mW, 11.70% of full load
+     - 5.26 mW, 16.01% of full load (limit 15%)
+     - 4.51 mW, 14.54% of full load
    * - flops behind clock gates
      - 98.35%
      - 98.35%
    * - static drop, VDD and VSS
-     - 0.34% and 0.13%
-     - 0.13% and 0.13%
+     - 0.04% and 0.05%
+     - 0.07% and 0.07%
 
 The two full-load figures differ in what they count. Sign-off's is the whole
 block, SRAMs included, over its workload run. The own check's is the standard
@@ -323,12 +323,16 @@ Open items
 ----------
 
 Release 1.1 is run ``release-7`` for the base outline and run ``release-8``
-for the narrow outline. Port-register skew keeps 0.33 ns of margin in func
-and 0.20 ns in shift, and clock-pin slew 70 ps, in both outlines; a chip
-that re-times the block with other parasitics should still expect those
-figures to move. The clock latency of the models and hand-off constraints
-is that of the ungated trunk: a mean ``clk_core`` arrival of 3.49 ns (base)
-and about 3.3 ns (narrow) at the slow corner. The trunk runs in idle, so
-the idle power is higher than in release 1.0 (table above). The Liberty
-models leave out the derate on input constraints (see above). The README
-keeps the current list.
+for the narrow outline, both signed off. Port-register skew keeps at least
+0.31 ns of margin in func and 0.17 ns in shift, and clock-pin slew 64 ps, in
+both outlines; a chip that re-times the block with other parasitics should
+still expect those figures to move. The clock latency of the models and
+hand-off constraints is that of the ungated trunk: a mean ``clk_core``
+arrival of 3.49 ns (base) and 3.22 ns (narrow) at the slow corner. The trunk
+runs in idle, and the base outline's idle power is 16.01% of full load
+against the 15% the chip's budget allows (table above). The views of both
+outlines miss their read-back on the APB ports: the base Liberty model is
+52.8 ps off the block at the slow corner (tolerance 40), and the narrow
+hand-off constraints 18.1 ps off the project's at fast-corner hold
+(tolerance 10). The Liberty models leave out the derate on input
+constraints (see above). The README keeps the current list.

@@ -717,8 +717,97 @@ Run ``release-8``
 
 ``release-8`` is a clean clone of commit ``adbc36f`` (the narrow core at
 3,315.84 um) in an empty build folder, the narrow outline alone with 7
-threads, brought to commit ``8dec47b`` (the fifth round) before its final
-stage.
+threads. It was brought to commit ``12b8855`` during its fourth round, and
+its first ``make`` was stopped as it began the final stage, so that the
+fifth round and the SRAM pin buffers ran ahead of it. Its base outline was
+started too, to show that the base repeats at the new commit, and stopped
+in placement to give the narrow outline the cores; it was not run again.
+
+The narrower core changed little upstream of the ECO. Global route's
+repair took setup from -0.999 to +0.002 ns, and the first ECO round read
+every ``clk_core`` register within 0.28 ns of the mean (3.009 to 3.502 ns,
+mean 3.230) and met setup without repair. The fifth round found nothing to
+fix and wrote its input unchanged; the pin-buffer stage put buffers in
+front of 12 SRAM inputs. The final floorplan check read 55.0%::
+
+    ok   utilization 0.550 against 0.550 +- 0.005 (narrow, final)
+    SIGNOFF PASS cirque_cep-narrow: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Narrow outline, ``release-6``, ``release-7`` and ``release-8``
+   :header-rows: 1
+
+   * - Figure
+     - ``release-6``
+     - ``release-7``
+     - ``release-8``
+   * - core width (um), utilization
+     - 3,353.8, 55.39%
+     - 3,353.8, 54.38%
+     - 3,315.8, 54.99%
+   * - setup, hold (ns)
+     - +0.048, +0.034
+     - +0.189, +0.037
+     - +0.109, +0.050
+   * - port skew, func and shift, slow (ns)
+     - 0.527, 0.564
+     - 0.211, 0.398
+     - 0.183, 0.429
+   * - clock-pin slew, typical (ps)
+     - 143.3
+     - 80.6
+     - 85.6
+   * - worst SRAM input slew, slow (ns, limit 0.595)
+     - 0.488
+     - 0.570
+     - 0.436
+   * - lockup step in shift, setup (slow) and hold (fast) (ns)
+     - bounded as a crossing
+     - +0.976, +3.383
+     - +1.257, +3.341
+   * - power at full load, sign-off (mW)
+     - 36.27
+     - 32.91
+     - 32.87
+   * - sign-off
+     - FAIL (port skew)
+     - PASS
+     - PASS
+
+Own checks and views. Both outlines pass the four-state check, the scan
+shift at all three phases of the window, the gated flops (98.35%), the
+final floorplan check and the clock report (jitter-buffer leads 0.568 to
+0.800 ns base, 0.585 to 0.771 ns narrow). The idle power check first could
+not be built for the base: Verilator 5.046 stopped with an internal error
+(V3Localize) on the forked clock loops of its testbench and of the design's
+bench, though the narrow netlist of ``release-7`` had built. With the loops
+in blocks of their own (commit ``767f600``) both built, and the check ran
+for both outlines at that commit::
+
+    base:   idle_ratio_pct 16.01   failure idle power 16.01% of load, above 15%
+    narrow: idle_ratio_pct 14.54   verdict PASS
+
+The base misses its idle target; ``release-6`` read 10.14% with gated
+trunks. The views of both outlines were written, and their read-back
+missed on the APB ports::
+
+    base:   MISS Liberty model against the block ... worst gap 0.0528 ns, tolerance 0.040 ns, 6 of 54 outside
+    narrow: MISS Hand-off constraints against the project's ... worst gap 0.0181 ns, tolerance 0.010 ns, 7 of 46 outside
+
+The ``clk_apb`` port net of the base runs 1,291 um from the pin to its
+balance buffer and its root buffer, and a model pin holds it as one
+capacitance. Neither miss was examined further.
+
+The pin comparison of ``release-7``'s base and ``release-8``'s narrow final
+databases passed: 0 of 223 west, north and south pins moved, and the 84
+east pins moved 694.56 um with the edge, in the same order and on the same
+layers, and so did that of their abstracts. ``make signoff`` was not run
+as one command in either release: the steps it calls were run by hand in
+the order it runs them, and the pin comparison with
+``flow/compare_pins.py`` on the two builds' files.
+
+.. image:: release7_base_route.png
+
+.. image:: release8_narrow_route.png
 
 What was not run
 ----------------

@@ -351,3 +351,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass in both
      - 4010 x 2007, 45.67%; 3354 x 2007, 54.38%
+   * - ``release-8``
+     - as ``release-7``
+     - clean clone of commit ``adbc36f`` (narrow core 3,315.84 um), narrow outline alone, brought to ``12b8855`` for the fifth round and the SRAM pin buffers: utilization 55.0%, narrow SIGNOFF PASS (29 passed); pin comparison with ``release-7``'s base passes (record of the release runs)
+     - global route after repair +0.002; sign-off +0.109
+     - 
+     - sign-off +0.050
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass
+     - 3316 x 2007, 54.99%

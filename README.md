@@ -31,20 +31,20 @@ the bench runs inside those sign-offs.
   limits of the specification. Setup +0.069 ns, hold +0.050 ns, port
   skew 0.173 ns in func and 0.254 ns in shift, clock-pin
   slew 79.5 ps.
-- **Narrow outline: not closed yet.** `SIGNOFF PASS cirque_cep-narrow: 29 passed`. Setup
-  +0.189 ns, hold +0.037 ns, port skew 0.211 ns in func and
-  0.398 ns in shift, clock-pin slew 80.6 ps.
+- **Narrow outline: signed off.** `SIGNOFF PASS cirque_cep-narrow: 29 passed`. Setup
+  +0.109 ns, hold +0.050 ns, port skew 0.183 ns in func and
+  0.429 ns in shift, clock-pin slew 85.6 ps.
 
-The narrow figures in this README are those of `release-7`, whose narrow core (3,353.8 um, scaled from the base target) came out at 54.38% utilization, below the 54.5% bound of the final floorplan check; that layout also predates the fifth ECO round and the SRAM pin buffers. The narrow outline is being built again at 3,315.8 um (run `release-8`), so the design is **not signed off as a whole** until that run ends.
+Both outlines are signed off at the specification's limits. Two targets that sign-off does not measure are missed, so the release is **not closed as a whole**: the base outline's idle power is 16.01% of full load against at most 15%, and the hand-off views of both outlines miss their own read-back on the APB ports (see below).
 
-The base outline was laid out from commit `f4dd7bb`, with the fifth ECO round and the SRAM pin buffers of commit `67f1257` run on its fourth round's database, and signed off at commit `67f1257`. No input of a base stage changed between those two commits but the two new stages'. Commit `adbc36f` adds the narrow core width to `flow/settings.tcl`, which every stage hashes, so `make` at a later commit builds the base outline again from synthesis; that build was not run. `signoff/pending` is empty.
+The base outline was laid out from commit `f4dd7bb`, with the fifth ECO round and the SRAM pin buffers of commit `67f1257` run on its fourth round's database, and signed off at commit `67f1257`. The narrow outline was laid out from commit `adbc36f`, brought to commit `12b8855` for the two new stages, and signed off there. The two commits differ only in the narrow width (`flow/settings.tcl`, `flow/floorplan.tcl`), the floorplan check and documents. Because every stage hashes `flow/settings.tcl`, `make` at the release commit builds the base outline again from synthesis; that build was not run, and this release does not show that it repeats `release-7`'s base. After both sign-offs the bench's clock generator was rewritten with the same edges (commit `767f600`), since Verilator stopped on it while building the idle power check with the base netlist; the idle power checks of both outlines ran at that commit, and the design's bench passes there (16 of 16, and in CI). `signoff/pending` is empty.
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 such changes are in this release (commit `f4dd7bb`): a packet at d = +32767
-after a base is counted early, not late, and DS3 AIS keeps its subframe
-order across a resynchronization that does not stop playing (design review
-D1 and D2). The shift constraints now time chain 7's lockup step for a
+after a base is counted early, not late, and idle DS3 AIS restarts at
+subframe 0 only after an enable or a resynchronization that stops playing
+(design review D1 and D2). The shift constraints now time chain 7's lockup step for a
 stated phase window of the shift clocks (integration notes, scan; review
 D3).
 
@@ -72,51 +72,52 @@ The block is one level: there are no partitions, so the flat timing that
 
 | Target | Limit | Base | Narrow | Run |
 |---|---|---|---|---|
-| Signed off | `SIGNOFF PASS` | **yes**: `SIGNOFF PASS cirque_cep-base: 29 passed` | no: release-7's layout gave `SIGNOFF PASS cirque_cep-narrow: 29 passed` but misses utilization (own floorplan check); release-8 is being built | sign-off of `release-7` and `release-7` |
+| Signed off | `SIGNOFF PASS` | **yes**: `SIGNOFF PASS cirque_cep-base: 29 passed` | **yes**: `SIGNOFF PASS cirque_cep-narrow: 29 passed` | sign-off of `release-7` and `release-8` |
 | Egress stream peak | 100% | 100% | 100% | bench `burst` |
 | Ingress stream peak | 100% | 100% | 100% | bench `burst` |
 | Eight-DS3 stream load | at most 15% | 12.11% | 12.11% | bench `workload` |
 | Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | same | every bench run |
 | Bench, coverage, mutants | pass | pass: bench 16 of 16, lines 99.9%, branches 99.5%, mutants 30 of 30 and control 20 of 20 | same | sign-offs |
 | Gate simulation, equivalence, structure, crossings | pass | pass: 24 of 24, 6 of 6, 7 of 7, 11 of 11 | same | sign-offs |
-| Instances | about 32,000 | 54,757 cells after synthesis (43 candidates); 71,456 placed, macros and fill left out | 70,624 placed | sign-offs |
-| Setup and hold, every mode and corner, extracted | met | pass: setup +0.069 ns, hold +0.050 ns | pass: setup +0.189 ns, hold +0.037 ns | sign-offs |
-| Lockup step of chain 7, shift window | met | setup +0.668 ns (slow), hold +3.638 ns (fast) | setup +0.976 ns (slow), hold +3.383 ns (fast) | sign-offs, shift mode |
-| Skew at port registers, slow | 0.5 ns func, 0.6 ns shift | pass: 0.173 ns func, 0.254 ns shift | pass: 0.211 ns func, 0.398 ns shift | sign-offs |
-| Clock-pin slew, typical | at most 150 ps | pass: 79.5 ps | pass: 80.6 ps | sign-offs |
-| Slew, capacitance, fanout | clean | pass: worst slew 0.527 ns against 0.595 (an SRAM input, slow), worst fanout 8 | pass: worst slew 0.570 ns against 0.595 (an SRAM input, slow), worst fanout 8 | sign-offs |
-| Clock insertion, clk_core | balanced | slow 3.316 to 3.739 ns (mean 3.485), fast 1.413 to 1.634 ns (mean 1.495), extracted | slow 3.078 to 3.687 ns (mean 3.289), fast 1.296 to 1.595 ns (mean 1.404), extracted | own clock report |
-| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 70,708 nets open, 0 violations) and antennas pass | global route overflow 0; sign-off routing (0 of 69,884 nets open, 0 violations) and antennas pass | flow and sign-offs |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.568 to 0.800 ns | 8 of 8: 0.65 to 0.78 ns | own clock report |
-| Utilization | base 46%, narrow 55% +- 0.5 | 45.67% | **miss**: 54.38% (own final floorplan check, 54.4 against 55.0 +- 0.5) | sign-offs and final floorplan check |
+| Instances | about 32,000 | 54,757 cells after synthesis (43 candidates); 71,456 placed, macros and fill left out | 70,458 placed | sign-offs |
+| Setup and hold, every mode and corner, extracted | met | pass: setup +0.069 ns, hold +0.050 ns | pass: setup +0.109 ns, hold +0.050 ns | sign-offs |
+| Lockup step of chain 7, shift window | met | setup +0.668 ns (slow), hold +3.638 ns (fast) | setup +1.257 ns (slow), hold +3.341 ns (fast) | sign-offs, shift mode |
+| Skew at port registers, slow | 0.5 ns func, 0.6 ns shift | pass: 0.173 ns func, 0.254 ns shift | pass: 0.183 ns func, 0.429 ns shift | sign-offs |
+| Clock-pin slew, typical | at most 150 ps | pass: 79.5 ps | pass: 85.6 ps | sign-offs |
+| Slew, capacitance, fanout | clean | pass: worst slew 0.527 ns against 0.595 (an SRAM input, slow), worst fanout 8 | pass: worst slew 0.436 ns against 0.595 (an SRAM input, slow), worst fanout 8 | sign-offs |
+| Clock insertion, clk_core | balanced | slow 3.316 to 3.739 ns (mean 3.485), fast 1.413 to 1.634 ns (mean 1.495), extracted | slow 2.996 to 3.650 ns (mean 3.222), fast 1.273 to 1.580 ns (mean 1.377), extracted | own clock report |
+| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 70,708 nets open, 0 violations) and antennas pass | global route overflow 0; sign-off routing (0 of 69,831 nets open, 0 violations) and antennas pass | flow and sign-offs |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.568 to 0.800 ns | 8 of 8: 0.585 to 0.771 ns | own clock report |
+| Utilization | base 46%, narrow 55% +- 0.5 | 45.67% | 54.99% | sign-offs and final floorplan check |
 | Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate with `clk_apb` 4 ns ahead of, in phase with and 8 ns behind `clk_core` | same chains; shift passes at all three phases | own checks |
 | Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | pass: 400 cycles, 0 unknown samples | own check |
-| Idle power ratio | at most 15% | being measured again (the first attempt stopped on a Verilator internal error) | 14.40% (pass, 0.6 points from the limit) | own check |
+| Idle power ratio | at most 15% | **miss**: 16.01% (5.262 of 32.869 mW) at the typical corner with sign-off's extraction | 14.54% (4.507 of 31.002 mW) at the typical corner with sign-off's extraction | own check |
 | Gated flops | at least 85% | 98.35% (12,493 of 12,702) | 98.35% (12,493 of 12,702) | own check |
-| Static IR drop | at most 2% per rail (block share) | pass: 0.04% (VDD), 0.05% (VSS) | pass: 0.07% (VDD), 0.06% (VSS) | sign-offs |
+| Static IR drop | at most 2% per rail (block share) | pass: 0.04% (VDD), 0.05% (VSS) | pass: 0.07% (VDD and VSS) | sign-offs |
 | DRC, LVS | clean | DRC pass (3 of 3, main deck of 590 rules; the extra rules not run, see above); LVS 11 of 11 | same | sign-offs |
-| Pins between outlines | west, north, south unmoved | not compared: the narrow layout of release-8 is not finished |  | pin comparison |
-| Hand-off views | built and read back | being built | every view read back: pass (release-7 layout) | views |
+| Pins between outlines | west, north, south unmoved | final databases: 0 of 223 west, north and south pins moved; 84 east pins moved 694.56 um with the edge, same order and layer; abstracts: the same |  | pin comparison |
+| Hand-off views | built and read back | **miss**: GDS, LEF, netlist, SPEF and the hand-off constraints (within 0.5 ps) read back; the Liberty model reads `apb_pwdata[0]` and `apb_psel` 52.8 ps off the block at the slow corner (tolerance 40) | **miss**: GDS, LEF, Liberty (worst gap 31.4 ps, tolerance 40), netlist and SPEF read back; the hand-off constraints are 18.1 ps off the project's at fast-corner hold on seven APB ports (tolerance 10) | views |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
 run `route-pipelined`. The narrow core keeps the height at 3,315.8 um width,
 the width at which the narrow layout's own cells and macros fill 55% (plan,
 floorplan). The final layout of `release-7` fills 45.67% of the base
-core and that of `release-8` 54.38%, below the 54.5% bound of the narrow one.
+core and that of `release-8` 54.99% of the narrow one.
 
 What is closed: the specification, the reference model and its tests, the
 Murphi models of the slot protocol, the whole RTL at full size, the
 design's bench and the gate bench, with coverage and mutants in CI, the flow
 to GDS with its own checks, five ECO rounds and the SRAM pin buffers, the
-supply feed points, idle power and clock gating, scan, routing, the hand-off
-views and their read-back, the pin comparison between the outlines, and
-the base outline's sign-off (`release-7`).
+supply feed points, clock gating, scan, routing, the pin comparison between
+the outlines, and both outlines' sign-offs (`release-7`, `release-8`).
 
 What is open:
 
-- the narrow outline: run `release-8` at the narrower core, its sign-off, own checks, views and the pin comparison;
-- the base outline at the release commit: `make` builds it again from synthesis (see above), which was not run.
+- the base outline's idle power: 16.01% of full load (5.262 of 32.869 mW, typical corner, sign-off's extraction) against 15%, where `release-6` read 10.14%; the narrow outline passes at 14.54%. The clock trunk runs ungated in idle, and the base outline's trunk is the longer one; that it is the cause is found by reasoning, not by a per-cell power report;
+- the hand-off views' read-back, on the APB ports in both outlines. The base Liberty model reads `apb_pwdata[0]` and `apb_psel` 52.8 ps off the block at the slow corner (tolerance 40), and the narrow hand-off constraints read seven APB ports 18.1 ps off the project's at fast-corner hold (tolerance 10). The `clk_apb` port net runs 1,291 um from the pin to its first two buffers (base), which a model pin carries as one capacitance; a root buffer at the pin is the likely cure, not yet tried;
+- the base outline at the release commit: `make` builds it again from synthesis (see above), which was not run;
+- margins that a rebuild can flip: base setup +0.069 ns, narrow and base hold +0.050 ns, the base's channel 3 SRAM lead at 0.800 ns against its 0.8 ns plan, and the idle ratios (table).
 
 Known weaknesses, found by reasoning or by the checks and not yet mended:
 the three mutants that survived the design's bench (the counters' hold
@@ -137,6 +138,9 @@ it near that (trial synthesis record). The ECO accepts one fault of
 OpenROAD 26Q2, a crash with signal 11 in `GlobalRouter::endIncremental` as
 a round's script exits, and only when the round has written its database
 and DEF, read both back and written its completion marker.
+`flow/eco_pins.tcl` repeats the opening, reroute and output steps of the
+ECO rounds' scripts; sharing them means editing scripts that every round
+hashes, so it waits for a layout run that redoes the rounds anyway.
 
 ## Tools
 
@@ -157,7 +161,7 @@ for `make model` only, Rumur.
 | `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
 | `make check` | floorplan and scan check of the placed design |
 | `make early` | `signoff --early` on the placed database |
-| `make route`, `make final` | clock tree, a clock pass on global routes, and routing; four ECO rounds on the routed database (three with a clock pass, the last for design rules, late registers and slow clock pins); final database, netlist, GDS and picture |
+| `make route`, `make final` | clock tree, a clock pass on global routes, and routing; five ECO rounds on the routed database (three with a clock pass, a fourth for design rules, late registers and slow clock pins, a fifth for design rules on a fresh extraction), a buffer in front of every SRAM input still over 0.45 ns of slew; final database, netlist, GDS and picture |
 | `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
 | `make signoff` | from a clean checkout: synthesis once, then each outline on its own line of steps, the two side by side: the flow to GDS and the feed points (7 threads, log `build/flow_OUTLINE.log`), the full `signoff run` (8 cores; the two sign-off runs never overlap), the own checks and the views (logs `build/signoff_OUTLINE.log`, `build/own_checks_OUTLINE.log`, `build/views_OUTLINE.log`); then the pin comparison |
 | `make signoff-run` | the full `signoff run` of `OUTLINE` alone, recorded in `runs/signoff.csv` |
