@@ -719,7 +719,9 @@ Run ``release-8``
 3,315.84 um) in an empty build folder, the narrow outline alone with 7
 threads. It was brought to commit ``12b8855`` during its fourth round, and
 its first ``make`` was stopped as it began the final stage, so that the
-fifth round and the SRAM pin buffers ran ahead of it. Its base outline was
+fifth round and the SRAM pin buffers ran ahead of it. While its sign-off
+ran, the clone moved on to commits that change only the idle power check's
+files, which sign-off does not read. Its base outline was
 started too, to show that the base repeats at the new commit, and stopped
 in placement to give the narrow outline the cores; it was not run again.
 
