@@ -32,7 +32,7 @@ test:
 
 test-function: model-test
 	$(SIGNOFF) run $(CONFIG) -D outline=$(OUTLINE) --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-four-state-cases check-gated-flops-cases check-idle-power-cases
+	$(MAKE) check-four-state-cases check-gated-flops-cases check-idle-power-cases check-antenna-cases
 
 ci-flow: FLOW_CHECK_DB = $(flow_work)/6_legal.odb
 ci-flow: flow-legal
@@ -45,6 +45,7 @@ include flow/backend.mk
 include flow/views.mk
 include checks/checks_sim.mk
 include checks/checks_power.mk
+include checks/checks_antenna.mk
 -include model/model.mk
 
 # The model checker comes from Debian's rumur package.
@@ -123,7 +124,7 @@ NETLIST = $(flow_work)/final/cirque_cep.v
 POWER_NETLIST = $(NETLIST)
 
 own-checks: final
-	$(MAKE) -k check-four-state check-scan-shift check-idle-power check-gated-flops final-check clock-check
+	$(MAKE) -k check-four-state check-scan-shift check-idle-power check-gated-flops final-check clock-check check-antenna
 
 final-check: final
 	$(MAKE) flow-check FLOW_CHECK_DB=$(flow_work)/final/cirque_cep.odb FLOW_CHECK_STAGE=final
@@ -142,7 +143,7 @@ clock-check-case: final
 
 # The bad cases of the own checks, each of which must fail for its stated reason.
 own-check-cases:
-	$(MAKE) -k check-four-state-cases check-scan-shift-cases check-idle-power-cases check-gated-flops-cases
+	$(MAKE) -k check-four-state-cases check-scan-shift-cases check-idle-power-cases check-gated-flops-cases check-antenna-cases
 
 # The chip's TopMetal2 crossings with the routed TopMetal1 straps; a generated, committed file.
 power-sources: final

@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_eco6
+FINISH_STAGE ?= 9_eco7
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
@@ -62,7 +62,7 @@ endef
 
 $(eval $(call backend_stage,8_cts,cts,$(backend_work)/7_place.odb flow/clock_balance.tcl flow/sram_lead.tcl))
 $(eval $(call backend_stage,8_clock,clock_route,$(backend_work)/8_cts.odb flow/clock_estimate.tcl flow/clock_eco.tcl flow/sram_lead.tcl flow/parasitics.tcl))
-$(eval $(call backend_stage,9_route,route,$(backend_work)/8_clock.odb))
+$(eval $(call backend_stage,9_route,route,$(backend_work)/8_clock.odb flow/diodes.tcl))
 $(eval $(call backend_stage,10_final,finish,$(backend_work)/$(FINISH_STAGE).odb flow/stream.py flow/parasitics.tcl))
 
 backend-cts: $(backend_work)/8_cts.odb
@@ -125,7 +125,15 @@ $(backend_work)/9_eco6.stamp: backend-force $(backend_work)/9_eco5.odb
 $(backend_work)/9_eco6.odb: $(backend_work)/9_eco6.stamp
 	$(call backend_run_eco,9_eco6,ECO_STAGE=9_eco5 ECO_OUTPUT=9_eco6,eco_pins)
 
-backend-eco: $(backend_work)/9_eco6.odb
+# Last, each SRAM input and each gate that an SRAM output drives gets a diode beside it where an
+# ECO round left it without one (flow/eco_diodes.tcl, flow/diodes.tcl).
+$(backend_work)/9_eco7.stamp: backend-force $(backend_work)/9_eco6.odb
+	$(call backend_stamp,flow/eco_diodes.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco6.odb,OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco7.odb: $(backend_work)/9_eco7.stamp
+	$(call backend_run_eco,9_eco7,ECO_STAGE=9_eco6 ECO_OUTPUT=9_eco7,eco_diodes)
+
+backend-eco: $(backend_work)/9_eco7.odb
 
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb

@@ -41,6 +41,15 @@ if {[llength $strings]} {
   remove_buffers {*}[lmap name $strings { string map {\\[ ? \\] ?} $name }]
 }
 
+# DIODES AT THE SRAM EDGES
+# A diode beside each SRAM input and each gate that an SRAM output drives (flow/diodes.tcl),
+# placed ahead of global routing so that every route joins it.
+source $::env(PROJECT_ROOT)/flow/diodes.tcl
+set macro_diodes [macro_diode_insert $block 0]
+macro_diode_legalize $block $macro_diodes
+check_placement -verbose
+macro_diode_report $block $reports/9_diodes_placed.rpt
+
 set ROUTE_SETUP_LIMIT 0.3            ;# ns of setup miss at global route that detailed routing may start from
 
 # ROUTING LAYERS
@@ -130,6 +139,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 check_antennas -report_file $reports/9_antenna.rpt
+macro_diode_report $block $reports/9_diodes.rpt
 
 # FILL
 # Plain fill cells only, since decap cells break Metal1 spacing on this kit.
