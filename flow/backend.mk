@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 BUILD_DIR ?= $(abspath $(FLOW_BUILD)/$(OUTLINE))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-FINISH_STAGE ?= 9_eco7
+FINISH_STAGE ?= 9_eco8
 ECO_STAGE ?= 9_route
 CLOCK_REPORT_STAGE ?= 8_cts
 SHIFT_STAGE ?= 8_cts
@@ -128,12 +128,29 @@ $(backend_work)/9_eco6.odb: $(backend_work)/9_eco6.stamp
 # Last, each SRAM input and each gate that an SRAM output drives gets a diode beside it where an
 # ECO round left it without one (flow/eco_diodes.tcl, flow/diodes.tcl).
 $(backend_work)/9_eco7.stamp: backend-force $(backend_work)/9_eco6.odb
-	$(call backend_stamp,flow/eco_diodes.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco6.odb,OUTLINE=$(OUTLINE))
+	$(call backend_stamp,flow/eco_diodes.tcl flow/diode_round.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco6.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco7.odb: $(backend_work)/9_eco7.stamp
 	$(call backend_run_eco,9_eco7,ECO_STAGE=9_eco6 ECO_OUTPUT=9_eco7,eco_diodes)
 
-backend-eco: $(backend_work)/9_eco7.odb
+# Then the strict antenna check reads that round's GDS (checks/antenna_check.py), and each cell
+# that holds a gate it lists gets a diode on each signal input (flow/eco_antenna.tcl).
+$(backend_work)/antenna_9_eco7.stamp: backend-force $(backend_work)/9_eco7.odb
+	$(call backend_stamp,checks/antenna_check.py flow/stream.py $(backend_work)/9_eco7.odb,OUTLINE=$(OUTLINE))
+
+$(backend_work)/antenna_9_eco7/summary.txt: $(backend_work)/antenna_9_eco7.stamp
+	$(PYTHON_EXE) flow/stream.py $(backend_work)/9_eco7.def $(backend_work)/9_eco7.gds $(backend_work)/9_eco7.png \
+	  > $(backend_work)/9_eco7_stream.log 2>&1 || { tail -20 $(backend_work)/9_eco7_stream.log; exit 1; }
+	$(PYTHON_EXE) checks/antenna_check.py run --kit-deck $(ANTENNA_KIT_DECK) --gds $(backend_work)/9_eco7.gds \
+	  --top cirque_cep --out $(backend_work)/antenna_9_eco7 --threads $(THREADS) --report-only
+
+$(backend_work)/9_eco8.stamp: backend-force $(backend_work)/9_eco7.odb $(backend_work)/antenna_9_eco7/summary.txt
+	$(call backend_stamp,flow/eco_antenna.tcl flow/diode_round.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco7.odb $(backend_work)/antenna_9_eco7/summary.txt,OUTLINE=$(OUTLINE))
+
+$(backend_work)/9_eco8.odb: $(backend_work)/9_eco8.stamp
+	$(call backend_run_eco,9_eco8,ECO_STAGE=9_eco7 ECO_OUTPUT=9_eco8 ANTENNA_SUMMARY=$(abspath $(backend_work))/antenna_9_eco7/summary.txt,eco_antenna)
+
+backend-eco: $(backend_work)/9_eco8.odb
 
 # CLOCK REPORT
 backend-clock-report: $(backend_work)/$(CLOCK_REPORT_STAGE).odb

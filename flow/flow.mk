@@ -124,7 +124,7 @@ BUILD_A ?= $(FLOW_BUILD)
 COMPARE_OUTLINES ?= base narrow
 COMPARE_CASE_STAGE ?= 7_place
 flow_stages := 2_floorplan 3_scan_swap 4_pdn 5_global_place 6_scan_stitch 6_legal 7_place 8_cts 8_clock 9_route \
-  9_eco 9_eco2 9_eco3 9_eco4 9_eco5 9_eco6 9_eco7 10_final
+  9_eco 9_eco2 9_eco3 9_eco4 9_eco5 9_eco6 9_eco7 9_eco8 10_final
 compare_case := $(dir $(FLOW_BUILD))cases/compare
 
 compare-builds:
