@@ -13,7 +13,8 @@ plan, added N1 to N4. The clock distribution revised after release 1.0 was
 read against the requirements, the plan and the records of ``release-3``,
 ``release-5`` and ``release-6``, and added K1 to K7. Faults found in the RTL
 and the shift constraints after layout, by reading them against the interface
-note and the integration notes, added D1 to D3. Every case below failed on the
+note and the integration notes, added D1 to D3. A fault found in the GDS of
+release 1.1 with the strict antenna check added A1. Every case below failed on the
 plan or the design as first written, and it was changed. The last column names the bench run (``+test=NAME``) or the
 flow step that covers the case.
 
@@ -421,3 +422,17 @@ flow step that covers the case.
        edge with the window as inter-clock uncertainty, setup and hold.
      - sign-off ``slack`` in shift; the own scan shift check at 4 ns ahead,
        in phase and 8 ns behind
+   * - A1
+     - The GDS broke the kit's antenna rule at SRAM inputs where sign-off and
+       OpenROAD's check passed (base, commit ``9eab07e``: three address nets
+       at 236 to 251 on Metal3 against 200). OpenROAD reads an SRAM input
+       without the macro's own metal and gates, and a driver or diode
+       protects a gate only from the metal layer that joins it.
+     - serious
+     - A diode beside every SRAM input and every gate that an SRAM output
+       drives, placed before global routing and topped up after the ECO
+       rounds; a last round puts diodes at each gate that the strict check
+       lists in the GDS.
+     - ``make check-antenna`` on the final GDS; run ``release-9``'s routed
+       stage passes it in the base outline, and no final GDS of the current
+       flow has been checked yet

@@ -335,4 +335,7 @@ outlines miss their read-back on the APB ports: the base Liberty model is
 52.8 ps off the block at the slow corner (tolerance 40), and the narrow
 hand-off constraints 18.1 ps off the project's at fast-corner hold
 (tolerance 10). The Liberty models leave out the derate on input
-constraints (see above). The README keeps the current list.
+constraints (see above). The base GDS of release 1.1 breaks the kit's
+antenna rule at three SRAM inputs (README, antennas); the flow that mends
+it has not yet produced a final layout, so a chip should not take release
+1.1's GDS as it is. The README keeps the current list.

@@ -816,6 +816,39 @@ jitter buffers of channels 2 and 3, one net that runs from one column to the
 other, at 0.86 ns of slew against 0.595. A layout with nothing left to
 repair passes through the round unchanged.
 
+Antennas at the SRAM edges. The kit's antenna rule is a cumulative ratio
+of metal to gate area, and in the GDS a diode or a driver protects a gate
+only from the metal layer that joins it; the SRAMs' own metal and gates
+count too. OpenROAD's ``check_antennas`` reads an SRAM input as its LEF
+gives it, a gate area and a partial metal area on Metal2, so its repair can
+leave a net into an SRAM over the limit, and any new route moves such a
+fault to another net. The routing stage therefore gives every SRAM input an
+``sg13g2_antennanp`` of its own beside its pin, and every gate that an SRAM
+output drives one beside it, before global routing, so that every route is
+made with its diodes in place (``flow/diodes.tcl``): 2,600 diodes at the
+SRAM inputs, tied pins included, and 608 at the read-data registers. Rows
+are cut under the halos, so an SRAM pin's diode stands below the pin just
+beyond the 40 um halo; legalization settles the diodes with every other
+cell held. A last round after the pin buffers (``flow/eco_diodes.tcl``)
+gives a diode to each such pin that has none on its net within 80 um (an
+SRAM input) or 30 um (a load), since the ECO rounds put buffers in front of
+SRAM inputs, and routes those nets again. The strict antenna check
+(``checks/antenna_check.py``) is the kit's KLayout antenna deck, changed so
+that a diode or driver counts for a layer only once that layer or one below
+joins it, with every gate held to the ratio of 200 (metal) and 20 (cuts).
+The flow streams the last round's layout and runs it, and a final round
+(``flow/eco_antenna.tcl``) puts a diode beside each cell that holds a gate
+it lists, on each of the cell's signal inputs, since the check gives the
+gate's place and not its pin; ``make check-antenna`` then judges the final
+GDS. OpenROAD's repair stops after its rounds with what it could not mend:
+the routing stage of run ``release-9`` (narrow) ended with two nets over
+OpenROAD's limit after three rounds, and the strict check of that stage's
+GDS read gates of a scan flop at 452 and of a NOR gate at 355 on them. The
+same check read no gate over the limit in the base outline's routed stage,
+and none at an SRAM in either outline. The last round, tried on the narrow
+routed stage, put 7 diodes on the two cells' inputs, and the strict check
+of its GDS then read no gate over the limit.
+
 Two more faults of ``eco-clock`` are fixed at their cause in placement:
 
 - SRAM read data. Each SRAM data output drives one register, and global

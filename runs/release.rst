@@ -811,6 +811,72 @@ the order it runs them, and the pin comparison with
 
 .. image:: release8_narrow_route.png
 
+Run ``release-9``
+-----------------
+
+``release-9`` is a build of commit ``eadc1b0`` in an empty build folder:
+release 1.1's design and flow with a diode beside every SRAM input and
+every gate that an SRAM output drives, placed before global routing, and a
+diode round after the pin buffers (plan, closure on the routed layout).
+Synthesis ran once and both outlines ran side by side with 7 threads.
+
+The routing stage placed 2,600 diodes at SRAM inputs (tied pins included)
+and 608 at the read-data registers in each outline. Legalization with
+every other cell held left 82 pins (base) and 2 (narrow) beyond their
+reach of 80 um (SRAM input) or 30 um (load), at up to 86 um and 44 um;
+after the stage's repair at global route, 93 and 8, where repair had put a
+buffer between pin and diode (narrow ``u_egress`` ``A_DIN[19]``: none left
+on the pin's net). The flow's timer counts a diode as a load of 1 against
+Liberty's fanout limit of 8, unlike sign-off, so that repair found 70
+(base) and 62 (narrow) fanout violations, among them the egress SRAM's
+byte-mask nets, each of which drives eight ``A_BM`` pins and now their
+eight diodes. Global route had no overflow, and setup after its repair
+read -0.234 ns (base) and -0.093 ns (narrow), where ``release-7`` read
++0.001 and ``release-8`` +0.002; extracted, the routed stage read -0.292
+and +0.339 ns. OpenROAD's antenna check passed the base's routed stage and
+left two nets of the narrow one over its limit after three repair rounds.
+
+The routed stages were streamed (``flow/stream.py`` on their DEF) and read
+with the strict antenna check (``checks/antenna_check.py``, 2 threads,
+about 50 minutes each)::
+
+    base:   gates over the antenna limit: 0
+    narrow: gates over the antenna limit: 10
+      ratio 452.1 at (360.62, 595.83) um: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+      ratio 355.1 at (1106.61, 701.92) um: Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+
+(one line each for the first of the six and four gates). The six are gates
+of ``u_control/u_registers.g_channel[0].u_sequencer.clock_enable_reg``
+(``sg13g2_sdfrbpq_2``) on its reset net, the four of the NOR gate ``_16_``,
+the two nets OpenROAD's check listed. No gate at an SRAM is over the limit
+in either outline.
+
+The last round was tried on the narrow routed stage, with that stage's
+strict-check summary as its list (``flow/eco_antenna.tcl`` with
+``ECO_STAGE=9_route`` in a scratch build folder, 7 threads; in the chain it
+reads the diode round's layout). It found the two cells, put 7 diodes on
+their signal inputs and routed the 7 nets again; OpenROAD's check then
+listed one net, its repair added one diode, and after that it listed none.
+The same stage written with the shared steps of ``flow/diode_round.tcl``
+(commit ``eee63f2``) wrote the same DEF byte for byte. The strict check of
+that layout's GDS (5 threads, about 45 minutes) read::
+
+    gates over the antenna limit: 0
+    PASS: no gate over the antenna limit
+
+This layout is a trial from the routed stage, not a stage of the chain,
+and was not signed off.
+
+The stages ran long: routing took 92 minutes (base) and 105 (narrow),
+and the first two ECO rounds 42 to 69 minutes each. Each round's reroute
+and each round of OpenROAD's antenna repair runs the detailed router's
+passes again (the base's first round rerouted 727 nets after repairing
+setup from -0.292 ns, then ran two antenna repair rounds), and the two
+outlines and the strict checks shared the 15 cores. With five ECO rounds,
+two diode rounds, the strict check and sign-off still ahead, the base
+outline was stopped in its second round and the narrow one in its third.
+No final layout of this run exists, and nothing of it is signed off.
+
 What was not run
 ----------------
 

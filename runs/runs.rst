@@ -360,3 +360,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router), 0 antenna; sign-off DRC pass
      - 3316 x 2007, 54.99%
+   * - ``release-9``
+     - as ``release-7``
+     - clean build of commit ``eadc1b0`` (diodes at the SRAM edges), both outlines side by side with 7 threads; stopped in the ECO rounds (base in its second, narrow in its third); the strict antenna check of the routed stage's GDS: base no gate over the limit, narrow 10 gates on two nets away from the SRAMs (record of the release runs); not a sign-off
+     - global route after repair -0.234 base, -0.093 narrow; routed stage, extracted: -0.292 base, +0.339 narrow
+     - 
+     - routed stage, extracted: -0.022 base, -0.037 narrow
+     - 0
+     - 0 (router); OpenROAD antenna check: narrow 2 nets after three repair rounds
+     - 4010 x 2007; 3316 x 2007

@@ -35,7 +35,9 @@ the bench runs inside those sign-offs.
   +0.109 ns, hold +0.050 ns, port skew 0.183 ns in func and
   0.429 ns in shift, clock-pin slew 85.6 ps.
 
-Both outlines are signed off at the specification's limits. Two targets that sign-off does not measure are missed, so the release is **not closed as a whole**: the base outline's idle power is 16.01% of full load against at most 15%, and the hand-off views of both outlines miss their own read-back on the APB ports (see below).
+Both outlines are signed off at the specification's limits. Targets that sign-off does not measure are missed, so the release is **not closed as a whole**: the base outline's idle power is 16.01% of full load against at most 15%, the hand-off views of both outlines miss their own read-back on the APB ports (see below), and the base GDS breaks the kit's antenna rule at SRAM inputs (next paragraph).
+
+**Antennas.** Sign-off's antenna check and OpenROAD's `check_antennas` pass release 1.1, but its base GDS breaks the kit's antenna rule: with the strict antenna check (the kit's KLayout antenna deck, changed so that a diode or driver counts only from the metal layer that joins it, and reading the SRAMs' own metal and gates), a clean build of commit `9eab07e` read three SRAM input nets over the cumulative ratio of 200 on Metal3: `g_channel[1].u_jb/u_sram.u_macro/A_ADDR[6]` at 251, `u_egress/u_sram.u_macro/B_ADDR[5]` at 238 and `B_ADDR[1]` at 236. The narrow GDS of release 1.1 was not measured. The flow now puts a diode beside every SRAM input and every gate that an SRAM output drives before global routing, tops them up after the ECO rounds, and ends with a round that puts diodes at each gate that the strict check lists in the GDS (plan, closure on the routed layout); `make check-antenna` is an own check. In run `release-9` (commit `eadc1b0` for the stages through routing), the strict check of the routed stage's GDS read no gate over the limit in the base outline, and in the narrow outline 10 gates on two nets that no SRAM touches (452 and 355), which OpenROAD's own check also listed after its repair; the last round, tried on that routed stage, left no gate over the limit (record of the release runs). The ECO rounds and the final layouts of this flow were not run to the end in this release, so **no layout of the current flow is signed off**, and release 1.1's figures below are of layouts without the diodes.
 
 The base outline was laid out from commit `f4dd7bb`, with the fifth ECO round and the SRAM pin buffers of commit `67f1257` run on its fourth round's database, and signed off at commit `67f1257`. The narrow outline was laid out from commit `adbc36f`, brought to commit `12b8855` for the two new stages, and signed off there. The two commits differ only in the narrow width (`flow/settings.tcl`, `flow/floorplan.tcl`), the floorplan check and documents. Because every stage hashes `flow/settings.tcl`, `make` at the release commit builds the base outline again from synthesis; that build was not run, and this release does not show that it repeats `release-7`'s base. After both sign-offs the bench's clock generator was rewritten with the same edges (commit `767f600`), since Verilator stopped on it while building the idle power check with the base netlist; the idle power checks of both outlines ran at that commit, and the design's bench passes there (16 of 16, and in CI). `signoff/pending` is empty.
 
@@ -86,7 +88,7 @@ The block is one level: there are no partitions, so the flat timing that
 | Clock-pin slew, typical | at most 150 ps | pass: 79.5 ps | pass: 85.6 ps | sign-offs |
 | Slew, capacitance, fanout | clean | pass: worst slew 0.527 ns against 0.595 (an SRAM input, slow), worst fanout 8 | pass: worst slew 0.436 ns against 0.595 (an SRAM input, slow), worst fanout 8 | sign-offs |
 | Clock insertion, clk_core | balanced | slow 3.316 to 3.739 ns (mean 3.485), fast 1.413 to 1.634 ns (mean 1.495), extracted | slow 2.996 to 3.650 ns (mean 3.222), fast 1.273 to 1.580 ns (mean 1.377), extracted | own clock report |
-| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 70,708 nets open, 0 violations) and antennas pass | global route overflow 0; sign-off routing (0 of 69,831 nets open, 0 violations) and antennas pass | flow and sign-offs |
+| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 70,708 nets open, 0 violations) and antennas pass; **miss** in the GDS with the strict antenna check: 3 SRAM input nets at 236 to 251 on Metal3 against 200 (clean build of commit `9eab07e`) | global route overflow 0; sign-off routing (0 of 69,831 nets open, 0 violations) and antennas pass; strict antenna check not run | flow and sign-offs; strict antenna check |
 | Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.568 to 0.800 ns | 8 of 8: 0.585 to 0.771 ns | own clock report |
 | Utilization | base 46%, narrow 55% +- 0.5 | 45.67% | 54.99% | sign-offs and final floorplan check |
 | Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate with `clk_apb` 4 ns ahead of, in phase with and 8 ns behind `clk_core` | same chains; shift passes at all three phases | own checks |
@@ -114,6 +116,7 @@ the outlines, and both outlines' sign-offs (`release-7`, `release-8`).
 
 What is open:
 
+- the antenna rule in the GDS: release 1.1's base GDS breaks it at three SRAM inputs (above). The flow's diodes and its strict-check round are in place, but no layout of the current flow has been taken through its ECO rounds, its final stage and sign-off (`release-9` was stopped in its ECO rounds), so the strict check has not yet judged a final GDS, and neither outline is signed off at the current commit;
 - the base outline's idle power: 16.01% of full load (5.262 of 32.869 mW, typical corner, sign-off's extraction) against 15%, where `release-6` read 10.14%; the narrow outline passes at 14.54%. The clock trunk runs ungated in idle, and the base outline's trunk is the longer one; that it is the cause is found by reasoning, not by a per-cell power report;
 - the hand-off views' read-back, on the APB ports in both outlines. The base Liberty model reads `apb_pwdata[0]` and `apb_psel` 52.8 ps off the block at the slow corner (tolerance 40), and the narrow hand-off constraints read seven APB ports 18.1 ps off the project's at fast-corner hold (tolerance 10). The `clk_apb` port net runs 1,291 um from the pin to its first two buffers (base), which a model pin carries as one capacitance; a root buffer at the pin is the likely cure, not yet tried;
 - the base outline at the release commit: `make` builds it again from synthesis (see above), which was not run;
@@ -161,12 +164,13 @@ for `make model` only, Rumur.
 | `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
 | `make check` | floorplan and scan check of the placed design |
 | `make early` | `signoff --early` on the placed database |
-| `make route`, `make final` | clock tree, a clock pass on global routes, and routing; five ECO rounds on the routed database (three with a clock pass, a fourth for design rules, late registers and slow clock pins, a fifth for design rules on a fresh extraction), a buffer in front of every SRAM input still over 0.45 ns of slew; final database, netlist, GDS and picture |
+| `make route`, `make final` | clock tree, a clock pass on global routes, a diode beside every SRAM input and every gate an SRAM output drives, and routing; five ECO rounds on the routed database (three with a clock pass, a fourth for design rules, late registers and slow clock pins, a fifth for design rules on a fresh extraction), a buffer in front of every SRAM input still over 0.45 ns of slew, diodes where an ECO round left such a pin without one, and diodes at each gate that the strict antenna check lists in that layout's GDS; final database, netlist, GDS and picture |
 | `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
 | `make signoff` | from a clean checkout: synthesis once, then each outline on its own line of steps, the two side by side: the flow to GDS and the feed points (7 threads, log `build/flow_OUTLINE.log`), the full `signoff run` (8 cores; the two sign-off runs never overlap), the own checks and the views (logs `build/signoff_OUTLINE.log`, `build/own_checks_OUTLINE.log`, `build/views_OUTLINE.log`); then the pin comparison |
 | `make signoff-run` | the full `signoff run` of `OUTLINE` alone, recorded in `runs/signoff.csv` |
 | `make signoff-outline` | the flow to GDS, the feed points, the full `signoff run` and the own checks for `OUTLINE` alone |
-| `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report |
+| `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report, strict antenna check of the final GDS |
+| `make check-antenna` | the strict antenna check of `OUTLINE`'s final GDS (KLayout, half an hour or more); `make check-antenna-cases` is its bad case, which must fail |
 | `make own-check-cases` | the bad cases of the own checks, each of which must fail |
 | `make clock-check-case` | the clock report on a copy of the final database with one clock net over 8 loads, which must fail |
 | `make flow-compare-pins` | pin comparison of the two placed outlines |
