@@ -10,14 +10,12 @@ and gates inside the SRAMs, which OpenROAD's check_antennas does not.
 
   antenna_check.py deck --kit-deck KIT/antenna.drc --out strict.drc
   antenna_check.py run --kit-deck KIT/antenna.drc --gds FILE --top CELL --out DIR
-                       [--threads N] [--timeout S] [--report-only]
+                       [--threads N] [--timeout S]
 
 'run' writes the strict deck, runs KLayout on the GDS into DIR/antenna.lyrdb, and writes
 DIR/summary.txt: each gate over a limit, with its worst cumulative ratio, the rule and the
 gate's place. It fails on any marker of any antenna rule, and when the deck cannot be made,
 KLayout fails, times out or does not finish, or the report lacks a rule or cannot be read.
-With --report-only, gates over the limit are listed but do not fail it (the flow's input to
-its last antenna round); every other failure still does.
 """
 import argparse
 import re
@@ -152,9 +150,6 @@ def run(args):
     (out / "summary.txt").write_text(text)
     sys.stdout.write(text)
     if markers:
-        if args.report_only:
-            print(f"LISTED: {len(markers)} gates over the antenna limit")
-            return 0
         print(f"FAIL: {len(markers)} gates over the antenna limit")
         return 1
     print("PASS: no gate over the antenna limit")
@@ -174,7 +169,6 @@ def main():
     check.add_argument("--out", required=True)
     check.add_argument("--threads", type=int, default=4)
     check.add_argument("--timeout", type=int, default=7200)
-    check.add_argument("--report-only", action="store_true")
     args = parser.parse_args()
     try:
         if args.command == "deck":

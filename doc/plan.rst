@@ -836,18 +836,23 @@ SRAM inputs, and routes those nets again. The strict antenna check
 (``checks/antenna_check.py``) is the kit's KLayout antenna deck, changed so
 that a diode or driver counts for a layer only once that layer or one below
 joins it, with every gate held to the ratio of 200 (metal) and 20 (cuts).
-The flow streams the last round's layout and runs it, and a final round
-(``flow/eco_antenna.tcl``) puts a diode beside each cell that holds a gate
-it lists, on each of the cell's signal inputs, since the check gives the
-gate's place and not its pin; ``make check-antenna`` then judges the final
-GDS. OpenROAD's repair stops after its rounds with what it could not mend:
-the routing stage of run ``release-9`` (narrow) ended with two nets over
-OpenROAD's limit after three rounds, and the strict check of that stage's
-GDS read gates of a scan flop at 452 and of a NOR gate at 355 on them. The
-same check read no gate over the limit in the base outline's routed stage,
-and none at an SRAM in either outline. The last round, tried on the narrow
-routed stage, put 7 diodes on the two cells' inputs, and the strict check
-of its GDS then read no gate over the limit.
+A final round (``flow/eco_antenna.tcl``) reads OpenROAD's
+``check_antennas`` of the layout before it and puts a diode beside each
+cell that holds a listed pin, on each of the cell's signal inputs, because
+a diode on the violating net alone is what OpenROAD's repair had already
+tried. ``make check-antenna`` then judges the final GDS. OpenROAD's repair
+stops after its rounds with what it could not mend: the routing stage of
+run ``release-9`` (narrow) ended with two nets over OpenROAD's limit after
+three rounds, and the strict check of that stage's GDS read gates of a scan
+flop at 452 and of a NOR gate at 355 on them. The same check read no gate
+over the limit in the base outline's routed stage, and none at an SRAM in
+either outline, so OpenROAD's list named every standard cell that the
+strict check did. A trial of the last round on the narrow routed stage, fed
+by the strict check's list of those two cells, put 7 diodes on their inputs,
+and the strict check of its GDS then read no gate over the limit. The flow
+does not run the strict check before that round, since the check takes
+about an hour (two and five threads took 46 and 48
+minutes in run ``release-9``), longer than the round it would steer.
 
 Two more faults of ``eco-clock`` are fixed at their cause in placement:
 

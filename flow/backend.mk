@@ -133,22 +133,14 @@ $(backend_work)/9_eco7.stamp: backend-force $(backend_work)/9_eco6.odb
 $(backend_work)/9_eco7.odb: $(backend_work)/9_eco7.stamp
 	$(call backend_run_eco,9_eco7,ECO_STAGE=9_eco6 ECO_OUTPUT=9_eco7,eco_diodes)
 
-# Then the strict antenna check reads that round's GDS (checks/antenna_check.py), and each cell
-# that holds a gate it lists gets a diode on each signal input (flow/eco_antenna.tcl).
-$(backend_work)/antenna_9_eco7.stamp: backend-force $(backend_work)/9_eco7.odb
-	$(call backend_stamp,checks/antenna_check.py flow/stream.py $(backend_work)/9_eco7.odb,OUTLINE=$(OUTLINE))
-
-$(backend_work)/antenna_9_eco7/summary.txt: $(backend_work)/antenna_9_eco7.stamp
-	$(PYTHON_EXE) flow/stream.py $(backend_work)/9_eco7.def $(backend_work)/9_eco7.gds $(backend_work)/9_eco7.png \
-	  > $(backend_work)/9_eco7_stream.log 2>&1 || { tail -20 $(backend_work)/9_eco7_stream.log; exit 1; }
-	$(PYTHON_EXE) checks/antenna_check.py run --kit-deck $(ANTENNA_KIT_DECK) --gds $(backend_work)/9_eco7.gds \
-	  --top cirque_cep --out $(backend_work)/antenna_9_eco7 --threads $(THREADS) --report-only
-
-$(backend_work)/9_eco8.stamp: backend-force $(backend_work)/9_eco7.odb $(backend_work)/antenna_9_eco7/summary.txt
-	$(call backend_stamp,flow/eco_antenna.tcl flow/diode_round.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco7.odb $(backend_work)/antenna_9_eco7/summary.txt,OUTLINE=$(OUTLINE))
+# Then each cell that holds a pin over OpenROAD's antenna limit gets a diode on each signal
+# input (flow/eco_antenna.tcl). The strict check of the GDS (checks/antenna_check.py) runs
+# once, on the final layout: it takes about an hour, longer than the round it would steer.
+$(backend_work)/9_eco8.stamp: backend-force $(backend_work)/9_eco7.odb
+	$(call backend_stamp,flow/eco_antenna.tcl flow/diode_round.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco7.odb,OUTLINE=$(OUTLINE))
 
 $(backend_work)/9_eco8.odb: $(backend_work)/9_eco8.stamp
-	$(call backend_run_eco,9_eco8,ECO_STAGE=9_eco7 ECO_OUTPUT=9_eco8 ANTENNA_SUMMARY=$(abspath $(backend_work))/antenna_9_eco7/summary.txt,eco_antenna)
+	$(call backend_run_eco,9_eco8,ECO_STAGE=9_eco7 ECO_OUTPUT=9_eco8,eco_antenna)
 
 backend-eco: $(backend_work)/9_eco8.odb
 
