@@ -836,23 +836,40 @@ SRAM inputs, and routes those nets again. The strict antenna check
 (``checks/antenna_check.py``) is the kit's KLayout antenna deck, changed so
 that a diode or driver counts for a layer only once that layer or one below
 joins it, with every gate held to the ratio of 200 (metal) and 20 (cuts).
-A final round (``flow/eco_antenna.tcl``) reads OpenROAD's
-``check_antennas`` of the layout before it and puts a diode beside each
-cell that holds a listed pin, on each of the cell's signal inputs, because
-a diode on the violating net alone is what OpenROAD's repair had already
-tried. ``make check-antenna`` then judges the final GDS. OpenROAD's repair
-stops after its rounds with what it could not mend: the routing stage of
-run ``release-9`` (narrow) ended with two nets over OpenROAD's limit after
-three rounds, and the strict check of that stage's GDS read gates of a scan
-flop at 452 and of a NOR gate at 355 on them. The same check read no gate
-over the limit in the base outline's routed stage, and none at an SRAM in
-either outline, so OpenROAD's list named every standard cell that the
-strict check did. A trial of the last round on the narrow routed stage, fed
-by the strict check's list of those two cells, put 7 diodes on their inputs,
-and the strict check of its GDS then read no gate over the limit. The flow
-does not run the strict check before that round, since the check takes
-about an hour (two and five threads took 46 and 48
-minutes in run ``release-9``), longer than the round it would steer.
+OpenROAD's check reads lower ratios than the strict one. It does not see
+an SRAM's own Metal2, and it measures a standard cell's gate a little
+larger. In run ``release-10`` (narrow) the strict check of the final GDS
+read two gates over the limit that OpenROAD had passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - OpenROAD, Metal3
+     - Strict check, Metal3
+   * - ``g_channel[2].u_jb/u_sram.u_macro/A_ADDR[5]``
+     - 191.7
+     - 262.2
+   * - ``g_channel[0].u_jb/memory_address[0]_reg/D``
+     - 199.7
+     - 200.6
+
+On the SRAM input, the route climbed to Metal4 for two short jogs, one on
+the way to its diode 50 um off and one towards its driver, so 114 um of
+Metal3 joined the pin with neither. The external metal read the same in
+both checks (144.5 on Metal3). The difference, about 70, is the SRAM's own
+Metal2, which is 35% of the limit here.
+
+So the final round (``flow/eco_antenna.tcl``) reads OpenROAD's check of the
+layout before it with the cumulative limit lowered on every routing layer,
+to 190 for every pin and to 118 for SRAM inputs (200 less the SRAM's own
+share of up to 41%). Each listed pin gets a diode beside it, and its net is
+routed again from scratch. ``make check-antenna`` then judges the final
+GDS. On the narrow outline's layout before that round, the two limits
+listed 27 pins on 24 nets and one SRAM input, the one above. The flow does
+not run the strict check before the round, since the check takes about an
+hour (two and five threads took 46 and 48 minutes in run ``release-9``),
+longer than the round it would steer.
 
 Two more faults of ``eco-clock`` are fixed at their cause in placement:
 

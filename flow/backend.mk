@@ -133,9 +133,10 @@ $(backend_work)/9_eco7.stamp: backend-force $(backend_work)/9_eco6.odb
 $(backend_work)/9_eco7.odb: $(backend_work)/9_eco7.stamp
 	$(call backend_run_eco,9_eco7,ECO_STAGE=9_eco6 ECO_OUTPUT=9_eco7,eco_diodes)
 
-# Then each cell that holds a pin over OpenROAD's antenna limit gets a diode on each signal
-# input (flow/eco_antenna.tcl). The strict check of the GDS (checks/antenna_check.py) runs
-# once, on the final layout: it takes about an hour, longer than the round it would steer.
+# Then each pin that OpenROAD's antenna check lists with its limits lowered, to 190 for every
+# pin and to 118 for SRAM inputs, gets a diode (flow/eco_antenna.tcl). The strict check of the
+# GDS (checks/antenna_check.py) runs once, on the final layout: it takes about an hour, longer
+# than the round it would steer.
 $(backend_work)/9_eco8.stamp: backend-force $(backend_work)/9_eco7.odb
 	$(call backend_stamp,flow/eco_antenna.tcl flow/diode_round.tcl flow/diodes.tcl flow/antenna.tcl $(backend_common) $(backend_work)/9_eco7.odb,OUTLINE=$(OUTLINE))
 

@@ -37,7 +37,7 @@ the bench runs inside those sign-offs.
 
 Both outlines are signed off at the specification's limits. Targets that sign-off does not measure are missed, so the release is **not closed as a whole**: the base outline's idle power is 16.01% of full load against at most 15%, the hand-off views of both outlines miss their own read-back on the APB ports (see below), and the base GDS breaks the kit's antenna rule at SRAM inputs (next paragraph).
 
-**Antennas.** Sign-off's antenna check and OpenROAD's `check_antennas` pass release 1.1, but its base GDS breaks the kit's antenna rule: with the strict antenna check (the kit's KLayout antenna deck, changed so that a diode or driver counts only from the metal layer that joins it, and reading the SRAMs' own metal and gates), a clean build of commit `9eab07e` read three SRAM input nets over the cumulative ratio of 200 on Metal3: `g_channel[1].u_jb/u_sram.u_macro/A_ADDR[6]` at 251, `u_egress/u_sram.u_macro/B_ADDR[5]` at 238 and `B_ADDR[1]` at 236. The narrow GDS of release 1.1 was not measured. The flow now puts a diode beside every SRAM input and every gate that an SRAM output drives before global routing, tops them up after the ECO rounds, and ends with a round that puts diodes at each cell that OpenROAD's antenna check still lists (plan, closure on the routed layout); `make check-antenna` is an own check. In run `release-9` (commit `eadc1b0` for the stages through routing), the strict check of the routed stage's GDS read no gate over the limit in the base outline, and in the narrow outline 10 gates on two nets that no SRAM touches (452 and 355), which OpenROAD's own check also listed after its repair; the last round, tried on that routed stage with those two cells, left no gate over the limit (record of the release runs). The ECO rounds and the final layouts of this flow were not run to the end in this release, so **no layout of the current flow is signed off**, and release 1.1's figures below are of layouts without the diodes.
+**Antennas.** Sign-off's antenna check and OpenROAD's `check_antennas` pass release 1.1, but its base GDS breaks the kit's antenna rule: with the strict antenna check (the kit's KLayout antenna deck, changed so that a diode or driver counts only from the metal layer that joins it, and reading the SRAMs' own metal and gates), a clean build of commit `9eab07e` read three SRAM input nets over the cumulative ratio of 200 on Metal3: `g_channel[1].u_jb/u_sram.u_macro/A_ADDR[6]` at 251, `u_egress/u_sram.u_macro/B_ADDR[5]` at 238 and `B_ADDR[1]` at 236. The narrow GDS of release 1.1 was not measured. The flow now puts a diode beside every SRAM input and every gate that an SRAM output drives before global routing, tops them up after the ECO rounds, and ends with a round that puts a diode beside each pin that OpenROAD's antenna check lists with its limit lowered to 190, and to 118 at SRAM inputs, since that check misses the SRAMs' own metal (plan, closure on the routed layout); `make check-antenna` is an own check. In run `release-9` (commit `eadc1b0` for the stages through routing), the strict check of the routed stage's GDS read no gate over the limit in the base outline, and in the narrow outline 10 gates on two nets that no SRAM touches (452 and 355), which OpenROAD's own check also listed after its repair; the last round, tried on that routed stage with those two cells, left no gate over the limit (record of the release runs). The ECO rounds and the final layouts of this flow were not run to the end in this release, so **no layout of the current flow is signed off**, and release 1.1's figures below are of layouts without the diodes.
 
 The base outline was laid out from commit `f4dd7bb`, with the fifth ECO round and the SRAM pin buffers of commit `67f1257` run on its fourth round's database, and signed off at commit `67f1257`. The narrow outline was laid out from commit `adbc36f`, brought to commit `12b8855` for the two new stages, and signed off there. The two commits differ only in the narrow width (`flow/settings.tcl`, `flow/floorplan.tcl`), the floorplan check and documents. Because every stage hashes `flow/settings.tcl`, `make` at the release commit builds the base outline again from synthesis; that build was not run, and this release does not show that it repeats `release-7`'s base. After both sign-offs the bench's clock generator was rewritten with the same edges (commit `767f600`), since Verilator stopped on it while building the idle power check with the base netlist; the idle power checks of both outlines ran at that commit, and the design's bench passes there (16 of 16, and in CI). `signoff/pending` is empty.
 
@@ -164,7 +164,7 @@ for `make model` only, Rumur.
 | `make place` | synthesis and the flow through placement (`OUTLINE=base` or `narrow`, `THREADS=8`) |
 | `make check` | floorplan and scan check of the placed design |
 | `make early` | `signoff --early` on the placed database |
-| `make route`, `make final` | clock tree, a clock pass on global routes, a diode beside every SRAM input and every gate an SRAM output drives, and routing; five ECO rounds on the routed database (three with a clock pass, a fourth for design rules, late registers and slow clock pins, a fifth for design rules on a fresh extraction), a buffer in front of every SRAM input still over 0.45 ns of slew, diodes where an ECO round left such a pin without one, and diodes at each cell that OpenROAD's antenna check still lists; final database, netlist, GDS and picture |
+| `make route`, `make final` | clock tree, a clock pass on global routes, a diode beside every SRAM input and every gate an SRAM output drives, and routing; five ECO rounds on the routed database (three with a clock pass, a fourth for design rules, late registers and slow clock pins, a fifth for design rules on a fresh extraction), a buffer in front of every SRAM input still over 0.45 ns of slew, diodes where an ECO round left such a pin without one, and diodes at each pin that OpenROAD's antenna check lists with lowered limits; final database, netlist, GDS and picture |
 | `make power-sources` | writes `signoff/power_$OUTLINE.toml`, the supply feed points, from the final database (a generated, committed file) |
 | `make signoff` | from a clean checkout: synthesis once, then each outline on its own line of steps, the two side by side: the flow to GDS and the feed points (7 threads, log `build/flow_OUTLINE.log`), the full `signoff run` (8 cores; the two sign-off runs never overlap), the own checks and the views (logs `build/signoff_OUTLINE.log`, `build/own_checks_OUTLINE.log`, `build/views_OUTLINE.log`); then the pin comparison |
 | `make signoff-run` | the full `signoff run` of `OUTLINE` alone, recorded in `runs/signoff.csv` |
