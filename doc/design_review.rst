@@ -431,8 +431,8 @@ flow step that covers the case.
      - serious
      - A diode beside every SRAM input and every gate that an SRAM output
        drives, placed before global routing and topped up after the ECO
-       rounds; a last round puts diodes at each gate that the strict check
-       lists in the GDS.
-     - ``make check-antenna`` on the final GDS; run ``release-9``'s routed
-       stage passes it in the base outline, and no final GDS of the current
-       flow has been checked yet
+       rounds; a last round puts a diode beside each pin that OpenROAD's
+       check lists with its limit lowered to 190, and to 118 at SRAM inputs,
+       because that check does not see the SRAMs' own metal.
+     - ``make check-antenna`` on the final GDS: 0 gates over the limit in
+       both outlines of run ``release-10``

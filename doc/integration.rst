@@ -121,26 +121,26 @@ generated from the routed grid into the sign-off configuration. The block's
 TopMetal1 straps are 4 um wide at a 75.6 um pitch. A chip grid that is sparser than that must be checked again
 with its own crossings as sources.
 
-.. list-table:: Power and drop at the typical corner, from each outline's extracted final layout
+.. list-table:: Power and drop at the typical corner, from each outline's extracted final layout (run ``release-10``)
    :header-rows: 1
 
    * - Figure
-     - Base (``release-7``)
-     - Narrow (``release-8``)
+     - Base
+     - Narrow
    * - full load, sign-off (eight DS3 channels)
-     - 34.74 mW
-     - 32.87 mW
+     - 34.79 mW
+     - 32.90 mW
    * - full load, own check (standard cells)
-     - 32.87 mW
-     - 31.00 mW
+     - 32.92 mW
+     - not measured (the check stopped, see the README)
    * - idle, own check (standard cells; all channels disabled, both clocks running)
-     - 5.26 mW, 16.01% of full load (limit 15%)
-     - 4.51 mW, 14.54% of full load
+     - 5.25 mW, 15.96% of full load (limit 15%)
+     - not measured
    * - flops behind clock gates
      - 98.35%
      - 98.35%
    * - static drop, VDD and VSS
-     - 0.04% and 0.05%
+     - 0.05% and 0.04%
      - 0.07% and 0.07%
 
 The two full-load figures differ in what they count. Sign-off's is the whole
@@ -322,20 +322,20 @@ must fail on each.
 Open items
 ----------
 
-Release 1.1 is run ``release-7`` for the base outline and run ``release-8``
-for the narrow outline, both signed off. Port-register skew keeps at least
-0.31 ns of margin in func and 0.17 ns in shift, and clock-pin slew 64 ps, in
-both outlines; a chip that re-times the block with other parasitics should
-still expect those figures to move. The clock latency of the models and
-hand-off constraints is that of the ungated trunk: a mean ``clk_core``
-arrival of 3.49 ns (base) and 3.22 ns (narrow) at the slow corner. The trunk
-runs in idle, and the base outline's idle power is 16.01% of full load
-against the 15% the chip's budget allows (table above). The views of both
-outlines miss their read-back on the APB ports: the base Liberty model is
-52.8 ps off the block at the slow corner (tolerance 40), and the narrow
-hand-off constraints 18.1 ps off the project's at fast-corner hold
-(tolerance 10). The Liberty models leave out the derate on input
-constraints (see above). The base GDS of release 1.1 breaks the kit's
-antenna rule at three SRAM inputs (README, antennas); the flow that mends
-it has not yet produced a final layout, so a chip should not take release
-1.1's GDS as it is. The README keeps the current list.
+Release 1.2 is run ``release-10`` for both outlines, both signed off.
+Port-register skew keeps at least 0.29 ns of margin in func and
+0.14 ns in shift, and clock-pin slew 62 ps, in both outlines; a
+chip that re-times the block with other parasitics should still expect
+those figures to move. The clock latency of the models and hand-off
+constraints is that of the ungated trunk: a mean ``clk_core`` arrival of
+3.46 ns (base) and 3.22 ns (narrow) at the slow corner. The trunk runs in
+idle, and the base outline's idle power is 15.96% of full load against
+the 15% the chip's budget allows (table above); the narrow outline's was
+not measured in this release. The views of both outlines miss their
+read-back on the APB ports: the base Liberty model is 44.5 ps off the
+block at the slow corner (tolerance 40), and the narrow hand-off
+constraints 13.8 ps off the project's at fast-corner hold (tolerance 10).
+The Liberty models leave out the derate on input constraints (see above).
+The final GDS of both outlines passes the strict antenna check; release
+1.1's base GDS broke the kit's antenna rule at three SRAM inputs, so a chip
+should not take release 1.1's GDS. The README keeps the current list.

@@ -369,3 +369,12 @@ Area is the core; utilization counts cells and macros.
      - 0
      - 0 (router); OpenROAD antenna check: narrow 2 nets after three repair rounds
      - 4010 x 2007; 3316 x 2007
+   * - ``release-10``
+     - as ``release-7``
+     - ``release-9``'s build continued at commit ``318e9d8`` (its stages through the base's first and the narrow's second ECO round kept, their inputs unchanged): all ECO rounds, the diode round, the last antenna round at lowered limits, final layouts; both outlines SIGNOFF PASS (29 passed); base idle power 15.96% (miss), narrow idle power not measured (the check stopped in OpenSTA); views miss on the APB ports; pin comparison passes; strict antenna check of both final GDS: 0 gates over the limit (record of the release runs)
+     - sign-off +0.033 base, +0.378 narrow
+     - 
+     - sign-off +0.049 base, +0.051 narrow
+     - 0
+     - 0 (router), 0 antenna; sign-off DRC pass in both; strict antenna check 0 gates in both
+     - 4010 x 2007, 45.91%; 3315 x 2007, 55.25%

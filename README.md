@@ -9,7 +9,7 @@ and played out bit by bit on the line neighbor's request. It is one flat block
 with nine SRAM macros (eight 1024x64 jitter buffers, one 512x32 egress buffer),
 to be closed in a base outline and again in a narrower one.
 
-![Routed base outline, run release-7](runs/release7_base_route.png)
+![Routed base outline, run release-10](runs/release10_base_route.png)
 
 The documents in `doc/` are the plan (the specification, with its floorplan
 and clocking), the interface note (what is seen at the ports and registers),
@@ -20,26 +20,42 @@ that decided something.
 
 ## Status
 
-Release 1.1 is run `release-7` for the base outline and run `release-8` for
-the narrow outline (`runs/release.rst`). Every figure in the table below
-comes from those two runs: the full `signoff run --record` of each outline
-(recorded in `runs/signoff.csv`), its own checks and its views, and the pin
-comparison of the two final layouts. A row that names a bench comes from
-the bench runs inside those sign-offs.
+Release 1.2 is run `release-10` for both outlines (`runs/release.rst`): a
+build of the flow of commit `318e9d8`, in which the stages through the
+base's first and the narrow's second ECO round were taken from run
+`release-9`, since their inputs are the same and each stage hashes its
+inputs' content. Every figure in the table below comes from `release-10`:
+the full `signoff run --record` of each outline (recorded in
+`runs/signoff.csv`), its own checks, its views and the pin comparison of
+the two final layouts. A row that names a bench comes from the bench runs
+inside those sign-offs.
 
-- **Base outline: signed off.** `SIGNOFF PASS cirque_cep-base: 29 passed`, with the
-  limits of the specification. Setup +0.069 ns, hold +0.050 ns, port
-  skew 0.173 ns in func and 0.254 ns in shift, clock-pin
-  slew 79.5 ps.
-- **Narrow outline: signed off.** `SIGNOFF PASS cirque_cep-narrow: 29 passed`. Setup
-  +0.109 ns, hold +0.050 ns, port skew 0.183 ns in func and
-  0.429 ns in shift, clock-pin slew 85.6 ps.
+- **Base outline: signed off.** `SIGNOFF PASS cirque_cep-base: 29 passed`, with the limits of the
+  specification. Setup +0.033 ns, hold +0.049 ns, port skew
+  0.208 ns in func and 0.419 ns in shift, clock-pin slew 80.9 ps.
+- **Narrow outline: signed off.** `SIGNOFF PASS cirque_cep-narrow: 29 passed`.
+  Setup +0.378 ns, hold +0.051 ns, port skew 0.158 ns in func and 0.456 ns
+  in shift, clock-pin slew 87.5 ps.
 
-Both outlines are signed off at the specification's limits. Targets that sign-off does not measure are missed, so the release is **not closed as a whole**: the base outline's idle power is 16.01% of full load against at most 15%, the hand-off views of both outlines miss their own read-back on the APB ports (see below), and the base GDS breaks the kit's antenna rule at SRAM inputs (next paragraph).
+Both outlines are signed off at the specification's limits, and the final GDS of each passes the strict antenna check. Targets that sign-off does not measure are missed, so the release is **not closed as a whole**: the base outline's idle power is 15.96% of full load against at most 15%, the narrow outline's idle power check did not run to the end (OpenSTA stopped on the idle activity file), and the hand-off views of both outlines miss their own read-back on the APB ports (see below).
 
-**Antennas.** Sign-off's antenna check and OpenROAD's `check_antennas` pass release 1.1, but its base GDS breaks the kit's antenna rule: with the strict antenna check (the kit's KLayout antenna deck, changed so that a diode or driver counts only from the metal layer that joins it, and reading the SRAMs' own metal and gates), a clean build of commit `9eab07e` read three SRAM input nets over the cumulative ratio of 200 on Metal3: `g_channel[1].u_jb/u_sram.u_macro/A_ADDR[6]` at 251, `u_egress/u_sram.u_macro/B_ADDR[5]` at 238 and `B_ADDR[1]` at 236. The narrow GDS of release 1.1 was not measured. The flow now puts a diode beside every SRAM input and every gate that an SRAM output drives before global routing, tops them up after the ECO rounds, and ends with a round that puts a diode beside each pin that OpenROAD's antenna check lists with its limit lowered to 190, and to 118 at SRAM inputs, since that check misses the SRAMs' own metal (plan, closure on the routed layout); `make check-antenna` is an own check. In run `release-9` (commit `eadc1b0` for the stages through routing), the strict check of the routed stage's GDS read no gate over the limit in the base outline, and in the narrow outline 10 gates on two nets that no SRAM touches (452 and 355), which OpenROAD's own check also listed after its repair; the last round, tried on that routed stage with those two cells, left no gate over the limit (record of the release runs). The ECO rounds and the final layouts of this flow were not run to the end in this release, so **no layout of the current flow is signed off**, and release 1.1's figures below are of layouts without the diodes.
+**Antennas.** The final GDS of both outlines passes the strict antenna
+check, which sign-off does not run: the kit's KLayout antenna deck, changed
+so that a diode or driver counts only from the metal layer that joins it,
+reading the SRAMs' own metal and gates, and failing at a ratio of 200
+(`make check-antenna`). It read 0 gates over the limit in each
+(`release-10`). Release 1.1's base GDS broke the rule at three SRAM inputs
+(236 to 251 on Metal3, clean build of commit `9eab07e`); its narrow GDS was
+not measured. The flow now puts a diode beside every SRAM input and every
+gate that an SRAM output drives before global routing, tops them up after
+the ECO rounds, and ends with a round that gives a diode to each pin that
+OpenROAD's check lists with its limit lowered to 190, and to 118 at SRAM
+inputs, since that check does not see the SRAMs' own metal (plan, closure
+on the routed layout). Without the lowered limits the narrow outline's
+first final GDS of `release-10` read an SRAM address input at 262.2 and a
+flop input at 200.6, which OpenROAD had read at 191.7 and 199.7.
 
-The base outline was laid out from commit `f4dd7bb`, with the fifth ECO round and the SRAM pin buffers of commit `67f1257` run on its fourth round's database, and signed off at commit `67f1257`. The narrow outline was laid out from commit `adbc36f`, brought to commit `12b8855` for the two new stages, and signed off there. The two commits differ only in the narrow width (`flow/settings.tcl`, `flow/floorplan.tcl`), the floorplan check and documents. Because every stage hashes `flow/settings.tcl`, `make` at the release commit builds the base outline again from synthesis; that build was not run, and this release does not show that it repeats `release-7`'s base. After both sign-offs the bench's clock generator was rewritten with the same edges (commit `767f600`), since Verilator stopped on it while building the idle power check with the base netlist; the idle power checks of both outlines ran at that commit, and the design's bench passes there (16 of 16, and in CI). `signoff/pending` is empty.
+`signoff/pending` is empty.
 
 The RTL is **frozen at commit `5f040c5`**; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
@@ -60,67 +76,70 @@ The flow places the design with a buffer at each port, the SRAM read-data
 registers in front of their pins and shared tie cells. The clock comes from
 an ungated trunk of equal stages and wire from the `clk_core` pin to 16
 taps on the pin channels' centre lines, with every level-1 gate copied per
-clock region and standing at its loads (plan, clocks). The design is
-routed and taken through five scripted ECO rounds on the routed database
-(three that mend the clock tree as extracted and repair design rules and
-timing, the third by sizing only, a fourth for design rules, late
-registers and slow clock pins, and a fifth for design rules on a fresh
-extraction), then a stage that puts a buffer in front of every SRAM input
-that still reads over 0.45 ns of slew, and streamed to GDS. Both outlines
-are built the same way.
+clock region and standing at its loads (plan, clocks). Each SRAM input and
+each gate that an SRAM output drives gets a diode beside it before global
+routing. The design is routed and taken through five scripted ECO rounds
+on the routed database (three that mend the clock tree as extracted and
+repair design rules and timing, the third by sizing only, a fourth for
+design rules, late registers and slow clock pins, and a fifth for design
+rules on a fresh extraction), then a stage that puts a buffer in front of
+every SRAM input that still reads over 0.45 ns of slew, a round that tops
+up the SRAM diodes, and a last antenna round, and is streamed to GDS. Both
+outlines are built the same way.
 
 The block is one level: there are no partitions, so the flat timing that
 `signoff` reports is the level's own timing.
 
 | Target | Limit | Base | Narrow | Run |
 |---|---|---|---|---|
-| Signed off | `SIGNOFF PASS` | **yes**: `SIGNOFF PASS cirque_cep-base: 29 passed` | **yes**: `SIGNOFF PASS cirque_cep-narrow: 29 passed` | sign-off of `release-7` and `release-8` |
+| Signed off | `SIGNOFF PASS` | **yes**: `SIGNOFF PASS cirque_cep-base: 29 passed` | **yes**: `SIGNOFF PASS cirque_cep-narrow: 29 passed` | sign-offs of `release-10` |
 | Egress stream peak | 100% | 100% | 100% | bench `burst` |
 | Ingress stream peak | 100% | 100% | 100% | bench `burst` |
 | Eight-DS3 stream load | at most 15% | 12.11% | 12.11% | bench `workload` |
 | Transmit bit after request | at most 4 cycles | 3 cycles, asserted on every request | same | every bench run |
 | Bench, coverage, mutants | pass | pass: bench 16 of 16, lines 99.9%, branches 99.5%, mutants 30 of 30 and control 20 of 20 | same | sign-offs |
 | Gate simulation, equivalence, structure, crossings | pass | pass: 24 of 24, 6 of 6, 7 of 7, 11 of 11 | same | sign-offs |
-| Instances | about 32,000 | 54,757 cells after synthesis (43 candidates); 71,456 placed, macros and fill left out | 70,458 placed | sign-offs |
-| Setup and hold, every mode and corner, extracted | met | pass: setup +0.069 ns, hold +0.050 ns | pass: setup +0.109 ns, hold +0.050 ns | sign-offs |
-| Lockup step of chain 7, shift window | met | setup +0.668 ns (slow), hold +3.638 ns (fast) | setup +1.257 ns (slow), hold +3.341 ns (fast) | sign-offs, shift mode |
-| Skew at port registers, slow | 0.5 ns func, 0.6 ns shift | pass: 0.173 ns func, 0.254 ns shift | pass: 0.183 ns func, 0.429 ns shift | sign-offs |
-| Clock-pin slew, typical | at most 150 ps | pass: 79.5 ps | pass: 85.6 ps | sign-offs |
-| Slew, capacitance, fanout | clean | pass: worst slew 0.527 ns against 0.595 (an SRAM input, slow), worst fanout 8 | pass: worst slew 0.436 ns against 0.595 (an SRAM input, slow), worst fanout 8 | sign-offs |
-| Clock insertion, clk_core | balanced | slow 3.316 to 3.739 ns (mean 3.485), fast 1.413 to 1.634 ns (mean 1.495), extracted | slow 2.996 to 3.650 ns (mean 3.222), fast 1.273 to 1.580 ns (mean 1.377), extracted | own clock report |
-| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 70,708 nets open, 0 violations) and antennas pass; **miss** in the GDS with the strict antenna check: 3 SRAM input nets at 236 to 251 on Metal3 against 200 (clean build of commit `9eab07e`) | global route overflow 0; sign-off routing (0 of 69,831 nets open, 0 violations) and antennas pass; strict antenna check not run | flow and sign-offs; strict antenna check |
-| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.568 to 0.800 ns | 8 of 8: 0.585 to 0.771 ns | own clock report |
-| Utilization | base 46%, narrow 55% +- 0.5 | 45.67% | 54.99% | sign-offs and final floorplan check |
+| Instances | about 32,000 | 54,757 cells after synthesis (43 candidates); 74,823 placed, macros and fill left out | 73,625 placed | sign-offs |
+| Setup and hold, every mode and corner, extracted | met | pass: setup +0.033 ns, hold +0.049 ns | pass: setup +0.378 ns, hold +0.051 ns | sign-offs |
+| Lockup step of chain 7, shift, slow | met | setup +0.697 ns | setup +1.250 ns | sign-offs, shift mode |
+| Skew at port registers, slow | 0.5 ns func, 0.6 ns shift | pass: 0.208 ns func, 0.419 ns shift | pass: 0.158 ns func, 0.456 ns shift | sign-offs |
+| Clock-pin slew, typical | at most 150 ps | pass: 80.9 ps | pass: 87.5 ps | sign-offs |
+| Slew, capacitance, fanout | clean | pass: 0 pins over; worst slew 0.514 ns against 0.595 (an SRAM input, slow), worst fanout 8 | pass: 0 pins over; worst slew 1.429 ns against 1.5 (slow), worst fanout 8 | sign-offs |
+| Clock insertion, clk_core | balanced | slow 3.291 to 3.876 ns (mean 3.457), fast 1.399 to 1.678 ns (mean 1.478), extracted | slow 3.017 to 3.677 ns (mean 3.221), fast 1.281 to 1.587 ns (mean 1.375), extracted | own clock report |
+| Routing, antennas | no violation | global route overflow 0; sign-off routing (0 of 70,728 nets open, 0 violations) and antennas pass; strict antenna check of the GDS: 0 gates over 200 | global route overflow 0; sign-off routing (0 of 69,826 nets open, 0 violations) and antennas pass; strict antenna check of the GDS: 0 gates over 200 | flow, sign-offs, strict antenna check |
+| Useful skew at the jitter buffers | 0.5 to 0.8 ns lead, slow | 8 of 8 after extraction: 0.590 to 0.800 ns | 8 of 8: 0.585 to 0.772 ns | own clock report |
+| Utilization | base 46%, narrow 55% +- 0.5 | 45.91% | 55.25% | sign-offs and final floorplan check |
 | Scan | eight equal chains, shift through each | 1,587 to 1,588 flops, traced in the final database; shift simulation passes every chain and level-1 gate with `clk_apb` 4 ns ahead of, in phase with and 8 ns behind `clk_core` | same chains; shift passes at all three phases | own checks |
 | Four-state outputs after reset | none unknown | pass: 400 cycles, 0 unknown samples | pass: 400 cycles, 0 unknown samples | own check |
-| Idle power ratio | at most 15% | **miss**: 16.01% (5.262 of 32.869 mW) at the typical corner with sign-off's extraction | 14.54% (4.507 of 31.002 mW) at the typical corner with sign-off's extraction | own check |
+| Idle power ratio | at most 15% | **miss**: 15.96% at the typical corner with sign-off's extraction | **not measured**: the check stopped, OpenSTA reading the idle activity file ended with `Error: stoll` | own check |
 | Gated flops | at least 85% | 98.35% (12,493 of 12,702) | 98.35% (12,493 of 12,702) | own check |
-| Static IR drop | at most 2% per rail (block share) | pass: 0.04% (VDD), 0.05% (VSS) | pass: 0.07% (VDD and VSS) | sign-offs |
+| Static IR drop | at most 2% per rail (block share) | pass: 0.049% (VDD), 0.043% (VSS) | pass: 0.069% (VDD), 0.071% (VSS) | sign-offs |
 | DRC, LVS | clean | DRC pass (3 of 3, main deck of 590 rules; the extra rules not run, see above); LVS 11 of 11 | same | sign-offs |
 | Pins between outlines | west, north, south unmoved | final databases: 0 of 223 west, north and south pins moved; 84 east pins moved 694.56 um with the edge, same order and layer; abstracts: the same |  | pin comparison |
-| Hand-off views | built and read back | **miss**: GDS, LEF, netlist, SPEF and the hand-off constraints (within 0.5 ps) read back; the Liberty model reads `apb_pwdata[0]` and `apb_psel` 52.8 ps off the block at the slow corner (tolerance 40) | **miss**: GDS, LEF, Liberty (worst gap 31.4 ps, tolerance 40), netlist and SPEF read back; the hand-off constraints are 18.1 ps off the project's at fast-corner hold on seven APB ports (tolerance 10) | views |
+| Hand-off views | built and read back | **miss**: GDS, LEF, netlist, SPEF and the hand-off constraints (within 1.0 ps) read back; the Liberty model reads `apb_pwdata[0]` and `apb_psel` 44.5 ps off the block at the slow corner (tolerance 40) | **miss**: GDS, LEF, Liberty (worst gap 31.5 ps, tolerance 40), netlist and SPEF read back; the hand-off constraints are 13.8 ps off the project's at fast-corner hold on seven APB ports (tolerance 10) | views |
 
 Outline. The base core is 4,009.9 x 2,007.2 um and the die 4,033.1 x
 2,029.9 um (8.19 mm2), sized at 46% and 2:1 from the cell and macro area of
 run `route-pipelined`. The narrow core keeps the height at 3,315.8 um width,
 the width at which the narrow layout's own cells and macros fill 55% (plan,
-floorplan). The final layout of `release-7` fills 45.67% of the base
-core and that of `release-8` 54.99% of the narrow one.
+floorplan). The final layout of `release-10` fills 45.91% of the base
+core and 55.25% of the narrow one.
 
 What is closed: the specification, the reference model and its tests, the
 Murphi models of the slot protocol, the whole RTL at full size, the
 design's bench and the gate bench, with coverage and mutants in CI, the flow
-to GDS with its own checks, five ECO rounds and the SRAM pin buffers, the
-supply feed points, clock gating, scan, routing, the pin comparison between
-the outlines, and both outlines' sign-offs (`release-7`, `release-8`).
+to GDS with its own checks, five ECO rounds, the SRAM pin buffers and the
+diode rounds, the supply feed points, clock gating, scan, routing, the
+antenna rule in the GDS, the pin comparison between the outlines, and
+both outlines' sign-offs (`release-10`).
 
 What is open:
 
-- the antenna rule in the GDS: release 1.1's base GDS breaks it at three SRAM inputs (above). The flow's diodes and its last antenna round are in place, but no layout of the current flow has been taken through its ECO rounds, its final stage and sign-off (`release-9` was stopped in its ECO rounds), so the strict check has not yet judged a final GDS, and neither outline is signed off at the current commit;
-- the base outline's idle power: 16.01% of full load (5.262 of 32.869 mW, typical corner, sign-off's extraction) against 15%, where `release-6` read 10.14%; the narrow outline passes at 14.54%. The clock trunk runs ungated in idle, and the base outline's trunk is the longer one; that it is the cause is found by reasoning, not by a per-cell power report;
-- the hand-off views' read-back, on the APB ports in both outlines. The base Liberty model reads `apb_pwdata[0]` and `apb_psel` 52.8 ps off the block at the slow corner (tolerance 40), and the narrow hand-off constraints read seven APB ports 18.1 ps off the project's at fast-corner hold (tolerance 10). The `clk_apb` port net runs 1,291 um from the pin to its first two buffers (base), which a model pin carries as one capacitance; a root buffer at the pin is the likely cure, not yet tried;
-- the base outline at the release commit: `make` builds it again from synthesis (see above), which was not run;
-- margins that a rebuild can flip: base setup +0.069 ns, narrow and base hold +0.050 ns, the base's channel 3 SRAM lead at 0.800 ns against its 0.8 ns plan, and the idle ratios (table).
+- the base outline's idle power: 15.96% of full load (typical corner, sign-off's extraction) against 15%, where `release-6` read 10.14%. The clock trunk runs ungated in idle, and the base outline's trunk is the longer one; that it is the cause is found by reasoning, not by a per-cell power report;
+- the narrow outline's idle power: the check built and ran both simulations and measured full load, but OpenSTA stopped while reading the idle activity file (`Error: stoll`, `build/check_power/narrow/idle_sta.log`), so no ratio was measured for `release-10` (release 1.1 read 14.54%). The cause was not traced;
+- the hand-off views' read-back, on the APB ports in both outlines. The base Liberty model reads `apb_pwdata[0]` and `apb_psel` 44.5 ps off the block at the slow corner (tolerance 40), and the narrow hand-off constraints read seven APB ports 13.8 ps off the project's at fast-corner hold (tolerance 10). The `clk_apb` port net runs 1,291 um from the pin to its first two buffers (base, release 1.1), which a model pin carries as one capacitance; a root buffer at the pin is the likely cure, not yet tried;
+- `release-10` took the stages through the base's first and the narrow's second ECO round from `release-9`; a build of the release commit from an empty folder was not run, and the build comparison was not run;
+- margins that a rebuild can flip: base setup +0.033 ns and hold +0.049 ns, the base's channel 3 SRAM lead at 0.800 ns against its 0.8 ns plan, and the idle ratios (table).
 
 Known weaknesses, found by reasoning or by the checks and not yet mended:
 the three mutants that survived the design's bench (the counters' hold
@@ -170,7 +189,7 @@ for `make model` only, Rumur.
 | `make signoff-run` | the full `signoff run` of `OUTLINE` alone, recorded in `runs/signoff.csv` |
 | `make signoff-outline` | the flow to GDS, the feed points, the full `signoff run` and the own checks for `OUTLINE` alone |
 | `make own-checks` | four-state outputs after reset (Icarus), scan shift through every chain, idle power and gated flops, final floorplan, clock report, strict antenna check of the final GDS |
-| `make check-antenna` | the strict antenna check of `OUTLINE`'s final GDS (KLayout, half an hour or more); `make check-antenna-cases` is its bad case, which must fail |
+| `make check-antenna` | the strict antenna check of `OUTLINE`'s final GDS (KLayout, about an hour); `make check-antenna-cases` is its bad case, which must fail |
 | `make own-check-cases` | the bad cases of the own checks, each of which must fail |
 | `make clock-check-case` | the clock report on a copy of the final database with one clock net over 8 loads, which must fail |
 | `make flow-compare-pins` | pin comparison of the two placed outlines |
